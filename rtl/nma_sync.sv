@@ -1,0 +1,22 @@
+// Two-stage synchronizer, one per bit. The stages have no reset so that the
+// crossing check sees nothing but the chain; the output is settled two clocks
+// after the source has left reset.
+module nma_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
