@@ -1,0 +1,212 @@
+==============
+Design review
+==============
+
+Before the design work, the plan was reviewed from the requirements and the
+plan alone. Each finding below was worked through as a concrete case, and the
+plan was changed where the case failed. Rows R1 to R14 come from that review,
+and rows C1 to C3 from a second review of the plan that looked at the start
+handshake and the resets.
+
+Severity is one of: blocks (a target or a function fails), costs margin (the
+target is met with less room than planned), and minor. A testbench run is
+named by its ``+test=`` plusarg. The status is covered once the named run or
+check has passed and planned until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Reading key and measure lines strictly in turn hangs an aggregate job
+       whose widths differ. With 8-bit keys and 32-bit measures, key lines
+       waiting for their measures fill all 128 slots by about row 1,400 and
+       the next measure line finds no slot. Widths 1/32 hang at row 1,048 and
+       32/1 at row 1,056.
+     - blocks
+     - Reads on demand (the stream whose next line starts at the lower row
+       goes next), a two-line window per stream, and a fixed range of 64
+       slots per stream in place of a shared free list.
+     - ``agg_widths``: key/measure widths 1/32, 32/1, 8/32 and 17/32 under
+       the watchdog, checked against the model
+     - planned
+   * - R2
+     - Two busy keys in one bank, arriving as pairs, give that bank two
+       updates a cycle and cut the rate to 1.33 rows a cycle. Four groups
+       with three in one bank give 1.52.
+     - blocks
+     - Direct mapping of keys to bank and index, and a queue per bank that
+       adds an update into a waiting one with the same key.
+     - ``agg_shared_bank`` with 2 and 4 groups in one bank, and ``workload``
+       with ``agg_rows_per_cycle`` at least 1.98
+     - planned
+   * - R3
+     - A tile cannot scan 8 values a cycle at 31 and 32 bits when reads,
+       result writes and acknowledges share one request port and one
+       response beat a cycle (16/17 x 8 = 7.53).
+     - blocks
+     - Separate read and write request channels per tile, acknowledges on
+       their own channel, and the result vector on another rank. The full
+       rate with all four tiles busy is claimed up to 30 bits only
+       (specification, section Throughput).
+     - ``scan_wide``: a 32-bit column on one tile with its result on another
+       rank, ``scan_values_per_cycle`` = 8
+     - planned
+   * - R4
+     - With hashed placement, chain walks take the aggregate rate under 2
+       rows a cycle once the banks are half full: 1.65 on average at 384
+       groups and 1.41 for the worst hashes.
+     - costs margin, blocks above 300 groups
+     - Direct mapping, so value IDs below 512 each have an entry of their
+       own and never chain. A full bank counts the rows that it cannot
+       place in ``UNPLACED``.
+     - ``agg_table_full``: 600 distinct keys, ``UNPLACED`` and the records
+       checked against the model
+     - planned
+   * - R5
+     - The 25-bit count of a group wraps silently when one job has more than
+       2^25 rows of that key.
+     - minor
+     - ``ROWS`` holds at most 2^25 - 1, and a larger value is refused.
+     - ``registers``: a write of 2^25 to ``ROWS`` is refused
+     - planned
+   * - R6
+     - A core reset alone in the middle of traffic leaves up to 128 reads in
+       a controller. The next job reuses their tags, so stale lines are
+       scanned and stale acknowledges end the job early.
+     - blocks
+     - The controllers reset their queues for the block with ``core_rst_n``
+       (integration notes, section Rank controllers), and the testbench's
+       rank models drop what they owe on that reset. The ring side reads the
+       engine's busy through a synchronizer, so an aborted job reads idle.
+     - ``core_reset``: ``core_rst_n`` pulsed with 128 reads outstanding,
+       then a new job at once, checked against the model
+     - planned
+   * - R7
+     - A ring reset alone clears the job registers under a running job. The
+       result address reads 0 and the writes land outside the result
+       buffer. The ring input also cannot refuse a word in the first cycles
+       after the release.
+     - blocks
+     - The job registers have no reset and are written only while the tile
+       is idle, and the start is a level request taken when it rises. The
+       ring ports gained ``ring_in_ready`` and ``ring_out_ready``, and the
+       block holds ``ring_in_ready`` and ``ring_out_valid`` low until every
+       ring node has left reset.
+     - ``ring_reset``: ``ring_rst_n`` pulsed while a tile scans, a monitor
+       failing on any write outside the result range, and a register write
+       in the first ring cycle after the release
+     - planned
+   * - R8
+     - With a single ``irq`` level set by any finish and cleared by one ring
+       write, a job that ends between the host's status read and its clear
+       is lost.
+     - blocks
+     - One pending bit per tile in the core domain, set by that tile's
+       finish and cleared only by a ``CLEAR`` that names it. ``irq`` is the
+       registered OR of the bits.
+     - ``irq_race``: SE finishes between the ``PENDING`` read and the
+       ``CLEAR`` of SW, and ``irq`` stays high
+     - planned
+   * - R9
+     - At 9 or 10 lanes the two-line window cannot hold ``LANES`` values of
+       27 to 31 bits, and more than 256 bits a cycle cannot be read.
+     - minor at 8 lanes
+     - The unpacker emits min(``LANES``, floor(256 / w)) values a cycle,
+       stated in the specification.
+     - ``scan_widths``: the chosen ``LANES`` at widths 1, 17, 31 and 32,
+       checked against the model
+     - planned
+   * - R10
+     - The kit's Liberty gives 4.43 mW a macro (1.345 pJ on each clock
+       edge), three times the 1.5 mW that the power plan allows, and the
+       IR check reads it.
+     - blocks IR
+     - The flow and sign-off read a run-time copy of the macro's Liberty
+       made by ``scripts/scale_macro_liberty.py``, with the clock energies
+       scaled to 1.5 mW at full activity and the timing unchanged. Its
+       figures are marked as estimates.
+     - a one-instance ``report_power`` on the copy, then the tile's power
+       check with ``macro_power_mw`` about 18 mW at full activity. Neither
+       has been run yet.
+     - planned
+   * - R11
+     - One source point per bump at 50 um gives about 3% of drop at the top
+       alone, over the top's share.
+     - blocks
+     - Bumps modelled as 16 um pads at 50 um per rail with the source points
+       spread over each pad, an M8 and M9 mesh, and the 3% shared as 0.5%
+       in the tile and 2.5% at the top.
+     - the top's IR check, ``ir_drop_pct`` per rail. Not run yet.
+     - planned
+   * - R12
+     - Stations clocked from the tile's tap run ahead of the tile's port
+       registers by 110 to 140 ps, because the tile's tree is off the common
+       path. The skew exceeds 100 ps, and hold at FF fails on about 1,060
+       inbound bits.
+     - blocks
+     - Each station's branch is padded to the tile's insertion delay at its
+       port registers, taken from the tile's Liberty at SS and FF and
+       matched within 10 ps at FF.
+     - flat timing at SS and FF with both levels' SPEF: hold from stations
+       to tile input registers, skew across them, hold buffer count. Not run
+       yet.
+     - planned
+   * - R13
+     - The macros' 50 ps input hold (typical view, also used at FF) needs one
+       or two buffers on each of about 960 macro inputs a tile, and scan
+       shift hold then takes over 6% of the cell area against a limit of 8%.
+     - costs margin
+     - The SRAM clocks come from an early branch of the tile's tree, about
+       50 ps ahead of the flops.
+     - the tile's clock tree and hold repair at FF, counting hold buffers on
+       macro inputs and their share of the area. Not run yet.
+     - planned
+   * - R14
+     - With the port bands at the channel end of the tiles, the near tiles'
+       buses pass the keep-out too, and each 20 um lane beside it is at 94
+       to 106% of its capacity.
+     - costs margin
+     - The port bands sit at the end of each tile away from the channel. The
+       near tiles' bands face the crossbar, and only the far tiles' buses
+       pass the keep-out, at about half the lanes' capacity.
+     - the top's trial global route (``flow/top/groute.tcl``) with the tile
+       abstracts and the keep-out, overflow per layer beside the keep-out,
+       recorded under ``runs/``. Not run yet.
+     - planned
+   * - C1
+     - A tile still reads idle just after a ``START``, because the engine's
+       busy reaches the ring only through the synchronizer. A polling host
+       reads the old results, and a register write right behind the
+       ``START`` lands under the running job.
+     - blocks
+     - The ring node's busy flag rises in the ring cycle in which the
+       ``START`` is accepted (unit port description, section Ring node and
+       engine).
+     - ``registers``
+     - planned
+   * - C2
+     - A ``START`` given while the core is in reset is lost, or a request
+       left high across the reset runs the aborted job again.
+     - blocks
+     - ``core_ready`` is synchronized into the ring node and ``START`` is
+       refused while it is 0. The engine takes a request only after it has
+       seen it low after the reset.
+     - ``core_reset``
+     - planned
+   * - C3
+     - A ring reset in the middle of a message leaves the ring out of step
+       with the host from then on, as each node takes the next stray data
+       word for a header.
+     - blocks
+     - A first-word mark on every message (``ring_in_first``,
+       ``ring_out_first``). Words are discarded until a header, and an
+       unfinished message is dropped when a new header arrives.
+     - ``ring_reset``
+     - planned
