@@ -305,7 +305,7 @@ have no reset value and are not changed by either reset.
    * - 2
      - ``S0_ADDR``
      - read, write
-     - first line of stream 0, in 16-byte units; bit 0 is taken as 0
+     - first line of stream 0, in 16-byte units; bit 0 is stored as 0
    * - 3
      - ``S0_FORMAT``
      - read, write
@@ -536,8 +536,9 @@ Where requests meet
    * - case
      - outcome
    * - two ranks answer one tile in the same cycle
-     - both are delivered, one cycle apart, in an order that the block chooses;
-       the later one's ``rkN_rsp_ready`` is low for that cycle
+     - both are taken and delivered one cycle apart, in an order that the
+       block chooses; the later one waits in its rank's input buffer, so that
+       rank's ``rkN_rsp_ready`` falls if a further response arrives behind it
    * - responses or acknowledges out of request order
      - allowed; each is matched by its tag
    * - the same key in consecutive rows, or in both rows of a cycle
@@ -551,6 +552,13 @@ Where requests meet
        finished job's values
    * - two messages to one register
      - applied in the order in which they entered the ring
+   * - a ``PENDING`` read directly behind a ``CLEAR``
+     - may still show the cleared bit, since the clear reaches the
+       ``core_clk`` domain through a synchronizer; a read issued at least
+       eight ``ring_clk`` cycles after the ``CLEAR`` returned shows it cleared
+   * - a ``CLEAR`` of a tile while an earlier ``CLEAR`` of it is still on its
+       way to the ``core_clk`` domain
+     - taken as the same clear; the bit is cleared once
    * - a job finishes in the same cycle as a ``CLEAR`` of its own tile
      - not possible: a job can only finish after a ``START``, which needs
        ``busy`` = 0
