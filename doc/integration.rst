@@ -124,10 +124,10 @@ Test pins
      - 1
      - 1 makes the reset pins drive the logic's resets directly
    * - ``scan_in``
-     - 52
+     - 60
      - chain inputs, 10 per tile and 12 for the spine
    * - ``scan_out``
-     - 52
+     - 60
      - chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` must be tied to 0, and

@@ -203,11 +203,11 @@ Test ports
      - 1 makes the reset pins drive the logic's resets directly, bypassing the synchronizers
    * - ``scan_in``
      - in
-     - 52
+     - 60
      - chain inputs, listed in the specification
    * - ``scan_out``
      - out
-     - 52
+     - 60
      - chain outputs
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in``

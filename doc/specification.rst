@@ -607,28 +607,29 @@ and has at most 1,000 flops, so a load takes at most 10 us at 100 MHz.
    * - ``scan_in``, ``scan_out`` bits
      - chains
      - clock
-   * - 9:0
-     - ``u_tile_sw`` chains 0 to 9
-     - chains 0 to 8 ``core_clk``, chain 9 ``ring_clk``
-   * - 19:10
-     - ``u_tile_se`` chains 0 to 9
+   * - 11:0
+     - ``u_tile_sw`` chains 0 to 11
+     - chains 0 to 10 ``core_clk``, chain 11 ``ring_clk``
+   * - 23:12
+     - ``u_tile_se`` chains 0 to 11
      - as ``u_tile_sw``
-   * - 29:20
-     - ``u_tile_nw`` chains 0 to 9
+   * - 35:24
+     - ``u_tile_nw`` chains 0 to 11
      - as ``u_tile_sw``
-   * - 39:30
-     - ``u_tile_ne`` chains 0 to 9
+   * - 47:36
+     - ``u_tile_ne`` chains 0 to 11
      - as ``u_tile_sw``
-   * - 51:40
+   * - 59:48
      - spine chains 0 to 11
      - chains 0 to 10 ``core_clk``, chain 11 ``ring_clk``
 
 A tile's ring domain (about 620 flops, mostly the job registers) fits in one
-chain, and nine core chains hold up to 9,000 flops. The spine's core domain
-has about 9,000 flops in its rank skid buffers, FIFOs, crossbar output
-registers and stations, about 820 a chain over eleven chains. The tile
-declares its ten scan ports in the RTL, and the chains are stitched after
-placement.
+chain. The first synthesis gave a tile about 9,800 flops, so eleven core
+chains of at most 1,000 flops hold its core domain with room to spare. The
+spine's core domain has about 9,700 flops in its rank skid buffers, FIFOs,
+crossbar output registers and stations, under 900 a chain over eleven chains.
+The tile declares its twelve scan ports in the RTL, and the chains are
+stitched after placement.
 
 SRAM
 ====

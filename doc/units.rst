@@ -83,7 +83,7 @@ spine's stations see a whole cycle on each side.
      - test controls
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10
+     - 12
      - the tile's scan chains; ``scan_out`` is 0 in the RTL
 
 Credits count the entries of the tile's read and write FIFOs in the crossbar.

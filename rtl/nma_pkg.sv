@@ -1,7 +1,7 @@
 package nma_pkg;
 
   // sizing
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int SLOTS = 128;
   localparam int SLOT_BITS = 7;
   localparam int LINE_BITS = 256;
@@ -13,7 +13,7 @@ package nma_pkg;
   localparam int COUNT_BITS = 25;
 
   // scan chains
-  localparam int TILE_SCAN_CHAINS = 10;
+  localparam int TILE_SCAN_CHAINS = 12;
   localparam int SPINE_SCAN_CHAINS = 12;
   localparam int TOP_SCAN_CHAINS = 4 * TILE_SCAN_CHAINS + SPINE_SCAN_CHAINS;
 

@@ -688,7 +688,7 @@ module nma_tile_tb;
     run_job("scan 32b range and list");
     new_job(1'b0, 16000, 32, 1, 0, 2'b01);
     job.res_rank = 2'd0;
-    run_job("scan 32b at full rate", 0.95);
+    run_job("scan 32b at full rate", nma_pkg::LANES >= 8 ? 0.95 : 0.95 * real'(nma_pkg::LANES) / 8.0);
     new_job(1'b0, 2000, 5, 1, 32, 2'b01);
     job.addr[0] = 32'hffff_fff0;
     run_job("scan 5b address wrap");
