@@ -74,6 +74,7 @@
     "files": [
       "model/nma_model_pkg.sv",
       "tb/nma_bench_pkg.sv",
+      "tb/nma_test_pkg.sv",
       "tb/nma_rank_model.sv",
       "tb/nma_rank_monitor.sv",
       "tb/nma_ring_host.sv",

@@ -270,7 +270,9 @@ Framing
 Each node, and the host, takes a message only as three consecutive words that
 begin with a header. A word with ``first`` = 0 that does not continue a
 message is discarded. A header that arrives before the message in progress has
-its three words ends that message, which is then discarded whole. A write
+its three words ends that message, which no node then acts on. Words of it
+that had already passed a node travel on and leave ``ring_out`` as a
+fragment, which the host drops by the same rule. A write
 takes effect only when its last data word has been taken, so a discarded
 message changes no register. This lets the ring find its framing again after
 a ring reset in the middle of a message, at the next header.
@@ -537,8 +539,8 @@ Where requests meet
      - outcome
    * - two ranks answer one tile in the same cycle
      - both are taken and delivered one cycle apart, in an order that the
-       block chooses; the later one waits in its rank's input buffer, so that
-       rank's ``rkN_rsp_ready`` falls if a further response arrives behind it
+       block chooses; the later one waits in its rank's input buffer, and
+       that rank's ``rkN_rsp_ready`` may be low in the next cycle
    * - responses or acknowledges out of request order
      - allowed; each is matched by its tag
    * - the same key in consecutive rows, or in both rows of a cycle
@@ -552,6 +554,9 @@ Where requests meet
        finished job's values
    * - two messages to one register
      - applied in the order in which they entered the ring
+   * - a ``PENDING`` read as ``irq`` rises
+     - may still show the new bit as 0 for a few ``ring_clk`` cycles, since
+       the pending bits reach the ring through a synchronizer
    * - a ``PENDING`` read directly behind a ``CLEAR``
      - may still show the cleared bit, since the clear reaches the
        ``core_clk`` domain through a synchronizer; a read issued at least
