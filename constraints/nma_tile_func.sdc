@@ -1,0 +1,100 @@
+# nma_tile, functional mode (ps, fF)
+
+# clocks
+create_clock -name core_clk -period 1250 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its own delays get 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Test controls are held low in functional use, so scan muxes and clock-gate
+# test enables are timed on their functional inputs only.
+set_case_analysis 0 [get_ports scan_en]
+# test_mode is held low in functional use (no load inside the tile yet).
+set_case_analysis 0 [get_ports test_mode]
+
+# Drivers and loads. The clock ports get no driving cell, so that the timing
+# views written from this file leave the driver to the top.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 6 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# core_clk: spine stations
+# Each core port meets a station flop in the spine next to the tile, and the
+# tile registers the port on its own side. Outside at SS: station clock to
+# output about 60, wire of up to 30 um with one buffer about 80, and the
+# station branch matched to the tile's insertion within about 30, so 170 of
+# the 500 given. Inside: 1250 - 500 - 35 = 715 for one buffer and the wire to
+# the port register. Hold: the station's clock to output at FF (about 25)
+# less 10 of branch mismatch gives 15 in; its hold time plus the mismatch,
+# less the wire, gives -15 out.
+set core_inputs [get_ports {rd_credit wr_credit rsp_valid rsp_slot rsp_data wack_count}]
+set core_outputs [get_ports {rd_req_* wr_req_* job_done}]
+set_input_delay {*}$core_outside -max 500 $core_inputs
+set_input_delay {*}$core_outside -min 15 $core_inputs
+set_output_delay {*}$core_outside -max 500 $core_outputs
+set_output_delay {*}$core_outside -min -15 $core_outputs
+
+# core_clk: reset
+# The spine's last reset pipeline flop sits at the tile, and the reset fans
+# out to every core flop inside, so the inside gets the larger share.
+set_input_delay {*}$core_outside -max 300 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 15 [get_ports core_rst_n]
+
+# ring_clk: neighbouring ring nodes
+# Ring ports come from and go to the registers of the next node (another
+# tile, or the ring master at the north end of the spine, up to about 150 um
+# away). Half the period is given to the outside, as for the top's ring pins.
+# tile_id is tied at the top and reaches the ring node only.
+set ring_inputs [get_ports {ring_in_valid ring_in_first ring_in_data ring_out_ready tile_id}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_first ring_out_data}]
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 15 $ring_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min -15 $ring_outputs
+
+# ring_clk: reset
+set_input_delay {*}$ring_outside -max 1000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_outside -min 15 [get_ports ring_rst_n]
+
+# test ports
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_in]
+set_input_delay {*}$core_outside -min 15 [get_ports scan_in]
+set_output_delay {*}$core_outside -max 2000 [get_ports scan_out]
+set_output_delay {*}$core_outside -min -15 [get_ports scan_out]
+
+# crossings between ring_clk and core_clk
+# Each synchronizer's first stage may go metastable by design. The bound of
+# one core_clk period keeps the crossing wire short, and hold across the
+# asynchronous clocks means nothing.
+set synchronizer_inputs [get_cells {*_sync.stage1*}]
+set_max_delay 1250 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs
+
+# The job registers are copied on core_clk only after the start request has
+# come through a synchronizer, and they do not change while the job runs, so
+# the copy is bounded by one core_clk period and needs no hold.
+set job_copies [get_cells {u_job_control.kind* u_job_control.rows* u_job_control.s0_* u_job_control.s1_* u_job_control.res_* u_job_control.pred_*}]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to $job_copies
+set_false_path -hold -from [get_clocks ring_clk] -to $job_copies
+
+# The ring node copies the result counts once the synchronized core_busy has
+# fallen, and they are held from then on, so the same bound applies.
+set result_registers [get_cells {u_job_control.result_*}]
+set_max_delay 1250 -ignore_clock_latency -from $result_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $result_registers -to [get_clocks ring_clk]

@@ -1,0 +1,18 @@
+# nma_tile views for the top: the LEF abstract, or Liberty at one corner
+
+source [file dirname [info script]]/../common/openroad.tcl
+
+read_db $::env(TILE_DIR)/5_place.odb
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(TILE_DIR)/nma_tile.lef
+} else {
+  # One corner a session: with several loaded, every view would get the slow
+  # corner's clock to output. The SDC sets no driving cell on the clocks, so
+  # the arcs leave the clock driver to the top.
+  read_sdc $::env(SDC)
+  source [file dirname [info script]]/../common/rc.tcl
+  estimate_parasitics -placement
+  write_timing_model -library_name nma_tile_$corner -cell_name nma_tile \
+    $::env(TILE_DIR)/nma_tile_$corner.lib
+}
