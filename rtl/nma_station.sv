@@ -71,11 +71,16 @@ module nma_station (
   end
 
   // read request
+  // Reads are 32-byte lines, so address bit 0 is always 0. It is not
+  // registered, since the tile drives it as a constant that the spine's
+  // synthesis cannot see.
   always_ff @(posedge clk) begin
     spine_rd_req_rank <= tile_rd_req_rank;
-    spine_rd_req_addr <= tile_rd_req_addr;
+    spine_rd_req_addr[31:1] <= tile_rd_req_addr[31:1];
     spine_rd_req_slot <= tile_rd_req_slot;
   end
+
+  assign spine_rd_req_addr[0] = 1'b0;
 
   // write request and response, loaded only with a valid beat
   nma_clock_gate u_write_gate (
