@@ -94,7 +94,7 @@ $(TILE_DIR)/nma_tile.lef: $(TILE_DIR)/5_place.odb $(STAMP_DIR)/tile-abstract.sum
 $(TILE_DIR)/nma_tile_%.lib: $(TILE_DIR)/5_place.odb $(STAMP_DIR)/tile-abstract.sum | $(RUNTIME_LIBS)
 	$(TILE_ENV) VIEW=lib CORNER=$* $(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/abstract_$*.log
 
-tile-abstract: $(TILE_DIR)/nma_tile.lef $(TILE_DIR)/nma_tile_SS.lib $(TILE_DIR)/nma_tile_FF.lib
+tile-abstract: $(TILE_DIR)/nma_tile.lef $(TILE_DIR)/nma_tile_SS.lib $(TILE_DIR)/nma_tile_TT.lib $(TILE_DIR)/nma_tile_FF.lib
 
 # Layout picture of the placed tile (Qt draws off screen)
 tile-picture: $(TILE_DIR)/5_place.odb
@@ -115,3 +115,4 @@ clean-tile:
 .PHONY: libs synth-tile synth-top tile-floorplan tile-global-place tile-place tile-abstract tile-picture ci-tile clean-tile FORCE
 
 -include flow/top.mk
+-include flow/tile_back.mk

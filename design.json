@@ -105,8 +105,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/nma_top_func.sdc",
-      "constraints/nma_top_shift.sdc"
+      "constraints/nma_top_func.sdc"
     ]
   },
   "goal": {

@@ -26,9 +26,13 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode is held high throughout test (no load inside the tile yet).
 set_case_analysis 1 [get_ports test_mode]
 
-# Drivers and loads. The clock ports get no driving cell, so that the timing
-# views written from this file leave the driver to the top.
+# Drivers and loads. The spine drives the clock pins too, but the tile's
+# timing views are written with TIMING_VIEW set and no driver on the clocks,
+# since the view would otherwise count that driver into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 set_load 6 [all_outputs]
 
 source /opt/signoff/sdc.tcl

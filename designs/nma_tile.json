@@ -95,8 +95,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/nma_tile_func.sdc",
-      "constraints/nma_tile_shift.sdc"
+      "constraints/nma_tile_func.sdc"
     ]
   },
   "goal": {

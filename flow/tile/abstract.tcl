@@ -8,8 +8,9 @@ if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(TILE_DIR)/nma_tile.lef
 } else {
   # One corner a session: with several loaded, every view would get the slow
-  # corner's clock to output. The SDC sets no driving cell on the clocks, so
-  # the arcs leave the clock driver to the top.
+  # corner's clock to output. TIMING_VIEW keeps the driving cell off the
+  # clocks, so the arcs leave the clock driver to the top.
+  set ::env(TIMING_VIEW) 1
   read_sdc $::env(SDC)
   source [file dirname [info script]]/../common/rc.tcl
   estimate_parasitics -placement
