@@ -61,6 +61,8 @@ synth-tile: $(SYNTH_DIR)/nma_tile.v
 synth-top: $(SYNTH_DIR)/nma_top.v
 
 # Tile flow
+# The tile routes on M1 to M5 only, so that the top keeps M6 and M7 over it.
+export TILE_MAX_LAYER := M5
 TILE_SDC := constraints/nma_tile_func.sdc
 TILE_ENV = DESIGN=nma_tile TILE_DIR=$(TILE_DIR) LIB_DIR=$(LIB_DIR) SDC=$(TILE_SDC) \
   NETLIST=$(SYNTH_DIR)/nma_tile.v
@@ -112,7 +114,17 @@ ci-tile: $(TILE_DIR)/4_global_place.odb | $(RUNTIME_LIBS)
 clean-tile:
 	rm -rf $(TILE_DIR) $(STAMP_DIR)/tile-*
 
-.PHONY: libs synth-tile synth-top tile-floorplan tile-global-place tile-place tile-abstract tile-picture ci-tile clean-tile FORCE
+# CI: the bench and its mutants, the tile through placement with its views,
+# the early sign-off of both levels, and the tile's floorplan check
+SIGNOFF_OUT := $(BUILD)/signoff
+ci:
+	signoff run signoff/nma_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) ci-tile tile-place tile-abstract synth-top
+	signoff run signoff/nma_tile.toml --early $(TILE_DIR)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_tile
+	signoff run signoff/nma_top.toml --early $(SYNTH_DIR)/nma_top.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_top
+	$(MAKE) check-floorplan-tile
+
+.PHONY: libs synth-tile synth-top tile-floorplan tile-global-place tile-place tile-abstract tile-picture ci-tile clean-tile ci FORCE
 
 -include flow/top.mk
 -include flow/tile_back.mk

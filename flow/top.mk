@@ -77,10 +77,10 @@ top-place: $(TOP_DIR)/3_place.odb
 top-groute: $(TOP_DIR)/4_groute.odb
 
 # floorplan checks
-# The tile is judged as CI places it, the top after its placement.
+# The tile and the top are judged after placement with repair.
 CHECK_FLOORPLAN := $(OPENROAD:-exit=) -python scripts/check_floorplan.py
 
-check-floorplan-tile: $(TILE_DIR)/4_global_place.odb
+check-floorplan-tile: $(TILE_DIR)/5_place.odb
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_FLOORPLAN) --level tile --odb $< $(foreach file,Makefile $(wildcard flow/tile*.mk),--settings $(file)) \
 	  2>&1 | tee $(CHECK_DIR)/tile.rpt

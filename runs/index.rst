@@ -1,0 +1,52 @@
+=============
+Table of runs
+=============
+
+Each row is a run that decided something, with its record beside this page.
+Slacks are at SS with placement parasitics and ideal clocks unless the record
+says otherwise, and every figure that rests on the SRAM's typical-only view or
+on a tile view written from placement is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - route overflow
+     - DRC
+     - area
+   * - Sizing
+     - synthesis, both levels
+     -
+     -
+     -
+     -
+     -
+     - tile 11,744 um2 with macros; spine 4,508 um2
+   * - Tile placement, run 1
+     - tile placement with repair
+     - +40.1
+     - 0
+     - +5.6 (ideal clocks)
+     - not routed
+     - not run
+     - 12,469 um2 of instances, 53% utilization
+   * - Top: first placement and trial global route
+     - top trial global route
+     - +90.6
+     - 0
+     - -16 (not repaired)
+     - 146
+     - not run
+     - die 367.6 x 354.2 um
+   * - Bench and mutants, round 1
+     - function checks on the RTL
+     -
+     -
+     -
+     -
+     -
+     - bench 11 of 11 runs pass; mutants 20 of 30 and 15 of 20

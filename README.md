@@ -1,0 +1,88 @@
+# ZigzagHeron-NMA
+
+ZigzagHeron-NMA is the near-memory scan and aggregation subsystem of a DDR5 DIMM
+buffer chip, in ASAP7 at 800 MHz. In acceleration mode it owns the module's four
+ranks through four rank ports. Four identical hardened tiles (`nma_tile`, 12
+SRAMs each) scan bit-packed value-ID columns, test each value against a range or
+an in-list, and either write a result bit vector or aggregate the qualifying rows
+into a group-by table. The spine between them holds the rank crossbar, the
+pipeline stations and the ring master through which a host loads each tile's
+job registers.
+
+<img src="runs/top_placement.png" width="320" alt="placed top: four tiles around the spine, the keep-out south of center">
+
+The design is not signed off. It has been taken through placement at both
+levels. Clock trees, routing, GDS and the full sign-off runs are the next work.
+
+## Targets and results
+
+| target | required | measured | run |
+|---|---|---|---|
+| scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload`, sign-off run "Bench and coverage" |
+| aggregate rows a cycle, 64 groups | at least 1.98 | 1.99 | same |
+| aggregate rows a cycle, one key | at least 1.98 | 1.99 | same |
+| compare lanes | 6 to 10, nearest 120,000 cells | 6 | "Sizing" |
+| cells, four tiles and spine | about 120,000 (estimate) | 299,000 at first synthesis | "Sizing" (open) |
+| tile setup at SS, placed | WNS no worse than -0.063 ns | +0.040 ns | "Tile placement, run 1" |
+| top setup at SS, placed | WNS no worse than -0.063 ns | +0.091 ns (tile views from placement) | "Top: first placement and trial global route" |
+| tile utilization | 53% | 53% | "Tile placement, run 1" |
+| channels between tiles | at most 12 um | 10.8 um | "Top: first placement and trial global route" |
+| keep-out, 20 x 20 um on M1 to M7 | intact | no cell inside; routing not yet run | same |
+| top trial global route | no overflow | 146 overflowed edges, none beside the keep-out | same (open) |
+| macro power for the IR check | 1.5 mW a macro | 1.500 mW (estimate, typical view) | same |
+| SLVT share | at most 25% of cells | 0% (tile, placed) | "Tile placement, run 1" |
+| tap spread, insertion, skew, hold, hold buffers, IR drop | see the specification | not run yet | |
+
+Every figure names the run record under `runs/` that made it. The table of runs
+is `runs/index.rst`.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's function checks on the RTL (`lock`, `design`,
+`bench` and `mutants`), takes the tile through placement and writes its views,
+runs `signoff run --early` on both levels, and checks the placed tile against
+the floorplan targets (`scripts/check_floorplan.py`). Other targets:
+
+| target | what it builds |
+|---|---|
+| `make synth-tile synth-top` | the synthesized netlists under `build/synth/` |
+| `make tile-place` | the tile through floorplan, scan flops, grid, global placement and placement |
+| `make tile-abstract` | the placed tile's LEF and its Liberty at SS, TT and FF |
+| `make macro-lib` | the run-time copy of the SRAM's Liberty at 1.5 mW a macro |
+| `make top-place top-groute` | the top through placement and a trial global route |
+| `make check-floorplan` | the floorplan checks of both levels |
+
+Unit benches run with `tests/unit/run_*.sh`, and the top-level bench alone with
+`tests/run_bench.sh`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the sign-off; only its
+SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD and
+OpenSTA, Verilator, KLayout, Python 3 and the OpenROAD flow's ASAP7 platform
+under `$FLOW_HOME`. Build results go under `build/`.
+
+## Documents
+
+- `doc/specification.rst`: the design, floorplan, clocking and power plan
+- `doc/interface.rst`: every port and register, and what happens where requests meet
+- `doc/units.rst`: the ports between units
+- `doc/integration.rst`: what chip integration must provide
+- `doc/design_review.rst`: the review findings and the test or run that covers each
+
+## Open
+
+- The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
+  and the top's (367.6 x 354.2 um) follow from it.
+- The mutation check catches 20 of 30 mutants in its general draw against 26
+  required (control draw 15 of 20, passing); better tests are under way.
+- The top's trial route has 146 overflowed edges where the spine meets the
+  south strip.
+- No clock tree, routing, GDS, extraction, IR drop or full sign-off run yet,
+  and no scan chains stitched.
+
+The list of open sign-off items is `signoff/pending`.
