@@ -35,7 +35,7 @@ check has passed and planned until then.
        slots per stream in place of a shared free list.
      - ``agg_widths``: key/measure widths 1/32, 32/1, 8/32 and 17/32 under
        the watchdog, checked against the model
-     - planned
+     - covered
    * - R2
      - Two busy keys in one bank, arriving as pairs, give that bank two
        updates a cycle and cut the rate to 1.33 rows a cycle. Four groups
@@ -45,7 +45,7 @@ check has passed and planned until then.
        adds an update into a waiting one with the same key.
      - ``agg_shared_bank`` with 2 and 4 groups in one bank, and ``workload``
        with ``agg_rows_per_cycle`` at least 1.98
-     - planned
+     - covered
    * - R3
      - A tile cannot scan 8 values a cycle at 31 and 32 bits when reads,
        result writes and acknowledges share one request port and one
@@ -56,8 +56,8 @@ check has passed and planned until then.
        rate with all four tiles busy is claimed up to 30 bits only
        (specification, section Throughput).
      - ``scan_wide``: a 32-bit column on one tile with its result on another
-       rank, ``scan_values_per_cycle`` = 8
-     - planned
+       rank, ``scan_wide_values_per_cycle`` equal to ``LANES`` within 1%
+     - covered
    * - R4
      - With hashed placement, chain walks take the aggregate rate under 2
        rows a cycle once the banks are half full: 1.65 on average at 384
@@ -68,14 +68,14 @@ check has passed and planned until then.
        place in ``UNPLACED``.
      - ``agg_table_full``: 600 distinct keys, ``UNPLACED`` and the records
        checked against the model
-     - planned
+     - covered
    * - R5
      - The 25-bit count of a group wraps silently when one job has more than
        2^25 rows of that key.
      - minor
      - ``ROWS`` holds at most 2^25 - 1, and a larger value is refused.
      - ``registers``: a write of 2^25 to ``ROWS`` is refused
-     - planned
+     - covered
    * - R6
      - A core reset alone in the middle of traffic leaves up to 128 reads in
        a controller. The next job reuses their tags, so stale lines are
@@ -87,7 +87,7 @@ check has passed and planned until then.
        engine's busy through a synchronizer, so an aborted job reads idle.
      - ``core_reset``: ``core_rst_n`` pulsed with 128 reads outstanding,
        then a new job at once, checked against the model
-     - planned
+     - covered
    * - R7
      - A ring reset alone clears the job registers under a running job. The
        result address reads 0 and the writes land outside the result
@@ -102,7 +102,7 @@ check has passed and planned until then.
      - ``ring_reset``: ``ring_rst_n`` pulsed while a tile scans, a monitor
        failing on any write outside the result range, and a register write
        in the first ring cycle after the release
-     - planned
+     - covered
    * - R8
      - With a single ``irq`` level set by any finish and cleared by one ring
        write, a job that ends between the host's status read and its clear
@@ -113,7 +113,7 @@ check has passed and planned until then.
        registered OR of the bits.
      - ``irq_race``: SE finishes between the ``PENDING`` read and the
        ``CLEAR`` of SW, and ``irq`` stays high
-     - planned
+     - covered
    * - R9
      - At 9 or 10 lanes the two-line window cannot hold ``LANES`` values of
        27 to 31 bits, and more than 256 bits a cycle cannot be read.
@@ -122,7 +122,7 @@ check has passed and planned until then.
        stated in the specification.
      - ``scan_widths``: the chosen ``LANES`` at widths 1, 17, 31 and 32,
        checked against the model
-     - planned
+     - covered
    * - R10
      - The kit's Liberty gives 4.43 mW a macro (1.345 pJ on each clock
        edge), three times the 1.5 mW that the power plan allows, and the
@@ -135,7 +135,7 @@ check has passed and planned until then.
      - a one-instance ``report_power`` on the copy, then the tile's power
        check with ``macro_power_mw`` about 18 mW at full activity. Neither
        has been run yet.
-     - planned
+     - partly covered: the copy reads 1.500 mW a macro; the tile power check is planned
    * - R11
      - One source point per bump at 50 um gives about 3% of drop at the top
        alone, over the top's share.
@@ -179,7 +179,7 @@ check has passed and planned until then.
      - the top's trial global route (``flow/top/groute.tcl``) with the tile
        abstracts and the keep-out, overflow per layer beside the keep-out,
        recorded under ``runs/``. Not run yet.
-     - planned
+     - covered at placement: lanes 44% and 41% used (run record "Top: first placement and trial global route")
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host
@@ -190,7 +190,7 @@ check has passed and planned until then.
        ``START`` is accepted (unit port description, section Ring node and
        engine).
      - ``registers``
-     - planned
+     - covered
    * - C2
      - A ``START`` given while the core is in reset is lost, or a request
        left high across the reset runs the aborted job again.
@@ -199,7 +199,7 @@ check has passed and planned until then.
        refused while it is 0. The engine takes a request only after it has
        seen it low after the reset.
      - ``core_reset``
-     - planned
+     - covered
    * - C3
      - A ring reset in the middle of a message leaves the ring out of step
        with the host from then on, as each node takes the next stray data
@@ -209,4 +209,4 @@ check has passed and planned until then.
        ``ring_out_first``). Words are discarded until a header, and an
        unfinished message is dropped when a new header arrives.
      - ``ring_reset``
-     - planned
+     - covered

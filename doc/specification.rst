@@ -10,7 +10,7 @@ predicate, and either write one result bit per row or add the qualifying rows
 into a group-by table. A spine between the tiles holds the rank crossbar and
 the ring master, through which a host loads each tile's job registers. The
 kit is ASAP7, ``core_clk`` runs at 800 MHz (1.25 ns), and the block has about
-120,000 cells and 48 SRAM macros.
+300,000 cells and 48 SRAM macros in 367.632 x 354.240 um.
 
 Everything that can be seen at the block's ports and registers is in the
 interface description, and the ports between the units inside a tile and
@@ -28,8 +28,8 @@ A scan job reads one column (stream 0), tests each value against a range
 (``LO`` to ``HI``), an in-list of eight constants, or both, and writes a bit
 vector with a 1 for each qualifying row. For example, a column of one million
 17-bit values occupies ceil(17,000,000 / 256) = 66,407 lines of 32 bytes, and
-its bit vector is 7,813 writes of 16 bytes. At eight values a cycle the tile
-scans it in 125,000 cycles (156 us).
+its bit vector is 7,813 writes of 16 bytes. At six values a cycle the tile
+scans it in 166,667 cycles (208 us).
 
 An aggregate job reads a key column (stream 0) and a measure column
 (stream 1), applies the predicate to the key, and keeps a row count and a
@@ -85,7 +85,7 @@ leave through the write port.
      - cuts the packed values out of the lines, three pipeline stages
      -
    * - compare lanes
-     - ``LANES`` lanes, each testing one value a cycle
+     - ``LANES`` lanes (six), each testing one value a cycle
      -
    * - bit-vector writer
      - packs the result bits into 128-bit words with byte masks
@@ -138,13 +138,14 @@ Unpacker
 ~~~~~~~~
 
 The unpacker keeps a window of two lines per stream and emits
-min(``LANES``, floor(256 / w)) values a cycle. With w = 17 and eight lanes
-that is 8 values, 136 bits a cycle. The window is needed because a run of
+min(``LANES``, floor(256 / w)) values a cycle. With w = 17 and six lanes
+that is 6 values, 102 bits a cycle. The window is needed because a run of
 values starts anywhere in a line and may end in the next one. The largest
 start offset is 255 bits and the largest run is 256 bits, so 512 bits always
-suffice. The cap at floor(256 / w) values applies to wide values with nine or
-ten lanes (ten 27-bit values would be 270 bits) and keeps the read rate at one
-line a cycle at most (design review R9).
+suffice. The cap at floor(256 / w) values keeps the read rate at one line a
+cycle at most (design review R9). At six lanes it never applies, because six
+32-bit values are only 192 bits. It would apply to wide values with nine or
+ten lanes (ten 27-bit values would be 270 bits).
 
 There are three stages. Stage 1 reads the next line from the line buffer into
 the window when the current line is used up. Stage 2 shifts the window right
@@ -166,7 +167,8 @@ qualifying rows for ``QUALIFIED``.
 In a scan job the bit-vector writer collects the result bits of each cycle,
 starting at bit ``8 * RES_FORMAT[3:0]`` of the first word, and hands out a
 128-bit word with its byte mask whenever a word is full or the last row is
-done. At eight lanes a word fills in 16 cycles.
+done. At six lanes a word fills in 128 / 6 = 21.3 cycles, three words every
+64 cycles.
 
 Aggregator
 ~~~~~~~~~~
@@ -190,11 +192,16 @@ bits) and a chain link (7 bits) in one 64-bit word, and the second holds the
 64-bit sum. The valid bits of the 128 entries are flops, so that ``clear``
 empties the table in one cycle.
 
-A queue in front of each bank holds the updates that wait for it. An update
-for a key that is already waiting in the queue is added into that entry
-instead of taking a new one. Two rows with the same key in one cycle are
-combined before they enter. This keeps a bank at two rows a cycle even when
-two or three busy keys share it (design review R2).
+A queue of six entries in front of each bank holds the updates that wait for
+it. Each entry holds one key with the number of rows gathered for it (5 bits)
+and their partial sum (37 bits). An update for a key that is already waiting
+in the queue is added into that entry instead of taking a new one, and two
+rows with the same key in one cycle are combined before they enter. An entry
+takes up to 31 rows. Once it holds 30 or more it is closed, and the next
+update for its key takes a new entry, so the row count cannot wrap. The head
+entry, which the bank is reading, is never added into. This keeps a bank at
+two rows a cycle even when two or three busy keys share it (design review
+R2).
 
 A bank update runs in three stages:
 
@@ -220,27 +227,33 @@ it sits beside the sum macro. A bank accepts an update every cycle, including
 one to the key that it updated in the cycle before.
 
 When the entry at the home index holds another key, the bank follows the
-chain links within the bank (coalesced chaining). A new key that finds no
-match takes the highest free entry and is linked to the end of the chain. A
-link to the entry itself ends a chain. A chain walk or an insert stalls only
+chain links within the bank (coalesced chaining). A new key takes its home
+entry if that is free. Otherwise, once the chain has no match, it takes the
+highest free entry of the bank and is linked to the end of the chain. A link
+to the entry itself ends a chain. A chain walk or an insert stalls only
 that bank, whose queue then fills while the other banks go on.
 
 When a bank holds 128 keys, a qualifying row with a new key for that bank is
 counted in ``UNPLACED`` and otherwise dropped. Rows whose key is already
 placed still count.
 
-After the last row the aggregator flushes the table. It walks the valid
-entries of each bank and hands out one 128-bit record per entry in the format
-of the interface description (section Aggregate job). ``GROUPS`` gives their
-number.
+After the last row the aggregator flushes the table. It waits until the
+queues and the bank pipelines have drained, then walks the banks in turn,
+bank 0 first and the highest valid entry of each bank first, and hands out
+one 128-bit record per entry in the format of the interface description
+(section Aggregate job). ``GROUPS`` gives their number. Only one entry read is
+in flight at a time, so the record buffer always has room, and at most one
+record leaves every 4 cycles. A full table of 512 records therefore takes
+about 2,050 cycles.
 
 Ring node and job control
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node holds the job registers in ``ring_clk`` flops without a reset.
-Job control, on ``core_clk``, copies them when a job starts, runs the job, and
-publishes ``core_busy``, ``core_ready`` and the result counts. The handshake
-between the two is described under `Start handshake`_.
+The ring node holds the job registers in ``ring_clk`` flops without a reset,
+behind its ring stage (`Ring protocol`_). Job control, on ``core_clk``, copies
+them when a job starts, runs the job, and publishes ``core_busy``,
+``core_ready`` and the result counts. The handshake between the two is
+described under `Start handshake`_.
 
 Spine
 -----
@@ -271,7 +284,7 @@ The spine sits between the tile columns and holds everything that is shared.
        sends the count to the tile
    * - stations
      - one register stage on each signal between the crossbar and a tile,
-       placed next to the tile's port band
+       placed in a strip 15 um deep along the tile's port band
    * - ring master
      - the master's registers (``PENDING``, ``CLEAR``, ``ID``) at both ends
        of the ring, at the north end of the spine
@@ -349,26 +362,26 @@ Throughput
 Scan jobs
 ---------
 
-A tile scans min(``LANES``, floor(256 / w)) values a cycle, which at eight
-lanes is 8 values for any width from 1 to 32 bits. A tile then needs
-8 w / 256 = w / 32 lines a cycle from its rank, and writes one result word
-in 16 cycles to the rank named in ``RES_FORMAT``.
+A tile scans min(``LANES``, floor(256 / w)) values a cycle. At six lanes that
+is 6 values for every width from 1 to 32 bits, because floor(256 / 32) = 8.
+A tile then needs 6 w / 256 lines a cycle from its rank, at most
+6 x 32 = 192 bits (0.75 lines) a cycle, and writes one result word every
+128 / 6 = 21.3 cycles to the rank named in ``RES_FORMAT``.
 
 Each rank port takes one request a cycle, read or write. With all four tiles
 busy, each reading from a different rank and writing its results to another,
-a rank carries w / 32 reads and 1/16 writes a cycle. That fits while
-w / 32 + 1/16 <= 1, that is up to w = 30 bits (8 x 30 = 240 bits of reads
-plus a result write every 16 cycles). At 31 and 32 bits the full rate holds
-for one tile whose result goes to a rank that it does not read (design review
-R3).
+a rank carries 6 w / 256 reads and 6 / 128 writes a cycle. That fits while
+6 w / 256 + 6 / 128 <= 1, that is up to w = 40 bits, so the four tiles' full
+rate holds at every width from 1 to 32 bits. At 32 bits a rank is 0.75 +
+0.05 = 80% busy (design review R3).
 
 Aggregate jobs
 --------------
 
 The unpacker serves the key and measure streams on alternate cycles, so it
-delivers ``LANES`` / 2 rows a cycle (4 at eight lanes). The aggregator takes
-2 qualifying rows a cycle, which bounds the job at 2 rows a cycle. At 32-bit
-keys and measures that is 0.25 lines a cycle per stream.
+delivers ``LANES`` / 2 = 3 rows a cycle. The aggregator takes 2 qualifying
+rows a cycle, which bounds the job at 2 rows a cycle. At 32-bit keys and
+measures that is 0.25 lines a cycle per stream.
 
 How the testbench measures it
 -----------------------------
@@ -408,12 +421,29 @@ Ring protocol
 
 The ring carries three-word messages (a header and a 32-bit value in two
 words) through the ring master and the four tile nodes in the order
-``ring_in``, master, NW, SW, SE, NE, master, ``ring_out``, one register stage
-per node and valid/ready flow control between them. The addressed node
-carries out the request and marks the header as done, and the others pass it
-on. Loading a whole job takes 20 messages, 60 words, which at one word a cycle
-is 240 ns. The message format is in the interface description (section Ring
-protocol).
+``ring_in``, master, NW, SW, SE, NE, master, ``ring_out``, with valid/ready
+flow control between them. Each node is a ring stage, a word buffer of three
+entries with a registered ready, and a word that passes a node takes one
+cycle. The master's output stage only applies the framing rule and has two
+entries. The addressed node carries out the request and marks the header as
+done, and the others pass it on. The message format is in the interface
+description (section Ring protocol).
+
+A read is decided at its header. The node takes a copy of the register there
+and puts it into the two data words as they pass. A write can only be decided
+at its last word, because a ``ROWS`` value with any of bits 31:25 set is
+refused and those bits come in the last word. The node therefore holds the
+header of a write addressed to it until the last data word is in, sets
+``refused`` if the write is refused, and then lets the header go. The header
+and its two data words must fit behind one another, which is why a stage has
+three entries. A held header whose message is cut short by a new header is
+let go without a decision, and the host drops the fragment by the framing
+rule.
+
+Holding the header costs the addressed node one cycle per write, so writes to
+one tile pass at three words in four cycles while other traffic passes at a
+word a cycle. Loading a whole job takes 20 messages, 60 words, in about 80
+``ring_clk`` cycles (320 ns).
 
 Each word carries a ``first`` mark, set on the header. A node takes a
 message only as three consecutive words that begin with a header. It drops
@@ -572,8 +602,10 @@ the first cycle in which it sees the request, and raises the acknowledge one
 cycle later, so each request clears the bit once. A job that finishes in that
 cycle wins. The master drops the request when it sees the acknowledge, and
 the core drops the acknowledge when it sees the request low. A ``CLEAR`` that
-arrives while the request is still up is covered by it, and one that arrives
-while the acknowledge is still up waits until the handshake ends.
+arrives while the tile's handshake is still running (the request up, or the
+acknowledge not yet seen low) is absorbed, because the bit has been cleared
+or is about to be. Starting a second handshake could clear a completion that
+came after the first ``CLEAR``.
 
 Note that ``PENDING`` reads the synchronized bits. A ``PENDING`` read sent
 right behind a ``CLEAR`` can still return the bit as set, for about six
@@ -653,61 +685,76 @@ Floorplan
 Tile floorplan
 --------------
 
-The tile is a near-square of about 120 x 120 um at 53% utilization (cells,
-tap cells and macros over the core area). Its width is a multiple of
-0.432 um, the least common multiple of the 0.054 um site and the 0.036 and
-0.048 um pitches of M1 to M5. Its height is a multiple of 2.16 um, which is
-eight rows of 0.27 um and a whole number of M2 to M5 pitches. The even row
-count keeps the row orientation of the MX and R180 copies, and the track
-offsets of the pin layers are chosen so that a pin on a track of the R0 copy
-is on a track of each mirrored copy. The planned area gives an outline of
-120.096 x 120.96 um (278 x 0.432 by 56 x 2.16). The final outline is set from
-the first synthesis.
+The tile is 153.792 x 155.520 um (356 x 0.432 by 72 x 2.16) and is placed
+at 53% utilization (cells, tap cells and macros over the core area). Its width
+is a multiple of 0.432 um, the least common multiple of the 0.054 um site and
+the 0.036 and 0.048 um pitches of M1 to M5. Its height is a multiple of
+2.16 um, which is eight rows of 0.27 um and a whole number of M2 to M5
+pitches. The even row count keeps the row orientation of the MX and R180
+copies, and the track offsets of the pin layers are chosen so that a pin on a
+track of the R0 copy is on a track of each mirrored copy. The outline is
+derived from the synthesized netlist under `Tile area`_. The core is inset by
+0.864 um at the sides and 1.08 um at the bottom and top, so it is
+152.064 x 153.36 um.
 
-In the tile's view (R0, the south-west copy) the spine is to the east and
-the channel to the north. The placement follows the data flow:
+In the tile's view (R0, the south-west copy) the spine is to the east and the
+channel to the north. The floorplan places the macros and the pins, and the
+placer puts the logic between them:
 
 .. code-block:: text
 
             north: channel to the NW tile
-      +------------------------------------------------+
-      |  aggregator queues    |  unpacker and          |
-      |  and flush            |  compare lanes         |
-      |                       |                        |
-      |  [K][S]     [K][S]    |  row pairing           |
-      |   bank 2     bank 3   |                        * core_clk
-      |                       |  ring node and         |
-      |                       |  job control     +-----+
-      |  [K][S]     [K][S]    |                  |     |
-      |   bank 0     bank 1   |  line buffer     | port|
-      |                       |  [L][L][L][L]    | band|
-      |                       |  request gen,    |     |
-      |                       |  writers         |     |
-      +------------------------------------------------+
-      west                                   east: spine
+      +--------------------------------------------------+
+      |                                                  |
+      |                                                  | ring and
+      |     +------+    +------+                         | test pins
+      |     |K    S|    |K    S|                         |
+      |     |bank 2|    |bank 3|                         |
+      |     +------+    +------+                         |
+      |                             +--+          +--+   * core_clk, ring_clk
+      |     +------+    +------+    |L |          | L|   |
+      |     |K    S|    |K    S|    |  | unpacker |  |   |
+      |     |bank 0|    |bank 1|    +--+          +--+   | port
+      |     +------+    +------+    +--+          +--+   | band
+      |                             |L |          | L|   |
+      |                             |  |          |  |   |
+      +--------------------------------------------------+
+      west                                     east: spine
 
-The ports sit in a band at the south end of the east edge. The tile has 557
-signal pins (306 in, 251 out), of which the response, request, credit,
-acknowledge and ``job_done`` ports take 491. At one pin every two M4 tracks
-(0.096 um) the band is about 54 um long, the south half of the edge. The
-``core_clk`` pin sits in the middle of the east edge, just north of the band.
+The twelve macros stand in six columns, which leave 152.064 - 6 x 8.36 =
+101.9 um of the width to the strips between them. The five strips share it,
+the one between the line-buffer columns taking a third more than the others,
+so a strip is 101.9 / 5.33 = 19.1 um wide and the middle one 25.4 um.
+
+The four banks fill the west half in two columns of two. Each bank's key
+macro (K, pins west) and sum macro (S, pins east) stand back to back, with the
+bank logic on both pin edges, so the add-and-select loop closes beside the
+sum macro. The bank rows start at y = 29.7 and 92.1 um, which splits the
+86.2 um of height that the macros leave into three gaps of 28.7 um.
+
+The line buffer's four macros stand in two columns in the east half, from
+the south edge of the core up to y = 81.1 um, with their pins facing each
+other across the unpacker. The east column backs onto the strip of the port
+band. A gap of 12.96 um between the lower and upper macro of each column lets
+the response bus run west from the band. The macros block M1 to M4, so no
+bus is planned across them.
+
+All pins are on the east edge, on M4. The core-domain band at the south end
+holds the 492 pins of the response, request, credit, acknowledge, ``job_done``
+and ``core_rst_n`` ports, in data-flow order from the bottom with the
+responses first. At one pin every two M4 tracks (0.096 um) it runs from
+y = 2.1 to 49.2 um, the south third of the edge. ``core_clk`` and ``ring_clk``
+sit in the middle of the edge (y = 77.8 and 80.2 um), where the top's tree
+taps, and the 67 ring and test pins are spread at 0.96 um from y = 87.1 to
+150.5 um. With the clocks the tile has 561 signal pins (308 in, 253 out).
 Because the band is at the end away from the channel, the near tiles' bands
 face the crossbar at the south end of the spine, and only the far tiles'
 buses pass the keep-out (design review R14).
 
-The line buffer's four macros sit next to the port band with their pins
-facing the unpacker. The request generator, the bit-vector writer and the
-write port sit south of them, close to the band, and the ring node and job
-control north of them. The unpacker, the lanes and the row pairing fill the
-middle. The four banks fill the west half, each
-bank's key macro (K) and sum macro (S) back to back with the bank logic at
-their pin edges, so the add-and-select loop closes beside the sum macro. The
-macros block M1 to M4, so no bus is planned across them.
-
 Top floorplan
 -------------
 
-The top is about 300 x 285 um. The four tiles sit in a 2x2 arrangement
+The top is 367.632 x 354.240 um. The four tiles sit in a 2x2 arrangement
 mirrored about a north-south spine and an east-west channel: SW R0, SE MY,
 NW MX and NE R180. One tile abstract serves all four.
 
@@ -730,16 +777,16 @@ NW MX and NE R180. One tile abstract serves all four.
       +----------------------------------------------+
       south edge: ranks 0 and 1 | core_clk | ranks 2 and 3
 
-.. list-table:: Top outline with the planned tile
+.. list-table:: Top outline
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 30 40
 
    * - item
      - size (um)
      - derivation
    * - tile
-     - 120.096 x 120.96
-     - 278 x 0.432, 56 x 2.16
+     - 153.792 x 155.520
+     - 356 x 0.432, 72 x 2.16 (`Tile area`_)
    * - spine
      - 60.048 wide
      - 139 x 0.432
@@ -750,11 +797,23 @@ NW MX and NE R180. One tile abstract serves all four.
      - 30.24 high
      - 14 x 2.16
    * - die width
-     - 300.24
-     - 2 x 120.096 + 60.048
+     - 367.632
+     - 2 x 153.792 + 60.048
    * - die height
-     - 285.12
-     - 30.24 + 2 x 120.96 + 10.80 + 2.16 at the north edge
+     - 354.240
+     - 30.24 + 2 x 155.52 + 10.80 + 2.16 at the north edge
+   * - die area
+     - 130,230 um2
+     - 367.632 x 354.240, of which the tiles take 4 x 23,917.7 = 95,671 um2
+
+The tiles' lower left corners are at (0, 30.24) for SW, (213.84, 30.24) for
+SE, (0, 196.56) for NW and (213.84, 196.56) for NE, and the channel runs from
+y = 185.76 to 196.56 um. The core stops 2.16 um short of the south and north
+edges. The spine, the channel beside it and the south strip offer about
+60.048 x 321.84 + 2 x 153.792 x 10.80 + 367.632 x 28.08 - 400 = 32,600 um2
+of rows for the spine's logic. Its 4,508 um2 of cells at synthesis, about
+5,200 um2 with scan flops, fill 16% of that, so the spine's width comes from
+the keep-out and its two lanes (20 + 2 x 20 um) rather than from its area.
 
 The strip along the south edge holds the rank input and output registers, with
 the rank pins spread along the whole edge (ranks 0 and 1 west, 2 and 3 east)
@@ -764,14 +823,20 @@ the north end. The ring, ``irq`` and test pins are on the north edge.
 
 The keep-out for the chip's thermal and process monitor is 20 x 20 um with no
 cells or routing on M1 to M7. It sits on the spine 30 um south of the die's
-center, at x 140.1 to 160.1 um and y 102.6 to 122.6 um with the outline
-above. That leaves two lanes of about 20 um between the keep-out and the
-tiles. Only the far tiles' buses (about 490 wires a side) and the clock trunk
-pass through them, at about half their capacity.
+center, so it is centered on (183.816, 147.12) um and spans x 173.8 to
+193.8 um and y 137.1 to 157.1 um. That leaves two lanes of
+(60.048 - 20) / 2 = 20.02 um between the keep-out and the tiles. The far
+tiles' buses (about 490 wires a side) and the clock trunk pass through them.
+The trial global route used 44% of the west lane's vertical tracks and 41%
+of the east lane's on M3, M5 and M7.
 
 Tiles route on M1 to M5 and the top up to M7, with the H-tree on M6 and M7.
-M8 and M9 carry power. The rank pins are on M5, one every 0.161 um on average
-(1,862 pins over 300 um), a little over three M5 tracks of 0.048 um.
+M8 and M9 carry power. The rank pins are spread on M3, M5 and M7. Each rank
+has a quarter of the south edge, (183.816 - 2) / 2 = 90.9 um wide, beside a
+4 um gap at the spine's center line for ``core_clk`` and ``core_rst_n``. Its
+465 pins are set 0.548 um apart on each of the three layers
+(0.95 x 3 x 89.9 / 465 = 0.551, rounded down to 0.004 um), so that they fill
+the quarter instead of bunching next to their registers.
 
 Clock plan
 ==========
@@ -781,9 +846,11 @@ buffers at computed points from the south clock pin up the spine, with a jog
 around the keep-out, to the center of the tile array. There the tree splits
 into an H whose vertical arms run inside the spine beside the tiles'
 spine-facing edges, with one tap at each tile's clock pin. With the outline
-above, the center is at (150.1, 156.6) um in the channel and the taps are at
-x 120.1 and 180.1 um, y 90.7 and 222.5 um, so each branch from the center to
-a tap is about 96 um long.
+above, the center is at (183.8, 191.2) um in the middle of the channel, and
+the taps are at x 153.8 and 213.8 um, y 108.0 and 274.3 um (the tile's pin at
+y = 77.8 um, mirrored for the north tiles). Each branch from the center to a
+tap is 30.0 + 83.1 = 113.2 um long. The trunk runs 191.2 um from the pin at
+x = 183.8 um to the center, and the keep-out lies on its line.
 
 The spine's loads hang on the tree as taps: the south strip and the
 crossbar on the trunk, the four station branches on the arms, and the ring
@@ -829,7 +896,7 @@ The tile grid has M1 rails along the rows and M2 and M5 straps over the whole
 tile, macros included. Its M5 straps are its supply pins. The top adds M5 in
 the spine, M6 and M7 straps that reach the tiles' M5 pins, and an M8 and M9
 mesh fed at the chip's bumps. The bumps are modelled as 16 um pads at 50 um
-per rail, about 6 x 6 of each rail over the die, with the source points
+per rail, about 7 x 7 of each rail over the die, with the source points
 spread over each pad's footprint on the straps (design review R11).
 
 The static drop limit of 3% per rail is shared as 0.5% in the tile and 2.5% at
@@ -851,32 +918,42 @@ Sizes and margins
 Tile area
 ---------
 
+The outline is sized from the synthesized netlist by the floorplan step,
+which counts the cells after it has removed the synthesis buffers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - item
      - value
    * - cells
-     - about 26,000 cells, 4,300 um2
+     - 7,987 um2, including 9,766 flops
+   * - scan flops
+     - 9,766 x (1.35 - 1.08) x 0.27 = 712 um2 more
+   * - tap cells
+     - 2%, so 1.02 x (7,987 + 712) = 8,873 um2
    * - macros
      - 12 x 8.36 x 33.6 = 3,371 um2
    * - core area at 53%
-     - (4,300 + 3,371) / 0.53 = 14,474 um2, a square of 120.3 um
-   * - planned outline
-     - 120.096 x 120.96 = 14,527 um2, 52.8%
+     - (8,873 + 3,371) / 0.53 = 23,102 um2, a square of 152.0 um
+   * - outline
+     - 152.0 + 2 x 0.864 rounded up to 356 x 0.432 = 153.792 um, and
+       152.0 + 2 x 1.08 rounded up to 72 x 2.16 = 155.520 um, 23,918 um2
+   * - core
+     - 152.064 x 153.36 = 23,321 um2
+   * - placed
+     - 12,469 um2 of cells, taps and macros, 53.5%
 
-The cell estimate assumes a quarter of the cell area in flops, about 1,075 um2
-or 2,900 scan flops at 0.3645 um2. The register groups that the interface
-already fixes come to more than that: the job registers and their copies (2 x
-466 bits), the unpacker windows (2 x 512), the port and input registers (221
-and 269), the aggregator's valid bits (512) and forwarding registers (about
-1,000). That is about 4,000 flops (1,460 um2) before any pipeline register, so
-we expect the flops nearer half of the cell area and the total above the
-estimate. Each 1,000 um2 of cells beyond it adds about 7.5 um to the side of
-the tile and 15 um to the width and height of the top.
+The plan estimated 26,000 cells and 4,300 um2 of cells, which gave an outline
+of 120.096 x 120.96 um. The synthesized tile has 2.6 times the cells and about
+twice the cell area, because the registers that the design needs outnumber
+the flops that the estimate assumed (`Sizing`_). Each further 1,000 um2 of
+cells adds about 1.02 x 1,000 / 0.53 / (2 x 152.0) = 6.3 um to the side of
+the tile and 12.7 um to the width and height of the top.
 
-Four tiles and the spine come to 4 x 26,000 + 16,000 = 120,000 cells.
+Four tiles and the spine come to 4 x 67,714 + 28,165 = 299,021 cells at
+first synthesis.
 
 Pins
 ----
@@ -904,8 +981,9 @@ Bandwidth
 
 A rank port carries one 32-byte response a cycle, 32 B x 800 MHz =
 25.6 GB/s, which matches a DDR5-6400 subchannel (4 bytes at 6,400 MT/s). A
-tile scanning 17-bit values at eight a cycle reads 17 bytes a cycle
-(13.6 GB/s).
+tile scanning 17-bit values at six a cycle reads 102 bits, 12.75 bytes a
+cycle (10.2 GB/s). At 32-bit values it reads 24 bytes a cycle (19.2 GB/s),
+75% of its rank port.
 
 Line buffer coverage
 --------------------
@@ -923,109 +1001,158 @@ the slots bound the round trip that a stream can cover at a given rate.
      - round trip covered
    * - scan, 32-bit values
      - 128
-     - 1
-     - 128 cycles, 160 ns
+     - 0.75
+     - 171 cycles, 213 ns
    * - scan, 17-bit values
      - 128
-     - 0.53
-     - 241 cycles, 301 ns
+     - 0.40
+     - 321 cycles, 402 ns
    * - aggregate, 32-bit streams
      - 64 each
      - 0.25 each
      - 256 cycles, 320 ns
 
 4 KB in flight (128 x 32 bytes) covers the read latency of the controllers
-with room for bank conflicts. About 12 of the 128 cycles are spent inside the
-block (the request path, the 5-cycle response path and the window).
+with room for bank conflicts. The shortest cover is 171 cycles, at 32-bit
+scan values, and about 12 cycles of any round trip are spent inside the block
+(the request path, the 5-cycle response path and the window).
 
 Credit loop depth
 -----------------
 
 A credit returns 7 cycles after it is spent (`Pipeline and latency`_). The
 8 read credits therefore let a tile send a read every cycle, with one to
-spare, and the spine must not lengthen the loop beyond 8 cycles. The 2 write
-credits give at most 2 writes in 7 cycles, one every 3.5 cycles. A scan job
-needs one every 16 cycles (12.8 at ten lanes), and an aggregate flush of 512
-records takes about 1,800 cycles, which is small against the rows that filled
-the table.
+spare, and the spine must not lengthen the loop beyond 8 cycles. A scan job
+at six lanes reads at most 0.75 lines a cycle. The 2 write credits give at
+most 2 writes in 7 cycles, one every 3.5 cycles. A scan job needs one every
+21.3 cycles (12.8 at ten lanes). The flush gives at most one record every
+4 cycles, so the write credits never hold it up, and a flush of 512 records
+takes about 2,050 cycles, which is small against the rows that filled the
+table.
 
 Tile port budgets
 -----------------
 
-Each tile port is a register on the tile side and a station register on the
-spine side, so each boundary path spans one cycle that is split between the
-route inside the tile and the route to the station. The values are set by the
-tile's functional constraints (``constraints/nma_tile_func.sdc``) and
-confirmed by flat timing across both levels.
+Each core port is a register on the tile side and a station register on the
+spine side, so each boundary path spans one ``core_clk`` cycle that is split
+between the route inside the tile and the route to the station. The tile's
+functional constraints set the split as external delays, counted from the
+clock's arrival at the tile's registers, and flat timing across both levels
+must confirm it. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output carries 6 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 28 28
+   :widths: 40 8 14 19 19
 
    * - ports
      - dir
-     - input delay or output delay
      - clock
-   * - ``rsp_valid``, ``rsp_slot``, ``rsp_data``
+     - max delay (ps)
+     - min delay (ps)
+   * - ``rsp_valid``, ``rsp_slot``, ``rsp_data``, ``rd_credit``,
+       ``wr_credit``, ``wack_count``
      - in
-     - set by the constraints
      - ``core_clk``
-   * - ``rd_credit``, ``wr_credit``, ``wack_count``
+     - 500
+     - 15
+   * - ``rd_req_*``, ``wr_req_*``, ``job_done``
+     - out
+     - ``core_clk``
+     - 500
+     - -15
+   * - ``core_rst_n``
      - in
-     - set by the constraints
      - ``core_clk``
-   * - ``rd_req_*``
-     - out
-     - set by the constraints
-     - ``core_clk``
-   * - ``wr_req_*``
-     - out
-     - set by the constraints
-     - ``core_clk``
-   * - ``job_done``
-     - out
-     - set by the constraints
-     - ``core_clk``
-   * - ``ring_in_*``, ``ring_out_ready``
+     - 300
+     - 15
+   * - ``ring_in_valid``, ``ring_in_first``, ``ring_in_data``,
+       ``ring_out_ready``, ``tile_id``
      - in
-     - set by the constraints
      - ``ring_clk``
-   * - ``ring_out_*``, ``ring_in_ready``
+     - 2,000
+     - 15
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_first``,
+       ``ring_out_data``
      - out
-     - set by the constraints
      - ``ring_clk``
-   * - ``core_rst_n``, ``ring_rst_n``
+     - 2,000
+     - -15
+   * - ``ring_rst_n``
      - in
-     - set by the constraints
-     - the reset's domain
+     - ``ring_clk``
+     - 1,000
+     - 15
+   * - ``scan_in``
+     - in
+     - ``core_clk``
+     - 2,000
+     - 15
+   * - ``scan_out``
+     - out
+     - ``core_clk``
+     - 2,000
+     - -15
+
+The outside of a core port needs about 170 ps of its 500 ps at SS: 60 ps of
+the station's clock to output, 80 ps for up to 30 um of wire with one buffer,
+and 30 ps for the station branch's mismatch to the tile's insertion delay.
+The inside gets 1,250 - 500 - 35 = 715 ps for one buffer and the wire to the
+port register. The response inputs take about 650 ps from the pin to their
+registers in the tile's placed timing view, because those registers sit by
+the line buffer. For hold, an input changes no earlier than 15 ps after the
+edge (the station's 25 ps clock to output at FF less 10 ps of branch
+mismatch), and an output is given the station's hold time plus the mismatch,
+less the wire, which comes to -15 ps.
+
+The last flop of the core reset pipeline sits at the tile and the reset fans
+out to every core flop inside, so ``core_rst_n`` leaves 1,250 - 300 - 35 =
+915 ps to the inside. Ring ports connect to the next node, another tile or
+the ring master up to about 150 um away, and half the 4 ns period is given to
+the outside. ``tile_id`` is tied at the top. The shift mode keeps the same
+delays against 10 ns clocks and times each scan port against both clocks,
+since the chains are stitched after placement.
 
 Sizing
 ======
 
-``LANES`` sets the size of the tile. Eight lanes are planned and 6 to 10 are
-allowed. It is chosen from the first synthesis of both levels, and scan
-throughput scales with it. The right-hand column is filled in from that
-synthesis.
+``LANES`` sets part of the tile's size. Eight lanes were planned and 6 to 10
+are allowed, chosen from the first synthesis of both levels so that four
+tiles and the spine come nearest 120,000 cells. Scan throughput scales with
+it. The counts below are from that synthesis (run record "Sizing").
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - item
      - planned
-     - first synthesis
+     - LANES = 8
+     - LANES = 6
    * - ``nma_tile`` cells
      - 26,000
-     -
+     - 72,435
+     - 67,714
    * - ``nma_tile`` flops
-     - about 4,000 or more
-     -
-   * - ``nma_tile`` cell area (um2)
+     - about 3,700
+     - 10,237
+     - 9,837
+   * - ``nma_tile`` cell area, macros aside (um2)
      - 4,300
-     -
+     - 8,970
+     - 8,430
    * - ``nma_top`` spine cells
      - 16,000
-     -
-   * - ``LANES``
-     - 8
-     -
+     - 28,165
+     - 28,165
+   * - four tiles and the spine
+     - 120,000
+     - 318,000
+     - 299,000
+
+Every allowed value is far above the estimate, because the registers that the
+design needs (unpacker windows, pairing buffers, job-register copies, the
+aggregator's valid bits, queues and forwarding registers) outnumber the flops
+that it assumed, and the aggregator alone is about 32,000 cells. Six lanes
+come nearest, so ``LANES`` is 6. A tile then scans 6 values a cycle, and the
+aggregate rate stays at 2 rows a cycle.
