@@ -497,8 +497,10 @@ Resets
 Each domain has its own reset, and either may be asserted alone at any time,
 for any number of cycles of its clock, including in the middle of traffic.
 Both resets are asserted asynchronously and released through synchronizers in
-the spine, so the logic leaves reset a few cycles after the pin rises. No port
-takes a transfer while the logic behind it is in reset.
+the spine. Each domain's logic leaves reset on the fourth rising edge of its
+clock after the pin rises, so no port takes a transfer on the first five
+rising edges after the pin rises. No port takes a transfer while the logic
+behind it is in reset.
 
 Core reset
 ----------
@@ -571,7 +573,9 @@ Where requests meet
        another tile
      - the pending bits are separate, so ``irq`` stays high for the first tile
    * - several tiles request one rank in the same cycle
-     - granted round-robin; order free
+     - granted round-robin, each tile's read queue and write queue being one
+       requester; a request that waits for a rank is granted before any
+       other requester of that rank is granted twice
    * - reads of two streams of one job
      - interleaved in an order that the block chooses; each stream in
        ascending order

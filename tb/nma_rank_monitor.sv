@@ -22,7 +22,6 @@ module nma_rank_monitor #(
 );
   import nma_bench_pkg::*;
 
-  logic was_in_reset;
   logic waiting;
   logic held_write;
   logic [31:0] held_addr;
@@ -32,15 +31,23 @@ module nma_rank_monitor #(
   int response_wait;
 
   initial begin
-    was_in_reset = 1'b1;
     waiting = 1'b0;
     response_wait = 0;
   end
 
+  // The core's logic leaves reset on the fourth edge after the pin rises, so
+  // the ports stay closed on the first five edges.
+  int edges_after_release = 0;
+
   always @(posedge clk) begin
-    // The synchronizers keep the logic in reset for at least the first cycle
-    // after the pin rises, so that cycle is checked as reset too.
-    if (!rst_n || was_in_reset) begin
+    if (!rst_n)
+      edges_after_release <= 0;
+    else if (edges_after_release < 5)
+      edges_after_release <= edges_after_release + 1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || edges_after_release < 5) begin
       if (reset_acted && req_valid)
         fail($sformatf("rk%0d_req_valid high while the core is in reset", RANK));
       if (reset_acted && rsp_ready)
@@ -94,7 +101,6 @@ module nma_rank_monitor #(
         response_wait <= 0;
       end
     end
-    was_in_reset <= !rst_n;
   end
 
 endmodule

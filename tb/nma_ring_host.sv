@@ -16,10 +16,7 @@ module nma_ring_host (
 );
   import nma_bench_pkg::*;
 
-  logic was_in_reset;
-
   initial begin
-    was_in_reset = 1'b1;
     in_valid = 1'b0;
     in_first = 1'b0;
     in_data = '0;
@@ -66,14 +63,21 @@ module nma_ring_host (
   end
 
   // reset rule
+  // The ring's logic leaves reset on the fourth edge after the pin rises, so
+  // the ports stay closed on the first five edges.
+  int edges_after_release = 0;
+
   always @(posedge clk) begin
-    if (reset_acted && (!rst_n || was_in_reset)) begin
+    if (reset_acted && (!rst_n || edges_after_release < 5)) begin
       if (in_ready)
         fail("ring_in_ready high while the ring is in reset");
       if (out_valid)
         fail("ring_out_valid high while the ring is in reset");
     end
-    was_in_reset <= !rst_n;
+    if (!rst_n)
+      edges_after_release <= 0;
+    else if (edges_after_release < 5)
+      edges_after_release <= edges_after_release + 1;
   end
 
 endmodule

@@ -242,6 +242,75 @@ package nma_test_pkg;
         key_set.push_back(i);
     endfunction
 
+    function void bank_keys(int count, int bank);
+      bit [31:0] key;
+      bit seen [bit [31:0]];
+      key_set.delete();
+      while (key_set.size() < count) begin
+        key = ($urandom & 32'hFFFF_FFFC) | 32'(bank);
+        if (!seen.exists(key)) begin
+          seen[key] = 1;
+          key_set.push_back(key);
+        end
+      end
+    endfunction
+
+    // Rows in four blocks, each drawn at random from a few keys of one bank,
+    // so that every bank's queue takes two rows a cycle in turn.
+    function void bank_block_values(int tile, int block_rows, int keys_per_block);
+      bit [31:0] column [$];
+      for (int block = 0; block < 4; block++) begin
+        bank_keys(keys_per_block, (tile + block) % 4);
+        for (int i = 0; i < block_rows; i++)
+          column.push_back(key_set[$urandom_range(key_set.size() - 1)]);
+      end
+      values = column;
+    endfunction
+
+    // In this design a key below 512 has its home entry at key[8:2] of bank
+    // key[1:0]. We place one key in every other run of 2^level entries, so
+    // that the flush meets each run with the run below it empty. The level
+    // turns with tile, bank and job.
+    function void sparse_keys(int tile, int job);
+      int level;
+      int size;
+      key_set.delete();
+      for (int bank = 0; bank < BANKS; bank++) begin
+        level = (job + tile + bank) % 7;
+        size = 1 << level;
+        for (int run = 1; run < BANK_ENTRIES / size; run += 2)
+          key_set.push_back(32'(4 * (run * size + $urandom_range(size - 1)) + bank));
+      end
+    endfunction
+
+    // Keys that differ in the same bits of key[8:2] and key[15:9] share
+    // their home entry, so each group below forms one chain. The bank named
+    // full also gets extra random keys, beyond its 128 entries.
+    function void chain_keys(int chains, int links, int full_bank, int extra);
+      bit [31:0] base;
+      bit [31:0] key;
+      bit seen [bit [31:0]];
+      key_set.delete();
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int chain = 0; chain < chains; chain++) begin
+          base = ($urandom & 32'hFFFF_FFFC) | 32'(bank);
+          for (int link = 0; link < links; link++) begin
+            key = base ^ (32'(link) << 2) ^ (32'(link) << 9);
+            if (!seen.exists(key)) begin
+              seen[key] = 1;
+              key_set.push_back(key);
+            end
+          end
+        end
+      for (int i = 0; i < extra; i++) begin
+        key = ($urandom & 32'hFFFF_FFFC) | 32'(full_bank);
+        if (!seen.exists(key)) begin
+          seen[key] = 1;
+          key_set.push_back(key);
+        end
+      end
+    endfunction
+
     function void store_values(int rank, bit [31:0] address, int width);
       store_column(dram[rank], address, width, values);
     endfunction
@@ -321,13 +390,24 @@ package nma_test_pkg;
                                                 int result_rank,
                                                 bit [31:0] result_address,
                                                 bit in_turn, int mode);
-      job_config job;
-      job = aggregate_config(rows, key_width, key_rank, key_address, measure_width, measure_rank,
-                             measure_address, result_rank, result_address);
       key_values(rows, in_turn);
+      return aggregate_job_with_keys(key_width, key_rank, key_address, measure_width,
+                                     measure_rank, measure_address, result_rank, result_address,
+                                     mode);
+    endfunction
+
+    // An aggregate job over the keys in values, one row each, with random measures.
+    function job_config aggregate_job_with_keys(int key_width, int key_rank,
+                                                bit [31:0] key_address, int measure_width,
+                                                int measure_rank, bit [31:0] measure_address,
+                                                int result_rank, bit [31:0] result_address,
+                                                int mode);
+      job_config job;
+      job = aggregate_config(values.size(), key_width, key_rank, key_address, measure_width,
+                             measure_rank, measure_address, result_rank, result_address);
       store_values(key_rank, key_address, key_width);
       choose_predicate(job, mode, key_width);
-      random_values(rows, measure_width);
+      random_values(job.rows, measure_width);
       store_values(measure_rank, measure_address, measure_width);
       return job;
     endfunction
@@ -804,6 +884,18 @@ package nma_test_pkg;
       end
       $display("FIGURE agg_two_keys_one_bank_rows_per_cycle %0.4f", lowest[0]);
       $display("FIGURE agg_four_keys_one_bank_rows_per_cycle %0.4f", lowest[1]);
+
+      // every bank of every tile, from blocks of three keys, first with every
+      // row qualifying and then under the in-list test
+      set_ranks(90, 20, 50, 0);
+      for (int mode = 0; mode < 3; mode += 2) begin
+        for (int t = 0; t < 4; t++) begin
+          bank_block_values(t, 768, 3);
+          plan[t] = aggregate_job_with_keys(32, t, 32'h00C0_0000, 32, (t + 1) % 4, 32'h00D0_0000,
+                                            (t + 2) % 4, 32'h0610_0000, mode);
+        end
+        run_jobs(4'hF);
+      end
     endtask
 
     task run_scan_wide();
@@ -861,6 +953,15 @@ package nma_test_pkg;
       plan[3] = scan_job_with_data(5000, 13, 3, 32'h00F0_0000, 0, 32'h0820_0000, 13, 1);
       plan[3].lo = 0;
       plan[3].hi = 32'h1FFF;
+      run_jobs(4'hF);
+
+      // Long 2-bit scans with short read latency. A line lasts about 21
+      // cycles, so a freed slot is often filled again before the next slot
+      // is freed.
+      set_ranks(100, 4, 8, 0);
+      for (int t = 0; t < 4; t++)
+        plan[t] = scan_job_with_data(23400, 2, t, 32'h0200_0000, (t + 1) % 4,
+                                     32'h0830_0000, 4 * t, t);
       run_jobs(4'hF);
     endtask
 
@@ -1027,6 +1128,31 @@ package nma_test_pkg;
                  expected_aggregate[t].groups, expected_aggregate[t].unplaced, started[t].rows);
       if (expected_aggregate[2].groups != 512 || expected_aggregate[2].unplaced == 0)
         fail("the 600-key job should fill the table");
+
+      // sparse tables, flushed to slow ranks so that the write queues fill
+      set_ranks(20, 20, 60, 0);
+      for (int job = 0; job < 7; job++) begin
+        for (int t = 0; t < 4; t++) begin
+          sparse_keys(t, job);
+          key_values(2 * key_set.size(), 1);
+          plan[t] = aggregate_job_with_keys(9, t, 32'h0190_0000, 32, t, 32'h0198_0000,
+                                            (t + 1) % 4, 32'h0C10_0000, 0);
+        end
+        run_jobs(4'hF);
+      end
+
+      // chains of six keys in every bank, and on each tile one bank overfull
+      set_ranks(70, 20, 60, 0);
+      for (int t = 0; t < 4; t++) begin
+        chain_keys(2, 6, t, 150);
+        key_values(1500, 0);
+        plan[t] = aggregate_job_with_keys(32, t, 32'h01A0_0000, 32, (t + 3) % 4, 32'h01A8_0000,
+                                          (t + 2) % 4, 32'h0C20_0000, t % 2);
+      end
+      run_jobs(4'hF);
+      for (int t = 0; t < 4; t++)
+        if (started[t].pred == 0 && expected_aggregate[t].unplaced == 0)
+          fail($sformatf("tile %0d: the overfull bank left no row unplaced", t));
     endtask
 
     task run_irq_race();
@@ -1071,6 +1197,7 @@ package nma_test_pkg;
     endtask
 
     task run_rank_collision();
+      int short_tile;
       set_ranks(50, 10, 150, 4);
       for (int r = 0; r < 4; r++)
         settings[r].reorder_percent = 80;
@@ -1093,6 +1220,30 @@ package nma_test_pkg;
       $display("cycles with two or more responses for one tile: %0d", collisions);
       if (collisions < 100)
         fail($sformatf("only %0d response collisions", collisions));
+
+      // Three tiles stream 32-bit columns from one rank while the fourth reads
+      // and writes a short job on the same rank. With round-robin grants the
+      // short job ends long before the streams are half read.
+      set_ranks(100, 20, 40, 0);
+      for (int rank = 0; rank < 4; rank++) begin
+        short_tile = (rank + 1) % 4;
+        for (int t = 0; t < 4; t++)
+          if (t == short_tile)
+            plan[t] = scan_job_with_data(600, 8, rank, 32'h0150_0000, rank, 32'h0B20_0000, 0, 1);
+          else
+            plan[t] = scan_job_with_data(4000, 32, rank, 32'h0160_0000 + 32'h1_0000 * t,
+                                         (rank + 2) % 4, 32'h0B30_0000 + 32'h1000 * t, 0, 1);
+        load_jobs(4'hF);
+        start_jobs(4'hF);
+        while (!irq)
+          @(posedge core_clk);
+        for (int t = 0; t < 4; t++)
+          if (t != short_tile && 2 * boards[t].stream_next[0] > boards[t].stream_lines[0])
+            fail($sformatf("rank %0d: tile %0d ended a short job after tile %0d read %0d of %0d",
+                           rank, short_tile, t, boards[t].stream_next[0],
+                           boards[t].stream_lines[0]));
+        wait_jobs(4'hF);
+      end
     endtask
 
     // dispatch

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 runs=(workload core_reset ring_reset agg_widths agg_shared_bank scan_wide agg_table_full
       registers irq_race scan_widths rank_collision)
 if [ $# -gt 0 ]; then
