@@ -50,3 +50,11 @@ on a tile view written from placement is an estimate.
      -
      -
      - bench 11 of 11 runs pass; mutants 20 of 30 and 15 of 20
+   * - Mutants, round 2
+     - function checks on the RTL
+     -
+     -
+     -
+     -
+     -
+     - bench 11 of 11 runs pass; mutants 27 of 30 and 18 of 20

@@ -78,8 +78,8 @@ under `$FLOW_HOME`. Build results go under `build/`.
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
   and the top's (367.6 x 354.2 um) follow from it.
-- The mutation check catches 20 of 30 mutants in its general draw against 26
-  required (control draw 15 of 20, passing); better tests are under way.
+- Five mutants survive the bench (27 of 30 and 18 of 20 caught, both bars
+  met); the record "Mutants, round 2" says why each survives.
 - The top's trial route has 146 overflowed edges where the spine meets the
   south strip.
 - No clock tree, routing, GDS, extraction, IR drop or full sign-off run yet,
