@@ -119,7 +119,7 @@ clean-tile:
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/nma_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) ci-tile tile-place tile-abstract synth-top
+	$(MAKE) ci-tile tile-place tile-abstract synth-top macro-lib
 	signoff run signoff/nma_tile.toml --early $(TILE_DIR)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_tile
 	signoff run signoff/nma_top.toml --early $(SYNTH_DIR)/nma_top.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_top
 	$(MAKE) check-floorplan-tile
