@@ -128,3 +128,4 @@ ci:
 
 -include flow/top.mk
 -include flow/tile_back.mk
+-include flow/scan.mk
