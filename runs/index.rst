@@ -58,3 +58,11 @@ on a tile view written from placement is an estimate.
      -
      -
      - bench 11 of 11 runs pass; mutants 27 of 30 and 18 of 20
+   * - Tile scan chains, run 1
+     - scan stitching on the placed tile
+     -
+     -
+     -
+     -
+     -
+     - 12 chains, longest 831 flops; shift simulation passes
