@@ -66,3 +66,11 @@ on a tile view written from placement is an estimate.
      -
      -
      - 12 chains, longest 831 flops; shift simulation passes
+   * - Tile clock tree and route, run 1
+     - tile clock tree and repair; global route (run 2 without overflow)
+     - +9.7 after the tree; -119.6 at global route
+     - 0; -4,207
+     - +18.7 (SS), +3.8 (FF) after the tree
+     - 86 in run 1, 0 in run 2
+     - not run
+     - 56% utilization after repair

@@ -1,0 +1,200 @@
+# nma_tile clock trees, the SRAM branch and timing repair at SS and FF
+
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../../scripts/clock_report.tcl
+source [file dirname [info script]]/../../scripts/hold_buffer_report.tcl
+source [file dirname [info script]]/../../scripts/slack_report.tcl
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# Setup is repaired at SS and hold at FF in the same session, so both corners
+# are loaded. The macro has a typical view only and serves both.
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [liberty_files $corner {LVT RVT SLVT}] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $macro_lib
+}
+read_db $::env(TILE_DIR)/5_place.odb
+
+read_sdc $::env(SDC)
+source [file dirname [info script]]/../common/test_controls.tcl
+source [file dirname [info script]]/../common/rc.tcl
+set_dont_use $dont_use_cells
+set report_dir $::env(TILE_DIR)/reports
+file mkdir $report_dir
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+
+# SRAM clock pins off the tree
+# The tree builder would put the 24 SRAM clock pins on a macro tree of their
+# own, clocked well apart from the flops. They are taken off now and hung on
+# an early branch of the register tree once it is built.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  foreach pin {rclk wclk} {
+    set iterm [$macro findITerm $pin]
+    if {[$iterm getNet] ne $core_clock_net} {
+      error "cts: [$macro getName]/$pin is not on core_clk"
+    }
+    $iterm disconnect
+  }
+}
+
+# trees
+# The root nets would get a non-default rule, which stops repair_timing
+# later (ODB-0445), so none is applied.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM branch
+# Each SRAM gets a BUFx8 beside its clock pins, tapped from a nearby net of
+# the register tree that arrives early enough for the SRAM to be clocked
+# 50 ps ahead of the mean flop. Its 50 ps input hold then needs no buffers.
+# Each further round corrects the choice by the buffer delay measured in the
+# round before.
+set sram_lead 50.0
+set flop_mean [register_mean_arrival core_clk]
+set sram_target [expr {$flop_mean - $sram_lead}]
+puts [format "cts: core_clk flops at %.1f ps (mean, SS), SRAM target %.1f ps" $flop_mean $sram_target]
+
+proc tree_taps {root_net} {
+  # Loads on the nets that buffers of the register tree drive, with their
+  # net, arrival and place. The walk stops at flops and clock gates.
+  set found {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {$net ne $root_net} {
+        set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        lassign [$inst getLocation] x y
+        lappend found [list $net $arrival $x $y]
+      }
+      if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL" && ![string match clknet_sram_* [$output_net getName]]} {
+          lappend nets $output_net
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set microns [$block getDbUnitsPerMicron]
+set tap_radius [expr {40 * $microns}]
+set sram_buffers {}
+set buffer_delay [dict create]
+foreach macro $macros {
+  dict set buffer_delay [$macro getName] 25.0
+}
+foreach round {1 2 3} {
+  set taps [tree_taps $core_clock_net]
+  foreach macro $macros {
+    set name [$macro getName]
+    set pin_box [[$macro findITerm rclk] getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [$pin_box yMin]
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $tap_radius} continue
+      set cost [expr {abs($arrival + [dict get $buffer_delay $name] - $sram_target) + 0.2 * $distance / $microns}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net within reach of $name"
+    }
+    if {[dict exists $sram_buffers $name]} {
+      set buffer [dict get $sram_buffers $name]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+    } else {
+      set index [dict size $sram_buffers]
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkbuf_sram_$index]
+      set sram_net [odb::dbNet_create $block clknet_sram_$index]
+      $sram_net setSigType CLOCK
+      [$buffer findITerm A] connect $best
+      [$buffer findITerm Y] connect $sram_net
+      [$macro findITerm rclk] connect $sram_net
+      [$macro findITerm wclk] connect $sram_net
+      # beside the pin edge, clear of the halo
+      set offset [expr {[$macro getOrient] eq "R0" ? -2 * $microns : 2 * $microns}]
+      $buffer setLocation [expr {$pin_x + $offset}] [expr {$pin_y - $microns}]
+      $buffer setPlacementStatus PLACED
+      dict set sram_buffers $name $buffer
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach macro $macros {
+    set name [$macro getName]
+    set buffer [dict get $sram_buffers $name]
+    set input_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+    set arrival [get_property [get_pins $name/rclk] arrival_max_rise]
+    dict set buffer_delay $name [expr {$arrival - $input_arrival}]
+    puts [format "cts: round %d %s at %.1f ps (tap %.1f)" $round $name $arrival $input_arrival]
+  }
+}
+
+# constraints on the built tree
+# The port budgets count from the flops' mean arrival, so the SDC is read
+# again now that the tree is there.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file dirname [info script]]/../common/test_controls.tcl
+estimate_parasitics -placement
+
+report_clock_figures $report_dir/cts_clocks.rpt
+report_slacks tree
+
+# timing repair
+# Setup is repaired first, then hold, which sees FF. The hold margin covers
+# the few ps by which flat timing at the top reads worse than the tile alone.
+repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input fanout} -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -format full_clock_expanded \
+  -digits 1 > $report_dir/cts_hold.rpt
+report_slacks repaired
+report_clock_figures $report_dir/cts_clocks.rpt
+report_hold_buffers
+report_design_area
+
+write_db $::env(TILE_DIR)/$::env(STAGE).odb

@@ -1,0 +1,43 @@
+# nma_tile after placement: clock trees, routing and the final database
+
+# Each back-end run takes 8 threads on 8 fixed cores.
+TILE_BACK_THREADS ?= 8
+TILE_BACK_CPUS ?= 0-7
+TILE_BACK_OPENROAD := taskset -c $(TILE_BACK_CPUS) openroad -no_init -no_splash -exit
+TILE_BACK_ENV = $(TILE_ENV) THREADS=$(TILE_BACK_THREADS)
+
+TILE_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl \
+  scripts/clock_report.tcl scripts/hold_buffer_report.tcl scripts/slack_report.tcl
+
+$(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(STAMP_DIR)/tile-route.sum: flow/tile/route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl scripts/routing_layers.py FORCE
+	$(stamp)
+
+# stages
+$(TILE_DIR)/6_cts.odb: $(STAMP_DIR)/tile-cts.sum $(TILE_DIR)/5_place.odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=6_cts $(TILE_BACK_OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/6_cts.log
+
+$(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/6_cts.odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=7_route $(TILE_BACK_OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/7_route.log
+
+# final.tcl writes the DEF, netlist and GDS beside the database.
+$(TILE_DIR)/final.odb: $(STAMP_DIR)/tile-final.sum $(TILE_DIR)/7_route.odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=final $(TILE_BACK_OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/final.log
+	python3 scripts/routing_layers.py --top-layer M5 $(TILE_DIR)/final.def | tee $(TILE_DIR)/reports/final_layers.rpt
+
+# Picture of the routed tile (Qt draws off screen)
+tile-final-picture: $(TILE_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen ODB=$< PICTURE=$(TILE_DIR)/nma_tile_final.png \
+	  $(TILE_BACK_OPENROAD) flow/tile/picture.tcl 2>&1 | tee $(TILE_DIR)/final_picture.log
+	test -s $(TILE_DIR)/nma_tile_final.png
+
+tile-cts: $(TILE_DIR)/6_cts.odb
+tile-route: $(TILE_DIR)/7_route.odb
+tile-final: $(TILE_DIR)/final.odb
+
+.PHONY: tile-cts tile-route tile-final tile-final-picture

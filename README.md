@@ -11,8 +11,9 @@ job registers.
 
 <img src="runs/top_placement.png" width="320" alt="placed top: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. It has been taken through placement at both
-levels. Clock trees, routing, GDS and the full sign-off runs are the next work.
+The design is not signed off. Both levels have been placed, and the tile has
+its clock tree and scan chains. Routing, GDS, the top's H-tree and the full
+sign-off runs are the next work.
 
 ## Targets and results
 
@@ -31,7 +32,13 @@ levels. Clock trees, routing, GDS and the full sign-off runs are the next work.
 | top trial global route | no overflow | 146 overflowed edges, none beside the keep-out | same (open) |
 | macro power for the IR check | 1.5 mW a macro | 1.500 mW (estimate, typical view) | same |
 | SLVT share | at most 25% of cells | 0% (tile, placed) | "Tile placement, run 1" |
-| tap spread, insertion, skew, hold, hold buffers, IR drop | see the specification | not run yet | |
+| tile insertion delay, core_clk | at most 600 ps | 379 ps at SS (before routing) | "Tile clock tree and route, run 1" |
+| tile flop arrival spread, core_clk | skew at most 100 ps across the hierarchy | 79 ps at SS inside the tile | same |
+| SRAM clocks ahead of the flops | about 50 ps | 47.5 ps at SS, 29.0 ps at FF | same |
+| tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +9.7 ps, hold +18.7 ps (SS) and +3.8 ps (FF), placement parasitics | same |
+| tile hold buffers | under 8% of cell area | 1.9% (2,562 buffers, none on SRAM inputs) | same |
+| tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
+| tap spread, skew across the hierarchy, top hold, IR drop | see the specification | not run yet | |
 
 Every figure names the run record under `runs/` that made it. The table of runs
 is `runs/index.rst`.
@@ -82,7 +89,11 @@ under `$FLOW_HOME`. Build results go under `build/`.
   met); the record "Mutants, round 2" says why each survives.
 - The top's trial route has 146 overflowed edges where the spine meets the
   south strip.
-- No clock tree, routing, GDS, extraction, IR drop or full sign-off run yet,
-  and no scan chains stitched.
+- The tile's second global route has no overflow but reads -119.6 ps of
+  setup at SS, and repair at that stage was still running; the tile has no
+  detailed route, GDS or extraction yet. The chains
+  are stitched on the placed tile, but the clock-tree stage still reads the
+  unstitched placement. The top has no clock tree yet, and no IR drop or full
+  sign-off run has been made.
 
 The list of open sign-off items is `signoff/pending`.
