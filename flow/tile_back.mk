@@ -12,6 +12,9 @@ TILE_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_co
 $(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
+$(STAMP_DIR)/tile-groute.sum: flow/tile/groute.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+	$(stamp)
+
 $(STAMP_DIR)/tile-route.sum: flow/tile/route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
@@ -25,7 +28,12 @@ $(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl script
 $(TILE_DIR)/6_cts.odb: $(STAMP_DIR)/tile-cts.sum $(TILE_DIR)/scan/5_scan.odb | $(RUNTIME_LIBS)
 	$(TILE_BACK_ENV) STAGE=6_cts $(TILE_BACK_OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE_DIR)/6_cts.log
 
-$(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/6_cts.odb | $(RUNTIME_LIBS)
+# Global routing is a stage of its own, so that detailed routing can start
+# again from its database.
+$(TILE_DIR)/7_groute.odb: $(STAMP_DIR)/tile-groute.sum $(TILE_DIR)/6_cts.odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=7_groute $(TILE_BACK_OPENROAD) flow/tile/groute.tcl 2>&1 | tee $(TILE_DIR)/7_groute.log
+
+$(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/7_groute.odb | $(RUNTIME_LIBS)
 	$(TILE_BACK_ENV) STAGE=7_route $(TILE_BACK_OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/7_route.log
 
 # The ECO repairs hold, and what setup is left, on the routed tile's
@@ -45,8 +53,9 @@ tile-final-picture: $(TILE_DIR)/final.odb
 	test -s $(TILE_DIR)/nma_tile_final.png
 
 tile-cts: $(TILE_DIR)/6_cts.odb
+tile-groute: $(TILE_DIR)/7_groute.odb
 tile-route: $(TILE_DIR)/7_route.odb
 tile-eco: $(TILE_DIR)/8_eco.odb
 tile-final: $(TILE_DIR)/final.odb
 
-.PHONY: tile-cts tile-route tile-eco tile-final tile-final-picture
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-final-picture

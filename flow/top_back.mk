@@ -24,6 +24,9 @@ $(STAMP_DIR)/top-cts.sum: flow/top/cts.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 $(STAMP_DIR)/top-route.sum: flow/top/route.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
+$(STAMP_DIR)/top-eco.sum: flow/top/eco.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+
 $(STAMP_DIR)/top-final.sum: flow/top/final.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
@@ -44,9 +47,16 @@ $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top-route.sum $(TOP_DIR)/4_cts.odb | $(RUNT
 	  $(TOP_BACK_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/5_route.log
 	mv $@.partial $@
 
+# The ECO repairs setup and hold on the routed top's extracted parasitics,
+# and routes the changed nets.
+$(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIME_LIBS)
+	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route.odb TOP_OUT=$@.partial TOP_ROUTE_SPEF=$(TOP_DIR)/5_route.spef \
+	  $(TOP_BACK_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
+	mv $@.partial $@
+
 # final.tcl writes the DEF, netlist, SPEF and timing reports beside the database.
-$(TOP_DIR)/final.odb: $(STAMP_DIR)/top-final.sum $(TOP_DIR)/5_route.odb | $(RUNTIME_LIBS)
-	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route.odb TOP_FINAL=$(TOP_DIR)/final \
+$(TOP_DIR)/final.odb: $(STAMP_DIR)/top-final.sum $(TOP_DIR)/6_eco.odb | $(RUNTIME_LIBS)
+	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/6_eco.odb TOP_FINAL=$(TOP_DIR)/final \
 	  $(TOP_BACK_OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS
@@ -80,6 +90,7 @@ top-final-picture: $(TOP_DIR)/final.odb
 
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/6_eco.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_GDS)
 
-.PHONY: top-cts top-route top-final top-final-picture top-gds-standin top-htree-report
+.PHONY: top-cts top-route top-eco top-final top-final-picture top-gds-standin top-htree-report

@@ -36,12 +36,43 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# routing layers and derating as in the route stage
+set_routing_layers -signal M2-M5 -clock M4-M5
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.0
+set_global_routing_layer_adjustment M5 0.25
+
+# The router keeps the guides of the route stage and routes again only the
+# nets that change from here on.
+global_route -start_incremental
+
 # repair
 # Nets that repair creates or changes are timed on estimates until they are
-# routed, so the margins stay small.
+# routed, so the margins stay small. Hold repair may use the kit's hold
+# buffers HB1xp67 to HB4xp67, which the platform's *xp* pattern bars:
+# HB4xp67 gives about 45 ps at FF for 1.4 times a BUFx2's area, which gives
+# about 12. Setup repair runs before they are freed.
 repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+
+# Cells that repair left alone are locked while the new and resized ones
+# are legalized, so that only those move. Without that, detailed placement
+# set every cell's place again and every net then counted as changed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # Every net on a new, moved or resized cell loses its wires and is routed
@@ -68,14 +99,9 @@ foreach net [dict values $touched] {
   }
 }
 
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.25
-global_route -congestion_iterations 30 -verbose
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M5 \
+detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -verbose 1
 
 set markers 0

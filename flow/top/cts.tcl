@@ -455,6 +455,60 @@ dict for {name branch} $branches {
   puts "cts: $name has [llength [dict get $branch_pins $name]] registers"
 }
 
+# Registers behind each clock gate of a gated branch, as clock pins.
+proc gate_pins {gate_inst clock} {
+  set names [dict create]
+  set pending [list [[$gate_inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  set pins {}
+  foreach pin [register_clock_pins $clock] {
+    if {[dict exists $names [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set gates [dict create]
+dict for {name branch} $branches {
+  if {![string match *_gates $name]} continue
+  foreach iterm [dict get $branch iterms] {
+    set gate [$iterm getInst]
+    set pins [gate_pins $gate [dict get $branch clock]]
+    if {[llength $pins]} {
+      dict set gates [$gate getName] [dict create branch $name pins $pins]
+    }
+  }
+}
+puts "cts: [dict size $gates] clock gates to balance"
+
+# A gated branch is measured by its latest gate, so that padding in front of
+# the other gates can bring them to the same time.
+proc branch_arrival {name corner} {
+  global gates branch_pins
+  if {![string match *_gates $name]} {
+    return [branch_mean [dict get $branch_pins $name] $corner]
+  }
+  set latest -1e9
+  dict for {gate entry} $gates {
+    if {[dict get $entry branch] ne $name} continue
+    set latest [expr {max($latest, [branch_mean [dict get $entry pins] $corner])}]
+  }
+  return $latest
+}
+
 set branch_misses [dict create]
 for {set round 1} {$round <= 10} {incr round} {
   estimate_parasitics -placement
@@ -463,7 +517,7 @@ for {set round 1} {$round <= 10} {incr round} {
   dict for {name branch} $branches {
     set clock [dict get $branch clock]
     set target [branch_target $clock FF]
-    set mean [branch_mean [dict get $branch_pins $name] FF]
+    set mean [branch_arrival $name FF]
     set miss [expr {$mean - $target}]
     set coarse [dict get $branch coarse]
     set fine [dict get $branch fine]
@@ -516,6 +570,83 @@ for {set round 1} {$round <= 10} {incr round} {
     set_padding $name $coarse $fine
   }
   if {$settled} break
+  global_connect
+  detailed_placement
+}
+
+# clock gate trim
+# The tree builder does not balance the trees behind different clock gates
+# against each other. In runs 2 and 3 the gated registers of one branch
+# spread by about 90 ps, which set the insertion (628 ps) and most of the
+# rank inputs' hold misses. With each gated branch padded to its latest gate,
+# every earlier gate now gets pads of its own in front of its clock pin,
+# placed beside it, until its registers are within 5 ps of the target at FF.
+set trims [dict create]
+set trim_count 0
+proc set_trim {gate_name coarse fine} {
+  global block trims pad_masters trim_count
+  set gate [$block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  if {[dict exists $trims $gate_name]} {
+    set source [dict get $trims $gate_name source]
+    set index [dict get $trims $gate_name index]
+  } else {
+    set source [$clock_pin getNet]
+    set index $trim_count
+    incr trim_count
+  }
+  $clock_pin disconnect
+  if {[dict exists $trims $gate_name]} {
+    foreach pad [dict get $trims $gate_name pads] {
+      set inst [$block findInst $pad]
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  lassign [$gate getLocation] x y
+  set net $source
+  set pads {}
+  set masters [concat [lrepeat $coarse [dict get $pad_masters coarse]] [lrepeat $fine [dict get $pad_masters fine]]]
+  foreach master $masters {
+    set pad_name ctrim_${index}_[llength $pads]
+    set net [tree_buffer $pad_name $master $x [expr {$y + 270 * ([llength $pads] + 1)}] $net]
+    lappend pads $pad_name
+  }
+  $clock_pin connect $net
+  dict set trims $gate_name [dict create source $source index $index pads $pads coarse $coarse fine $fine]
+}
+
+set trim_misses [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set changed 0
+  dict for {gate_name entry} $gates {
+    set clock [dict get $branches [dict get $entry branch] clock]
+    set miss [expr {[branch_mean [dict get $entry pins] FF] - [branch_target $clock FF]}]
+    dict set trim_misses $gate_name $miss
+    set coarse 0
+    set fine 0
+    if {[dict exists $trims $gate_name]} {
+      set coarse [dict get $trims $gate_name coarse]
+      set fine [dict get $trims $gate_name fine]
+    }
+    if {abs($miss) <= 5.0} continue
+    if {$miss > 0 && $coarse == 0 && $fine == 0} continue
+    set wanted [expr {max(0.0, $coarse * [dict get $pad_guess coarse] + $fine * [dict get $pad_guess fine] - $miss)}]
+    set new_coarse [expr {int(floor($wanted / [dict get $pad_guess coarse]))}]
+    set new_fine [expr {max(0, round(($wanted - $new_coarse * [dict get $pad_guess coarse]) / [dict get $pad_guess fine]))}]
+    if {$new_coarse == $coarse && $new_fine == $fine} {
+      set new_fine [expr {max(0, $fine + ($miss > 0 ? -1 : 1))}]
+    }
+    set_trim $gate_name $new_coarse $new_fine
+    incr changed
+  }
+  set misses [dict values $trim_misses]
+  puts [format "cts: trim round %d, gates %+.1f to %+.1f ps at FF, %d changed" \
+    $round [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses] $changed]
+  if {!$changed} break
   global_connect
   detailed_placement
 }
@@ -577,6 +708,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # At 30% the repair stopped at 11,297 buffers with 7,450 endpoints to go, so
 # the limit is 60% until the tree itself is mended.
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
+# Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+# platform's *xp* pattern bars: HB4xp67 gives about 45 ps at FF for 1.4
+# times a BUFx2's area, which gives about 12. Setup repair runs before they
+# are freed, so it never picks a slow cell.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring

@@ -114,17 +114,17 @@ source [file dirname [info script]]/scan_ports.tcl
 estimate_parasitics -global_routing
 report_slacks global
 
-# repair on global-route parasitics, then a fresh route of the changed nets
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
-detailed_placement
-global_connect
-set congested [route_globally repaired]
+# No repair at global route
+# On the tile, every way of routing again after a repair failed (a fresh
+# route with hold buffers ended in GRT-0232, an incremental one ran for over
+# 50 minutes), and the top's own second route did not clear its overflow in
+# 30 rounds. So the top routes in detail from its first global route, and
+# the ECO stage repairs what is left on extracted parasitics and routes only
+# the nets that it changes.
 write_guides $::env(TOP_GUIDES)
 
 estimate_parasitics -global_routing
-set global_slacks [report_slacks repaired]
+set global_slacks [report_slacks global_routed]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
@@ -143,11 +143,13 @@ gui::dump_heatmap Routing $report_dir/route_heatmap.csv
 save_image -resolution 0.5 {*}$plain -display_option {{Heat Maps/Routing Congestion} true} \
   $image_dir/route_congestion.png
 
-# Detailed routing starts only with no overflow and timing nearly met.
-# Setup on global-route parasitics read 20 to 45 ps worse than extracted on
-# this kit, so the setup floor is -40 ps.
-set setup_floor -40.0
-set hold_floor -5.0
+# Detailed routing starts only with no overflow and timing near enough for
+# the ECO stage: setup on global-route parasitics read 20 to 45 ps worse
+# than extracted on this kit, and on the tile a repair at global route took
+# -124.9 ps to +21.0 ps with 12 buffers and 29 resized cells (tile run 9),
+# so the floors are -150 ps for setup and -60 ps for hold.
+set setup_floor -150.0
+set hold_floor -60.0
 set setup_slack [sta::worst_slack -corner SS -max]
 set hold_slack [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
 if {$congested || $setup_slack < $setup_floor || $hold_slack < $hold_floor} {
@@ -157,14 +159,14 @@ if {$congested || $setup_slack < $setup_floor || $hold_slack < $hold_floor} {
 
 # detailed route
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_MAX_LAYER) \
+detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -verbose 1
 
 # antennas
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7 today.
 if {[check_antennas -report_file $report_dir/route_antennas.rpt]} {
   repair_antennas
-  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $::env(TOP_MAX_LAYER) \
+  detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
   check_antennas -report_file $report_dir/route_antennas.rpt
 }

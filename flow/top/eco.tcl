@@ -1,0 +1,112 @@
+# nma_top timing ECO on the routed database, on its extracted parasitics
+
+source [file dirname [info script]]/../../scripts/top_corners.tcl
+source [file dirname [info script]]/../../scripts/htree_report.tcl
+source [file dirname [info script]]/../../scripts/hold_buffer_report.tcl
+source [file dirname [info script]]/../../scripts/slack_report.tcl
+
+read_db $::env(TOP_IN)
+source [file dirname [info script]]/../common/rc.tcl
+set_dont_use $dont_use_cells
+set report_dir $::env(TOP_REPORTS)
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# parasitics of the routed top
+# One SPEF is read into each corner, or FF keeps the placement estimate.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(TOP_ROUTE_SPEF)
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/scan_ports.tcl
+report_slacks routed
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input fanout} -digits 1 > $report_dir/eco_before_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/eco_before_hold.rpt
+
+# places before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# routing layers and derating as in the route stage
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-M7
+set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
+
+# The router keeps the guides of the route stage and routes again only the
+# nets that change from here on.
+global_route -start_incremental
+
+# repair
+# Nets that repair creates or changes are timed on estimates until they are
+# routed, so the margins stay small. Hold repair may use the kit's hold
+# buffers HB1xp67 to HB4xp67, as at the clock tree.
+repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+repair_timing -hold -hold_margin 3 -max_buffer_percent 10
+
+# Cells that repair left alone are locked while the new and resized ones
+# are legalized, so that only those move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Every net on a new, moved or resized cell loses its wires and is routed
+# again. The rest of the routing stays.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+set drc_report $report_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report \
+  -droute_end_iter 64 -verbose 1
+
+set markers 0
+if {[file exists $drc_report]} {
+  set input [open $drc_report]
+  foreach line [split [read $input] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $input
+}
+puts "eco: $markers DRC markers after detailed routing"
+
+write_db $::env(TOP_OUT)
+report_hold_buffers $report_dir/eco_hold_buffers.rpt
