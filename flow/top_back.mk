@@ -1,8 +1,8 @@
 # nma_top after placement: clock trees, routing and the final database
 
-# Each back-end run takes 5 threads on 5 fixed cores, clear of the tile's.
-TOP_BACK_THREADS ?= 5
-TOP_BACK_CPUS ?= 8-12
+# Each back-end run takes 6 threads on 6 fixed cores, clear of the tile's.
+TOP_BACK_THREADS ?= 6
+TOP_BACK_CPUS ?= 8-13
 TOP_BACK_OPENROAD := taskset -c $(TOP_BACK_CPUS) openroad -no_init -no_splash -exit
 
 # inputs

@@ -147,7 +147,43 @@ proc clock_root {net} {
   return $root
 }
 
-# scan flops by domain, in serpentine order over bands of eight rows
+# clock branch of a flop
+# The clock tree gives each clock gate a branch of its own, and the
+# ungated registers a branch for each station and for the spine south and
+# north of the keep-out's middle. Neighbours on a chain in two branches have
+# little common clock path, and in the top's clock-tree runs 2 and 3 their
+# shift paths needed over half of all hold buffers. So each chain runs
+# through one branch's flops before it moves to the next.
+set keepout_middle ""
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+    set box [$blockage getBBox]
+    set keepout_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {$keepout_middle eq ""} {
+  error "top_scan: no keep-out blockage in the database"
+}
+proc clock_branch {inst} {
+  global keepout_middle
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        return "gate [$driver getName]"
+      }
+    }
+  }
+  if {[regexp {^u_station_(\w+)\.} [$inst getName] -> corner]} {
+    return "station $corner"
+  }
+  return [expr {[lindex [$inst getLocation] 1] < $keepout_middle ? "south" : "north"}]
+}
+
+# scan flops by domain, branch by branch, each branch in serpentine order
+# over bands of eight rows; the branches follow one another by the place of
+# their first flop in that same order
 set domain_flops [dict create]
 foreach domain [dict keys $chain_plan] {
   dict set domain_flops $domain {}
@@ -167,7 +203,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set band [expr {$y / $band_height}]
   set key [expr {$band % 2 ? -$x : $x}]
-  dict lappend domain_flops $domain [list $band $key $inst]
+  dict lappend domain_flops $domain [list $band $key $inst [clock_branch $inst]]
 }
 
 # stitching
@@ -179,6 +215,20 @@ set port_buffers 0
 foreach {domain chains} $chain_plan {
   set flops [lsort -integer -index 1 [dict get $domain_flops $domain]]
   set flops [lsort -integer -index 0 $flops]
+  set branch_order {}
+  set branch_flops [dict create]
+  foreach flop $flops {
+    set branch [lindex $flop 3]
+    if {![dict exists $branch_flops $branch]} {
+      lappend branch_order $branch
+    }
+    dict lappend branch_flops $branch $flop
+  }
+  set flops {}
+  foreach branch $branch_order {
+    lappend flops {*}[dict get $branch_flops $branch]
+  }
+  puts "top_scan: $domain flops in [llength $branch_order] clock branches"
   set count [llength $flops]
   set chain_count [llength $chains]
   if {$count == 0} {
