@@ -3,7 +3,7 @@ ZigzagHeron-NMA integration notes
 =================================
 
 ZigzagHeron-NMA is delivered as one hard block, ``nma_top``, of
-367.6 x 354.2 um as first placed. On the chip it connects to the buffer's four memory controller
+377.6 x 354.2 um. On the chip it connects to the buffer's four memory controller
 queues for the module's ranks through the rank ports on its south edge, and
 to the host through the ring and ``irq`` on its north edge. This page lists
 what the chip must provide at those pins. The ports and registers themselves

@@ -10,7 +10,7 @@ predicate, and either write one result bit per row or add the qualifying rows
 into a group-by table. A spine between the tiles holds the rank crossbar and
 the ring master, through which a host loads each tile's job registers. The
 kit is ASAP7, ``core_clk`` runs at 800 MHz (1.25 ns), and the block has about
-300,000 cells and 48 SRAM macros in 367.632 x 354.240 um.
+300,000 cells and 48 SRAM macros in 377.568 x 354.240 um.
 
 Everything that can be seen at the block's ports and registers is in the
 interface description, and the ports between the units inside a tile and
@@ -754,7 +754,7 @@ buses pass the keep-out (design review R14).
 Top floorplan
 -------------
 
-The top is 367.632 x 354.240 um. The four tiles sit in a 2x2 arrangement
+The top is 377.568 x 354.240 um. The four tiles sit in a 2x2 arrangement
 mirrored about a north-south spine and an east-west channel: SW R0, SE MY,
 NW MX and NE R180. One tile abstract serves all four.
 
@@ -788,8 +788,9 @@ NW MX and NE R180. One tile abstract serves all four.
      - 153.792 x 155.520
      - 356 x 0.432, 72 x 2.16 (`Tile area`_)
    * - spine
-     - 60.048 wide
-     - 139 x 0.432
+     - 69.984 wide
+     - 162 x 0.432; at 60.048 the global route overflowed at the spine's
+       south corners ("Top: routing, run 3, and the spine's width")
    * - channel
      - 10.80 high
      - 5 x 2.16, within the 12 um allowed
@@ -797,23 +798,24 @@ NW MX and NE R180. One tile abstract serves all four.
      - 30.24 high
      - 14 x 2.16
    * - die width
-     - 367.632
-     - 2 x 153.792 + 60.048
+     - 377.568
+     - 2 x 153.792 + 69.984
    * - die height
      - 354.240
      - 30.24 + 2 x 155.52 + 10.80 + 2.16 at the north edge
    * - die area
-     - 130,230 um2
-     - 367.632 x 354.240, of which the tiles take 4 x 23,917.7 = 95,671 um2
+     - 133,750 um2
+     - 377.568 x 354.240, of which the tiles take 4 x 23,917.7 = 95,671 um2
 
-The tiles' lower left corners are at (0, 30.24) for SW, (213.84, 30.24) for
-SE, (0, 196.56) for NW and (213.84, 196.56) for NE, and the channel runs from
+The tiles' lower left corners are at (0, 30.24) for SW, (223.776, 30.24) for
+SE, (0, 196.56) for NW and (223.776, 196.56) for NE, and the channel runs from
 y = 185.76 to 196.56 um. The core stops 2.16 um short of the south and north
 edges. The spine, the channel beside it and the south strip offer about
-60.048 x 321.84 + 2 x 153.792 x 10.80 + 367.632 x 28.08 - 400 = 32,600 um2
+69.984 x 321.84 + 2 x 153.792 x 10.80 + 377.568 x 28.08 - 400 = 36,050 um2
 of rows for the spine's logic. Its 4,508 um2 of cells at synthesis, about
-5,200 um2 with scan flops, fill 16% of that, so the spine's width comes from
-the keep-out and its two lanes (20 + 2 x 20 um) rather than from its area.
+5,200 um2 with scan flops, fill 14% of that, so the spine's width comes from
+the keep-out and its two lanes (20 + 2 x 20 um) rather than from its area, and its last 10 um from the routing at its south
+end.
 
 The strip along the south edge holds the rank input and output registers, with
 the rank pins spread along the whole edge (ranks 0 and 1 west, 2 and 3 east)
@@ -823,19 +825,19 @@ the north end. The ring, ``irq`` and test pins are on the north edge.
 
 The keep-out for the chip's thermal and process monitor is 20 x 20 um with no
 cells or routing on M1 to M7. It sits on the spine 30 um south of the die's
-center, so it is centered on (183.816, 147.12) um and spans x 173.8 to
-193.8 um and y 137.1 to 157.1 um. That leaves two lanes of
-(60.048 - 20) / 2 = 20.02 um between the keep-out and the tiles. The far
+center, so it is centered on (188.784, 147.12) um and spans x 178.8 to
+198.8 um and y 137.1 to 157.1 um. That leaves two lanes of
+(69.984 - 20) / 2 = 24.99 um between the keep-out and the tiles. The far
 tiles' buses (about 490 wires a side) and the clock trunk pass through them.
-The trial global route used 44% of the west lane's vertical tracks and 41%
-of the east lane's on M3, M5 and M7.
+The trial global route used 34% of each lane's vertical tracks on M3, M5
+and M7 (43% and 42% with the 60 um spine).
 
 Tiles route on M1 to M5 and the top up to M7, with the H-tree on M6 and M7.
 M8 and M9 carry power. The rank pins are spread on M3, M5 and M7. Each rank
-has a quarter of the south edge, (183.816 - 2) / 2 = 90.9 um wide, beside a
+has a quarter of the south edge, (188.784 - 2) / 2 = 93.4 um wide, beside a
 4 um gap at the spine's center line for ``core_clk`` and ``core_rst_n``. Its
-465 pins are set 0.548 um apart on each of the three layers
-(0.95 x 3 x 89.9 / 465 = 0.551, rounded down to 0.004 um), so that they fill
+465 pins are set 0.564 um apart on each of the three layers
+(0.95 x 3 x 92.4 / 465 = 0.566, rounded down to 0.004 um), so that they fill
 the quarter instead of bunching next to their registers.
 
 Clock plan
@@ -846,11 +848,11 @@ buffers at computed points from the south clock pin up the spine, with a jog
 around the keep-out, to the center of the tile array. There the tree splits
 into an H whose vertical arms run inside the spine beside the tiles'
 spine-facing edges, with one tap at each tile's clock pin. With the outline
-above, the center is at (183.8, 191.2) um in the middle of the channel, and
-the taps are at x 153.8 and 213.8 um, y 108.0 and 274.3 um (the tile's pin at
+above, the center is at (188.8, 191.2) um in the middle of the channel, and
+the taps are at x 153.8 and 223.8 um, y 108.0 and 274.3 um (the tile's pin at
 y = 77.8 um, mirrored for the north tiles). Each branch from the center to a
-tap is 30.0 + 83.1 = 113.2 um long. The trunk runs 191.2 um from the pin at
-x = 183.8 um to the center, and the keep-out lies on its line.
+tap is 35.0 + 83.1 = 118.1 um long. The trunk runs 191.2 um from the pin at
+x = 188.8 um to the center, and the keep-out lies on its line.
 
 The spine's loads hang on the tree as taps: the south strip and the
 crossbar on the trunk, the four station branches on the arms, and the ring
