@@ -24,7 +24,7 @@ $(STAMP_DIR)/top-cts.sum: flow/top/cts.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 $(STAMP_DIR)/top-route.sum: flow/top/route.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/top-eco.sum: flow/top/eco.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
+$(STAMP_DIR)/top-eco.sum: flow/top/eco.tcl flow/top/clock_eco.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/top-final.sum: flow/top/final.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE

@@ -101,8 +101,10 @@ foreach net [dict values $touched] {
 
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report \
-  -droute_end_iter 64 -verbose 1
+# The changed nets route in the first rounds; at most eight rounds, as the
+# route stage stops with markers left that more rounds barely lower.
+detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
+  -droute_end_iter 8 -verbose 1
 
 set markers 0
 if {[file exists $drc_report]} {

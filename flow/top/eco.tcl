@@ -42,6 +42,9 @@ set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
 # nets that change from here on.
 global_route -start_incremental
 
+# spine branches against the routed H-tree
+source [file dirname [info script]]/clock_eco.tcl
+
 # repair
 # Nets that repair creates or changes are timed on estimates until they are
 # routed, so the margins stay small. Hold repair may use the kit's hold
@@ -83,6 +86,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach net $clock_eco_nets {
+  dict set touched [$net getName] $net
+}
 puts "eco: [dict size $touched] nets to route again"
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -93,8 +99,10 @@ foreach net [dict values $touched] {
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report \
-  -droute_end_iter 64 -verbose 1
+# The changed nets route in the first rounds; at most eight rounds, as the
+# route stage stops with markers left that more rounds barely lower.
+detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
+  -droute_end_iter 8 -verbose 1
 
 set markers 0
 if {[file exists $drc_report]} {

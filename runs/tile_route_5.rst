@@ -1,0 +1,67 @@
+===========================
+Tile route, runs 11 and 12
+===========================
+
+Both runs start from the clock-tree database of run 5 (stitched chains,
+7,649 hold buffers, setup +54.3 ps) with the route split into two stages:
+global routing (``flow/tile/groute.tcl``, ``7_groute.odb``) and detailed
+routing from it (``flow/tile/route.tcl``, ``7_route.odb``). Nothing is
+repaired at global route any more (see "Tile route, runs 8 to 10"); the ECO
+stage repairs setup and hold on extracted parasitics.
+
+Run 11: global route, then detailed route at 64 rounds
+======================================================
+
+The global route came out as in runs 8 to 10 (22 extra rounds, no
+overflow, 9 minutes)::
+
+   Total          2551906        867443           33.99%             0 /  0 /  0
+   slack: global setup SS -124.9 (tns -4017.4), hold SS -28.3, hold FF -52.0
+   clocks: core_clk SS flops 9137 insertion 442.5 ps (mean 371.4, least 325.0) spread 117.5 ps
+
+The first start of the detailed route stopped at once on a deprecated
+argument (``DRT-0509``: ``-bottom_routing_layer``); the layers come from
+``set_routing_layers`` now. Restarted from the saved global route, the
+detailed route's violations by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 35,296
+     - 9,729
+     - 9,273
+     - 4,495
+     - 3,714
+     - 3,415
+     - 3,246
+     - 3,183
+
+After round 4, by layer::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0    126      0     72      0
+   EOL                  0    128      0     70      0     99      0      6
+   Metal Spacing        2    120      0    107      0     98      0      6
+   Short                0    711     35    204      4    392      4     11
+   eolKeepOut           0    589      0    282      0    598      0     30
+
+The rounds took 14 minutes at first and 5 to 7 minutes from round 3 on,
+and from round 4 the count fell by about 5% a round. At that rate the 64
+rounds would not have ended within the session, so the run was stopped
+after round 7, with nothing written.
+
+Run 12: detailed route at 12 rounds
+===================================
+
+The detailed route starts again from ``7_groute.odb`` and stops after 12
+rounds, writing its markers every second round.
