@@ -83,7 +83,7 @@ def read_chains(path, chains):
 def trace_chains(netlist, names):
     """Problems found by following each chain from scan_in to scan_out through the netlist.
 
-    Port buffers on the way in and out are passed through.
+    Buffers on the way in, between flops and on the way out are passed through.
     """
     text = netlist.read_text()
     loads = {}
@@ -112,13 +112,24 @@ def trace_chains(netlist, names):
             nets = [output for net in nets for output in buffers.get(net, [])]
         return False
 
+    # Scan inputs fed from a net directly or through buffers that placement
+    # or repair put on it (a flop's output may also drive logic, and a long
+    # hop between flops gets wire buffers).
+    def scan_loads(net):
+        found = []
+        nets = [net]
+        for _ in range(32):
+            found += [load for net in nets for load in loads.get(net, [])]
+            nets = [output for net in nets for output in buffers.get(net, [])]
+            if not nets:
+                break
+        return found
+
     problems = []
     for chain in sorted(names):
         net = f"scan_in[{chain}]"
-        while net not in loads and len(buffers.get(net, [])) == 1:
-            net = buffers[net][0]
         for position, name in enumerate(names[chain]):
-            found = loads.get(net, [])
+            found = scan_loads(net)
             if found != [name]:
                 problems.append(f"chain {chain} position {position}: {net} feeds {found or 'no scan input'}, "
                                 f"not {name}")
