@@ -1,0 +1,177 @@
+# nma_top global routing on M2 to M7, timed at SS and FF
+
+source [file dirname [info script]]/../../scripts/top_corners.tcl
+source [file dirname [info script]]/../../scripts/htree_report.tcl
+source [file dirname [info script]]/../../scripts/hold_buffer_report.tcl
+source [file dirname [info script]]/../../scripts/slack_report.tcl
+
+read_db $::env(TOP_IN)
+source [file dirname [info script]]/../common/rc.tcl
+set_dont_use $dont_use_cells
+set report_dir $::env(TOP_REPORTS)
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# blockages over the tiles
+# The tile's abstract obstructs M1 to M5 only from 0.864 um inside its west
+# edge and 1.06 um inside its south and north edges, and the tile's own
+# layout reaches its outline. Each tile therefore gets an obstruction on M1
+# to M5 over its whole outline, less a strip of 0.2 um along its spine edge
+# where its pins are. The strip is closed at both ends beyond the pins.
+set strip 200
+set pin_clearance 1100
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nma_tile"} continue
+  set box [$inst getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  if {[$inst getOrient] in {R0 MX}} {
+    set boxes [list [list $x1 $y1 [expr {$x2 - $strip}] $y2] \
+      [list [expr {$x2 - $strip}] $y1 $x2 [expr {$y1 + $pin_clearance}]] \
+      [list [expr {$x2 - $strip}] [expr {$y2 - $pin_clearance}] $x2 $y2]]
+  } else {
+    set boxes [list [list [expr {$x1 + $strip}] $y1 $x2 $y2] \
+      [list $x1 $y1 [expr {$x1 + $strip}] [expr {$y1 + $pin_clearance}]] \
+      [list $x1 [expr {$y2 - $pin_clearance}] [expr {$x1 + $strip}] $y2]]
+  }
+  foreach layer_name {M1 M2 M3 M4 M5} {
+    foreach obstruction $boxes {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$obstruction
+    }
+  }
+}
+
+# H-tree nets
+# The trunk, bar and arm nets of both clocks get double width and spacing
+# on M6 and M7. The router takes one layer range for every clock net that
+# drives no register, so during global routing only these nets are left as
+# clock nets and given M6 to M7. Every other clock net routes as a signal
+# on M2 to M7, since the tile pins and the cells' pins are on M4 and M1.
+set ndr_widths {}
+set ndr_spacings {}
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  lappend ndr_widths $layer_name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend ndr_spacings $layer_name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
+}
+create_ndr -name htree_2w2s -width $ndr_widths -spacing $ndr_spacings
+set htree_nets {}
+set other_clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  if {[regexp {^htree_\w+_clk_(\d+|center|west|east)$} [$net getName]]} {
+    lappend htree_nets $net
+    assign_ndr -ndr htree_2w2s -net [$net getName]
+  } else {
+    lappend other_clock_nets $net
+  }
+}
+if {[llength $htree_nets] < 10} {
+  error "route: expected at least 10 H-tree nets, found [llength $htree_nets]"
+}
+puts "route: [llength $htree_nets] H-tree nets on M6 and M7, [llength $other_clock_nets] other clock nets"
+
+set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-M7
+set_global_routing_layer_adjustment M2-$::env(TOP_MAX_LAYER) 0.25
+
+proc route_globally {label} {
+  global other_clock_nets report_dir
+  foreach net $other_clock_nets {
+    $net setSigType SIGNAL
+  }
+  file delete $report_dir/route_congestion_$label.rpt
+  global_route -allow_congestion -congestion_iterations 30 -verbose \
+    -congestion_report_file $report_dir/route_congestion_$label.rpt
+  foreach net $other_clock_nets {
+    $net setSigType CLOCK
+  }
+  # The router writes the report only when it leaves gcells congested.
+  set markers 0
+  if {[file exists $report_dir/route_congestion_$label.rpt]} {
+    set input [open $report_dir/route_congestion_$label.rpt]
+    foreach line [split [read $input] "\n"] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $input
+  }
+  puts "route: $label global route leaves $markers congested gcells"
+  return $markers
+}
+
+# global route
+# The router finds the clock nets through the timer, so the SDC is read
+# first, and again after the route, so that its port budgets count from the
+# registers' mean arrival with the routed clock wires.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/scan_ports.tcl
+set congested [route_globally first]
+estimate_parasitics -global_routing
+read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/scan_ports.tcl
+estimate_parasitics -global_routing
+report_slacks global
+
+# No repair at global route
+# On the tile, every way of routing again after a repair failed (a fresh
+# route with hold buffers ended in GRT-0232, an incremental one ran for over
+# 50 minutes), and the top's own second route did not clear its overflow in
+# 30 rounds. So the top routes in detail from its first global route, and
+# the ECO stage repairs what is left on extracted parasitics and routes only
+# the nets that it changes.
+write_guides $::env(TOP_GUIDES)
+
+estimate_parasitics -global_routing
+set global_slacks [report_slacks global_routed]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
+report_hold_buffers $report_dir/route_hold_buffers.rpt
+# The tap report's limits are the tree's own. From routing on, a miss is
+# recorded in its report and the log, and only a failure to measure stops
+# the stage.
+if {[catch {report_htree $report_dir/route_global_htree.rpt} message]} {
+  if {![string match "*checks failed" $message]} {
+    error $message
+  }
+  puts "route: $message, see [file tail $report_dir/route_global_htree.rpt]"
+}
+report_top_clocks $report_dir/route_global_clocks.rpt
+
+# congestion picture: the spine and strip, without the supply grid
+set image_dir $::env(TOP_IMAGES)
+file mkdir $image_dir
+set plain {}
+foreach control {Nets/Power Nets/Ground} {
+  lappend plain -display_option [list $control false]
+}
+# The map is not always filled without a window (GUI-0072 once the route
+# had no overflow), so a missing picture is reported and the stage goes on.
+if {[catch {
+  gui::dump_heatmap Routing $report_dir/route_heatmap.csv
+  save_image -resolution 0.5 {*}$plain -display_option {{Heat Maps/Routing Congestion} true} \
+    $image_dir/route_congestion.png
+} message]} {
+  puts "route: no congestion picture ($message)"
+}
+
+# Detailed routing starts only with no overflow and timing near enough for
+# the ECO stage: setup on global-route parasitics read 20 to 45 ps worse
+# than extracted on this kit, and on the tile a repair at global route took
+# -124.9 ps to +21.0 ps with 12 buffers and 29 resized cells (tile run 9),
+# so the floors are -150 ps for setup and -60 ps for hold.
+set setup_floor -150.0
+set hold_floor -60.0
+set setup_slack [sta::worst_slack -corner SS -max]
+set hold_slack [expr {min([sta::worst_slack -corner SS -min], [sta::worst_slack -corner FF -min])}]
+if {$congested || $setup_slack < $setup_floor || $hold_slack < $hold_floor} {
+  error "route: not routed in detail, $congested congested gcells ($global_slacks)"
+}
+
+write_db $::env(TOP_OUT)

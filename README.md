@@ -71,11 +71,11 @@ targets:
 | `make synth-tile synth-top` | the synthesized netlists under `build/synth/` |
 | `make tile-place` | the tile through floorplan, scan flops, grid, global placement and placement |
 | `make tile-scan-stitch tile-scan-sim` | the tile's scan chains and their shift simulation |
-| `make tile-cts tile-route tile-eco tile-final` | the tile's clock tree, routing, timing ECO, fill, DEF, netlist and GDS |
+| `make tile-cts tile-groute tile-route tile-eco tile-final` | the tile's clock tree, global and detailed routing, timing ECO, fill, DEF, netlist and GDS |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the furthest stage reached |
 | `make macro-lib` | the run-time copy of the SRAM's Liberty at 1.5 mW a macro |
 | `make top-place top-scan-stitch` | the top through placement, and the spine's scan chains |
-| `make top-cts top-route top-final` | the top's H-tree and trees, routing, and its GDS with the four tiles |
+| `make top-cts top-route top-eco top-final` | the top's H-tree and trees, global and detailed routing, timing and clock ECO, and its GDS with the four tiles |
 | `make top-scan-sim four-state-sim` | the shift simulation of all 60 chains, and the four-state reset simulation |
 | `make flat-timing checks checks-selftest` | flat timing across both levels, the design checks, and their bad cases |
 | `make bump-sources` | `signoff/nma_top_bumps.toml`, the top's supply sources at its bumps (generated) |
