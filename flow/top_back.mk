@@ -53,7 +53,7 @@ $(TOP_DIR)/5_route_global.odb: $(STAMP_DIR)/top-route_global.sum $(TOP_DIR)/4_ct
 	mv $@.partial $@
 
 $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top-route.sum $(TOP_DIR)/5_route_global.odb | $(RUNTIME_LIBS)
-	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route_global.odb TOP_OUT=$@.partial \
+	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route_global.odb TOP_OUT=$@.partial $(if $(TOP_ROUTE_ROUNDS),TOP_ROUTE_ROUNDS=$(TOP_ROUTE_ROUNDS)) \
 	  $(TOP_BACK_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_DIR)/5_route.log
 	mv $@.partial $@
 

@@ -154,3 +154,27 @@ on a tile view written from placement is an estimate.
      - not zero after 30 rounds; not known
      - not run
      - 14,646 hold buffers in the spine
+   * - Top: clock trees, runs 4 and 5
+     - top trees with a pad in front of each clock gate; chains by clock branch (run 5)
+     - -37.6 before repair; +39.7 after (run 5)
+     - 0 after repair
+     - -122.2 (SS), -67.8 (FF) before repair; +6.5 (SS), +6.4 (FF) after (run 5)
+     - 390 congested gcells in a two-round probe (run 5)
+     - not run
+     - spine insertion 575.3 ps, spread 82.9 ps at SS; 3,286 hold buffers (5.13%)
+   * - Top: routing, run 3, and the spine's width
+     - trial routes of two floorplans; the 70 um spine's tree and global route (run 4); detailed route stopped
+     - +63.1 after the tree; -127.8 at global route
+     - -1,006.6 at global route
+     - +9.0 (SS), +8.0 (FF) after the tree; -25.9 (SS), -16.3 (FF) at global route
+     - 0 on the 70 um spine (146 at placement on the 60 um spine)
+     - 14,207 at 80% of the first round (stopped)
+     - die 377.568 x 354.240 um; 3,083 hold buffers (4.80%)
+   * - Tile route, runs 11 and 12
+     - tile global route; detailed route stopped at 12 rounds (run 12)
+     - -124.9 at global route
+     - -4,017 at global route
+     - -52.0 (FF) at global route
+     - 0
+     - 2,390 after round 11, 88% of them at the south-east port corner
+     -

@@ -63,5 +63,63 @@ after round 7, with nothing written.
 Run 12: detailed route at 12 rounds
 ===================================
 
-The detailed route starts again from ``7_groute.odb`` and stops after 12
-rounds, writing its markers every second round.
+The detailed route started again from ``7_groute.odb``, to stop after 12
+rounds and write its markers every second round. It repeated run 11 round
+for round, and went on falling slowly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - violations
+     - 35,296
+     - 9,729
+     - 9,273
+     - 4,495
+     - 3,714
+     - 3,415
+     - 3,246
+     - 3,183
+     - 3,106
+     - 2,870
+     - 2,530
+     - 2,390
+
+The last rounds spent most of their time on one thread at the end of the
+round (round 11 took about 15 minutes, round 12 over 20).
+
+Where the violations sit
+========================
+
+The markers after round 2 (``route_drc.rpt-2.rpt``, 9,273 markers), counted
+in 10 um squares, crowd into the tile's south-east corner: x 120 to 150 um,
+y 0 to 50 um holds 3,994 of them (the squares at (140, 10), (120, 40),
+(140, 0), (130, 30) and (120, 30) alone 3,458). That is the port band at the
+end of the spine-facing east edge, where the ports come in on M4 at two
+tracks' pitch, and where at the usual derating the global route had
+overflowed a few microns inside the edge (route run 1). The global route
+now passes there only because M4 keeps its full capacity and M2 is derated
+by 10% (``flow/tile/groute.tcl``), and the detailed router cannot fit those
+wires. Smaller groups sat near SRAM pins, such as x 30 um, y 60 to 80 um
+(723), and the later rounds cleared them. After round 10
+(``route_drc.rpt-10.rpt``, 2,530 markers) 2,230 of them, 88%, lie in
+x 120 to 155 um, y 0 to 50 um; by layer M2 1,186, M4 740 and M3 393; by kind
+end-of-line keep-out 1,029, shorts 891, end-of-line spacing 231 and metal
+spacing 224.
+
+The cause to mend is the band's density: the same ports spread over a
+longer stretch of the east edge, at three or more tracks' pitch, with the
+global route derated as usual. That changes the tile's floorplan and
+everything after it, so it is left for the next run of the tile.

@@ -72,3 +72,42 @@ The route stage no longer repairs at global route (see "Tile route, run
 11"): it routes in detail from its first global route when that has no
 overflow, and the ECO stage (``flow/top/eco.tcl``) repairs on extracted
 parasitics.
+
+Run 4: the 70 um spine
+======================
+
+The top was placed again on the 70 um spine, its chains stitched by branch
+and its tree built (run 6 of the tree: 3,083 hold buffers, 4.80% of cell
+area; setup +63.1 ps, hold +9.0 ps at SS and +8.0 ps at FF on placement
+parasitics). Its global route reached no overflow (16 extra rounds, 9
+minutes)::
+
+   Total          7799835       1391537           17.84%             0 /  0 /  0
+   route: first global route leaves 0 congested gcells
+   slack: global_routed setup SS -127.8 (tns -1006.6), hold SS -25.9, hold FF -16.3
+
+Three starts of the stage ended after the global route on faults of the
+stage itself: the router writes no congestion report when nothing is
+congested, the tap report stopped the stage on a miss, and the congestion
+map was empty without a window (``GUI-0072``). Each is mended, and global
+routing is now a stage of its own (``flow/top/route_global.tcl``,
+``5_route_global.odb``).
+
+The worst setup path at global route runs from a crossbar read pointer to
+rank 0's request register in the west of the strip, through an unbuffered
+AO21x1 driving 38 fF (slew 498 ps); the ECO stage is to repair it.
+
+With routed wires the H-tree is faster than the tree stage's estimate: the
+``core_clk`` tile pins arrive at 223.0 to 224.5 ps at SS (284.1 to 289.0 at
+placement) and 139.9 to 140.9 ps at FF. The stations follow, since they hang
+on the arms (-7.9 to -2.4 ps at FF against their target), but the spine's
+branches fed near the root are now late against the tiles' port registers:
+the spine's registers spread by 130.1 ps at SS and 69.0 ps at FF, and the
+``ring_clk`` spine branch is 24.5 ps late at FF. The ECO stage now pads the
+branches again on extracted parasitics (``flow/top/clock_eco.tcl``); it has
+not run yet.
+
+The detailed route's first round had reached 80% with 14,207 violations
+after 20 minutes when it was stopped, since 20 rounds could not end within
+the session. A probe of three rounds (``TOP_ROUTE_ROUNDS=3``) was started
+from the saved global route.

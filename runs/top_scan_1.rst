@@ -180,3 +180,29 @@ only. Nothing here times the stitched scan paths after the clock tree, and
 there is no reordering after it. The tiles' chains are the stitched placement
 of the tile, not the routed tile. Capture, ATPG and the reset bypass in
 ``test_mode`` are not simulated.
+
+Run 2: chains by clock branch, on the 70 um spine
+=================================================
+
+The spine's chains were stitched again on the placement with the 70 um
+spine, each chain running through one clock branch's flops before the next
+(see "Top: clock trees, runs 4 and 5"): 11 ``core_clk`` chains of 866 or 867
+flops (1,317 to 3,873 um of chain wire each) and the ``ring_clk`` chain of
+137.
+
+The first shift simulation of this stitch shifted all 60 chains but failed
+its netlist trace in 4 places, such as::
+
+   netlist: chain 49 position 116: _02077_ feeds no scan input, not u_rank1.u_response.out_data[5]$_DFF_P_
+
+The chain is intact there: placement's repair had put wire buffers on the
+long hop from the crossbar's ``rd_credit[2]`` to the first flop of rank 1's
+branch, and the trace followed buffers only at the chain's ends. It now
+follows them between flops too. Written again with the skipped-flop edit
+(``tests/cases/top_scan_skip_flop.tcl``), the trace still fails::
+
+   chain 53 position 200: _08014_ feeds ['u_rank2.u_request.spare_data[38]$_DFF_P_', 'u_rank2.u_request.spare_data[73]$_DFF_P_'], not u_rank2.u_request.spare_data[73]$_DFF_P_
+
+The second simulation (``make top-scan-sim``, Icarus, one core) passed: all
+60 chains shift their patterns and the trace finds nothing
+(``scan_shift_sim: PASS``).

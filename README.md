@@ -13,9 +13,11 @@ job registers.
 
 The design is not signed off. Both levels are placed, with their scan
 chains stitched and their clock trees built; the top's tree is the scripted
-H-tree. The tile routes globally without overflow, but its detailed route
-has not run yet, and neither level has a GDS or a full sign-off run. The
-list of what is open is at the end of this page.
+H-tree. The tile is routed in detail with violations left (about 2,400 after
+12 rounds); its timing ECO, fill and GDS have not run on it yet. The top
+(now with a 70 um spine) routes globally without overflow; its detailed
+route has not finished. Neither level has had a whole sign-off run. The list
+of what is open is at the end of this page.
 
 ## Targets and results
 
@@ -29,25 +31,26 @@ list of what is open is at the end of this page.
 | tile setup at SS, placed | WNS no worse than -0.063 ns | +0.040 ns | "Tile placement, run 1" |
 | top setup at SS, placed | WNS no worse than -0.063 ns | +0.091 ns (tile views from placement) | "Top: first placement and trial global route" |
 | tile utilization | 53% | 53% | "Tile placement, run 1" |
-| channels between tiles | at most 12 um | 10.8 um | "Top: first placement and trial global route" |
+| channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Top: first placement and trial global route", "Top: routing, run 3, and the spine's width" |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell inside; routing not yet run | same |
-| top trial global route | no overflow | 146 overflowed edges, none beside the keep-out | same (open) |
+| top global route | no overflow | none, with the trees and 3,083 hold buffers (146 overflowed edges on the 60 um spine at placement) | "Top: routing, run 3, and the spine's width" (run 4) |
 | macro power for the IR check | 1.5 mW a macro | 1.500 mW (estimate, typical view) | same |
 | SLVT share | at most 25% of cells | 0% (tile, placed) | "Tile placement, run 1" |
 | tile insertion delay, core_clk | at most 600 ps | 379 ps at SS (before routing) | "Tile clock tree and route, run 1" |
 | tile flop arrival spread, core_clk | skew at most 100 ps across the hierarchy | 79 ps at SS inside the tile | same |
 | SRAM clocks ahead of the flops | about 50 ps | 47.5 ps at SS, 29.0 ps at FF | same |
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
-| tile setup at global route | nearly met before detailed routing | -124.9 ps before repair, +21.0 ps after | same, and "Tile route, runs 8 to 10" |
+| tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
+| tile detailed route | no violation | about 2,400 after 12 rounds, 88% at the south-east port corner (open) | "Tile route, runs 11 and 12" |
 | tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
-| spine scan chains | same | 12 chains, longest 867; all 60 chains of the top shift | "Top scan chains, run 1" |
-| tile tap spread at the top | at most 20 ps at SS | 2.9 ps at SS, 2.5 ps at FF | "Top: clock trees, run 2" |
-| stations against the tiles' port registers | within 10 ps at FF | -5.5 to +1.9 ps at FF | same |
-| insertion delay, top | at most 600 ps to any flop | 628.2 ps at SS to the spine's latest register (open) | same (run 3) |
-| skew across the hierarchy | at most 100 ps | 140.7 ps at SS, 88.8 ps at FF, port registers and spine (open) | same |
-| top hold buffers | under 8% of cell area | 14,646 buffers, 14.73% of cell area, with the repair limit at 60% (open) | same (run 3) |
+| spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
+| tile tap spread at the top | at most 20 ps at SS | 4.9 ps at SS after the tree (284.1 to 289.0 ps); 1.5 ps at global route (223.0 to 224.5 ps) | "Top: routing, run 3, and the spine's width" (run 4) |
+| stations against the tiles' port registers | within 10 ps at FF | -7.9 to -2.4 ps at FF at global route | same |
+| insertion delay, top | at most 600 ps to any flop | spine 581.4 ps at SS after the tree; tiles' latest register 606.9 ps through the tile's clock-tree view (open) | "Top: clock trees, runs 4 and 5"; run 6 in "Top: routing, run 3, and the spine's width" |
+| skew across the hierarchy | at most 100 ps | 87.3 ps at SS after the tree; 130.1 ps at SS at global route, before the clock ECO (open) | same |
+| top hold buffers | under 8% of cell area | 3,083 buffers, 4.80% of cell area, after the tree (before the ECO) | same |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
 | IR drop, flat timing, DRC, LVS | see the specification | not run yet | |
 
@@ -111,22 +114,27 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Open
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
-  and the top's (367.6 x 354.2 um) follow from it.
+  and the top's (377.6 x 354.2 um) follow from it.
 - Five mutants survive the bench (27 of 30 and 18 of 20 caught, both bars
   met); the record "Mutants, round 2" says why each survives.
 - The tile's clock tree comes out slower at global route than built (latest
   flop 442.5 ps against 378.7, spread 117.5 ps), because its branches must go
-  round the SRAMs below M5. Repair at global route moved enough cells that
-  neither a fresh nor an incremental reroute worked ("Tile route, runs 8 to
-  10"), so the tile has no detailed route, GDS or sign-off run yet.
-- The top's tree puts the spine's registers at 630.1 ps at SS and its hold
-  repair stops at its buffer limit. The record "Top: clock trees, run 2"
-  gives the cause and the planned change (tighter spread inside the spine's
-  branches, chains within one branch). With the repair limit raised, hold
-  closes at 14,646 buffers (14.73% of cell area), and the top's first global
-  route with them did not reach zero overflow ("Top: routing, run 2"). The
-  top is not routed.
-- `make signoff`, flat timing and the design checks have not yet run on final
-  databases; IR drop, DRC and LVS have not been run.
+  round the SRAMs below M5.
+- The tile's detailed route stops after 12 rounds with about 2,400
+  violations, 88% of them in its south-east corner, where the port band's
+  pins come in on M4 at two tracks' pitch ("Tile route, runs 11 and 12").
+  The band needs a longer stretch of the east edge; that changes the tile's
+  floorplan. The tile's ECO (setup -124.9 ps and hold -52.0 ps at FF at
+  global route), fill, GDS and views from the routed tile have not run.
+- The top routes globally without overflow on the 70 um spine, with the
+  trees and 3,083 hold buffers (4.80%). Its detailed route has not finished
+  ("Top: routing, run 3, and the spine's width"). The routed H-tree reaches
+  the tiles 60 ps earlier than estimated, which leaves the spine's branches
+  late (130.1 ps of spread at SS); the clock ECO that pads them again is
+  written and not yet run. The top's tree was built on the tile's
+  clock-tree views and must be built again on the routed tile's.
+- No whole sign-off run at either level yet. `make signoff`, flat timing
+  and the design checks have not run on final databases; IR drop, DRC and
+  LVS have not been run.
 
 The list of open sign-off items is `signoff/pending`.
