@@ -171,10 +171,10 @@ on a tile view written from placement is an estimate.
      - 14,207 at 80% of the first round (stopped)
      - die 377.568 x 354.240 um; 3,083 hold buffers (4.80%)
    * - Tile route, runs 11 and 12
-     - tile global route; detailed route stopped at 12 rounds (run 12)
-     - -124.9 at global route
-     - -4,017 at global route
-     - -52.0 (FF) at global route
+     - tile global route; detailed route stopped after 13 rounds (run 12)
+     - -124.9 at global route; -162.8 routed, extracted
+     - -4,017 at global route; -5,093 routed
+     - -52.0 (FF) at global route; -24.0 (SS), -46.2 (FF) routed
      - 0
-     - 2,390 after round 11, 88% of them at the south-east port corner
-     -
+     - 2,169, most at the south-east port corner
+     - core_clk insertion 431.1 ps, spread 107.2 ps at SS, routed

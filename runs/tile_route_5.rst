@@ -97,8 +97,27 @@ for round, and went on falling slowly:
      - 2,530
      - 2,390
 
-The last rounds spent most of their time on one thread at the end of the
-round (round 11 took about 15 minutes, round 12 over 20).
+The route stopped after its thirteenth round (numbered 12) with 2,169
+violations, and the last rounds spent most of their time on one thread at
+the end of the round (rounds 11 and 12 took about 15 and 30 minutes). On the
+extracted parasitics of the routed tile (``7_route.spef``)::
+
+   route: 2169 DRC markers after detailed routing
+   slack: routed setup SS -162.8 (tns -5093.1), hold SS -24.0, hold FF -46.2
+   clocks: core_clk SS flops 9137 insertion 431.1 ps (mean 367.5, least 323.9) spread 107.2 ps
+   clocks: core_clk FF flops 9137 insertion 277.8 ps (mean 222.0, least 190.4) spread 87.4 ps
+   clocks: SRAM SS pins 24 arrival 307.1 to 327.6 ps, 51.3 ps ahead of the core_clk flops (mean)
+   clocks: SRAM FF pins 24 arrival 182.5 to 200.9 ps, 31.9 ps ahead of the core_clk flops (mean)
+   hold buffers: 7649, 557.6 um2 of 9995.0 um2 cell area (5.58%), 73 (1.0%) on SRAM inputs
+
+Setup came out 38 ps worse than at global route, not better as on smaller
+blocks of this kit; the wires round the crowded corner are longer than
+their guides. The routed tile without its supply grid is
+``tile_route_12.png`` beside this record (ports on the east edge, the
+crowded band at the lower right).
+
+.. image:: tile_route_12.png
+   :width: 480
 
 Where the violations sit
 ========================

@@ -13,8 +13,9 @@ job registers.
 
 The design is not signed off. Both levels are placed, with their scan
 chains stitched and their clock trees built; the top's tree is the scripted
-H-tree. The tile is routed in detail with violations left (about 2,400 after
-12 rounds); its timing ECO, fill and GDS have not run on it yet. The top
+H-tree. The tile is routed in detail with 2,169 violations left after 13 rounds;
+its timing ECO was started at the end of the session, and its fill and GDS
+have not run. The top
 (now with a 70 um spine) routes globally without overflow; its detailed
 route has not finished. Neither level has had a whole sign-off run. The list
 of what is open is at the end of this page.
@@ -42,7 +43,9 @@ of what is open is at the end of this page.
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | about 2,400 after 12 rounds, 88% at the south-east port corner (open) | "Tile route, runs 11 and 12" |
+| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner (open) | "Tile route, runs 11 and 12" (run 12) |
+| tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS, hold -24.0 ps (SS) and -46.2 ps (FF), before the ECO (open) | same |
+| tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | 431.1 ps at SS, spread 107.2 ps at SS and 87.4 ps at FF (open); SRAM clocks 51.3 ps ahead at SS | same |
 | tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
 | spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
@@ -120,12 +123,13 @@ RTL change needs a reason from a report, a review or a failing test.
 - The tile's clock tree comes out slower at global route than built (latest
   flop 442.5 ps against 378.7, spread 117.5 ps), because its branches must go
   round the SRAMs below M5.
-- The tile's detailed route stops after 12 rounds with about 2,400
-  violations, 88% of them in its south-east corner, where the port band's
+- The tile's detailed route stops after 13 rounds with 2,169 violations,
+  most of them in its south-east corner (88% after round 10), where the port band's
   pins come in on M4 at two tracks' pitch ("Tile route, runs 11 and 12").
   The band needs a longer stretch of the east edge; that changes the tile's
-  floorplan. The tile's ECO (setup -124.9 ps and hold -52.0 ps at FF at
-  global route), fill, GDS and views from the routed tile have not run.
+  floorplan. Routed and extracted, the tile reads setup -162.8 ps at SS and
+  hold -46.2 ps at FF; its ECO, fill, GDS and views from the routed tile
+  have not finished.
 - The top routes globally without overflow on the 70 um spine, with the
   trees and 3,083 hold buffers (4.80%). Its detailed route has not finished
   ("Top: routing, run 3, and the spine's width"). The routed H-tree reaches
