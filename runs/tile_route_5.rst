@@ -142,3 +142,29 @@ The cause to mend is the band's density: the same ports spread over a
 longer stretch of the east edge, at three or more tracks' pitch, with the
 global route derated as usual. That changes the tile's floorplan and
 everything after it, so it is left for the next run of the tile.
+
+ECO, run 1 (stopped)
+====================
+
+The ECO stage (``flow/tile/eco.tcl``) was started on the routed tile at the
+end of the session, and stopped unfinished at the session's end. What it
+showed:
+
+- Setup repair on the extracted parasitics found 90 endpoints and, by its
+  own estimate, took the worst slack from -162.8 to +13.7 ps with 48
+  resized cells and 2 buffers.
+- Hold repair found 1,051 endpoints at FF (worst -46.2 ps, total -9,532 ps,
+  the worst on a scan input in the unpacker) and reported them repaired
+  (worst +3.0 ps by its estimate) with ``Inserted 6 hold buffers`` and 0.7%
+  more cell area. The two counts do not agree, and the cell count between
+  its two legalizations rose by 113; the buffers it added were not counted
+  here.
+- The repair legalizes the whole tile itself (75,050 and 75,163 cells), so
+  locking the untouched cells afterwards held less than intended: 1,218
+  cells were new, resized or moved, and 2,303 nets lost their wires.
+- The incremental global route of those nets ended at once.
+- The detailed route then worked on the whole tile, as a fresh route does:
+  track assignment took all 588,612 wires, and its first round stood at 40%
+  with 14,515 violations after 6 minutes. With only a few thousand nets
+  changed, the router still rerouted everything, so an ECO costs a whole
+  detailed route here.

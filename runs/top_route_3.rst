@@ -111,3 +111,7 @@ The detailed route's first round had reached 80% with 14,207 violations
 after 20 minutes when it was stopped, since 20 rounds could not end within
 the session. A probe of three rounds (``TOP_ROUTE_ROUNDS=3``) was started
 from the saved global route.
+
+The probe's rounds, from ``5_route_global.odb``: 23,954 violations after
+round 0 and 5,925 after round 1, each round about 20 minutes. Its later
+rounds and its database are in the record of the run that finishes them.
