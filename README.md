@@ -14,8 +14,9 @@ job registers.
 The design is not signed off. Both levels are placed, with their scan
 chains stitched and their clock trees built; the top's tree is the scripted
 H-tree. The tile is routed in detail with 2,169 violations left after 13 rounds;
-its timing ECO was started at the end of the session, and its fill and GDS
-have not run. The top
+its timing ECO repaired setup and hold on estimates, but its detailed route
+reroutes the whole tile and did not finish, so the tile has no fill or GDS
+yet. The top
 (now with a 70 um spine) routes globally without overflow; its detailed
 route has not finished. Neither level has had a whole sign-off run. The list
 of what is open is at the end of this page.
@@ -128,8 +129,10 @@ RTL change needs a reason from a report, a review or a failing test.
   pins come in on M4 at two tracks' pitch ("Tile route, runs 11 and 12").
   The band needs a longer stretch of the east edge; that changes the tile's
   floorplan. Routed and extracted, the tile reads setup -162.8 ps at SS and
-  hold -46.2 ps at FF; its ECO, fill, GDS and views from the routed tile
-  have not finished.
+  hold -46.2 ps at FF. The ECO stage's detailed route reroutes the whole
+  tile even for a few thousand changed nets, so an ECO costs a full detailed
+  route; the ECO, fill, GDS and views from the routed tile have not
+  finished.
 - The top routes globally without overflow on the 70 um spine, with the
   trees and 3,083 hold buffers (4.80%). Its detailed route has not finished
   ("Top: routing, run 3, and the spine's width"). The routed H-tree reaches
