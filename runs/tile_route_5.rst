@@ -165,6 +165,7 @@ showed:
 - The incremental global route of those nets ended at once.
 - The detailed route then worked on the whole tile, as a fresh route does:
   track assignment took all 588,612 wires, and its first round stood at 40%
-  with 14,515 violations after 6 minutes. With only a few thousand nets
+  with 14,515 violations after 6 minutes, and ended with 57,589 (the first
+  round of the route stage ended with 35,296). With only a few thousand nets
   changed, the router still rerouted everything, so an ECO costs a whole
   detailed route here.

@@ -113,5 +113,6 @@ the session. A probe of three rounds (``TOP_ROUTE_ROUNDS=3``) was started
 from the saved global route.
 
 The probe's rounds, from ``5_route_global.odb``: 23,954 violations after
-round 0 and 5,925 after round 1, each round about 20 minutes. Its later
-rounds and its database are in the record of the run that finishes them.
+round 0, 5,925 after round 1 and 5,139 after round 2, the first two about
+20 minutes each. It was stopped in round 3 at the session's end, with
+nothing written.
