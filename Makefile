@@ -98,7 +98,7 @@ tile-place: $(TILE_DIR)/5_place.odb
 # The views come from the furthest stage that the tile has reached: the
 # final database with its SPEF, else the clock tree, else the placement.
 TILE_VIEW_DB ?= $(firstword $(wildcard $(TILE_DIR)/final.odb $(TILE_DIR)/6_cts.odb) $(TILE_DIR)/5_place.odb)
-TILE_VIEW_SPEF ?= $(if $(filter %/final.odb,$(TILE_VIEW_DB)),$(TILE_DIR)/8_eco.spef)
+TILE_VIEW_SPEF ?= $(if $(filter %/final.odb,$(TILE_VIEW_DB)),$(TILE_ROUTED).spef)
 TILE_VIEW_ENV = VIEW_DB=$(TILE_VIEW_DB) VIEW_SPEF=$(TILE_VIEW_SPEF)
 
 $(STAMP_DIR)/tile-view-source.txt: FORCE
@@ -110,11 +110,26 @@ $(STAMP_DIR)/tile-abstract.sum: flow/tile/abstract.tcl $(COMMON_TCL) constraints
   $(STAMP_DIR)/tile-view-source.txt FORCE
 	$(stamp)
 
-$(TILE_DIR)/nma_tile.lef: $(TILE_VIEW_DB) $(STAMP_DIR)/tile-abstract.sum | $(RUNTIME_LIBS)
-	$(TILE_ENV) $(TILE_VIEW_ENV) VIEW=lef $(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/abstract_lef.log
+# Each view is written beside its file and replaces it only when its
+# content differs, so that the top's stages rerun on a changed view and not
+# on a new date; the .built file keeps the date of the last writing.
+define keep_if_same
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@touch $(1).built
+endef
 
-$(TILE_DIR)/nma_tile_%.lib: $(TILE_VIEW_DB) $(STAMP_DIR)/tile-abstract.sum | $(RUNTIME_LIBS)
-	$(TILE_ENV) $(TILE_VIEW_ENV) VIEW=lib CORNER=$* $(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/abstract_$*.log
+$(TILE_DIR)/nma_tile.lef.built: $(TILE_VIEW_DB) $(STAMP_DIR)/tile-abstract.sum | $(RUNTIME_LIBS)
+	$(TILE_ENV) $(TILE_VIEW_ENV) VIEW=lef VIEW_OUT=$(TILE_DIR)/nma_tile.lef.new \
+	  $(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/abstract_lef.log
+	$(call keep_if_same,$(TILE_DIR)/nma_tile.lef)
+
+$(TILE_DIR)/nma_tile_%.lib.built: $(TILE_VIEW_DB) $(STAMP_DIR)/tile-abstract.sum | $(RUNTIME_LIBS)
+	$(TILE_ENV) $(TILE_VIEW_ENV) VIEW=lib CORNER=$* VIEW_OUT=$(TILE_DIR)/nma_tile_$*.lib.new \
+	  $(OPENROAD) flow/tile/abstract.tcl 2>&1 | tee $(TILE_DIR)/abstract_$*.log
+	$(call keep_if_same,$(TILE_DIR)/nma_tile_$*.lib)
+
+$(TILE_DIR)/nma_tile.lef: $(TILE_DIR)/nma_tile.lef.built ;
+$(TILE_DIR)/nma_tile_%.lib: $(TILE_DIR)/nma_tile_%.lib.built ;
 
 tile-abstract: $(TILE_DIR)/nma_tile.lef $(TILE_DIR)/nma_tile_SS.lib $(TILE_DIR)/nma_tile_TT.lib $(TILE_DIR)/nma_tile_FF.lib
 

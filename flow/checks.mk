@@ -12,7 +12,7 @@ FLAT_DIR := $(BUILD)/flat
 # final databases
 TILE_FINAL_ODB ?= $(TILE_DIR)/final.odb
 TILE_FINAL_NETLIST ?= $(TILE_DIR)/final.v
-TILE_FINAL_SPEF ?= $(TILE_DIR)/8_eco.spef
+TILE_FINAL_SPEF ?= $(TILE_ROUTED).spef
 TOP_FINAL_ODB ?= $(TOP_DIR)/final.odb
 TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
 TOP_FINAL_NETLIST ?= $(TOP_DIR)/final.v

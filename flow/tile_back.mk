@@ -21,8 +21,22 @@ $(STAMP_DIR)/tile-route.sum: flow/tile/route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FO
 $(STAMP_DIR)/tile-eco.sum: flow/tile/eco.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl scripts/routing_layers.py FORCE
+$(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl scripts/routing_layers.py \
+  $(STAMP_DIR)/tile-final-source.txt FORCE
 	$(stamp)
+
+# The database that goes to the final stage
+# The ECO's detailed route routes the whole tile again, at the cost of the
+# route stage itself ("Tile route, runs 11 and 12", ECO run 1). With
+# TILE_ECO = 0, the default, the routed database goes to the final stage as
+# it is, with its timing misses; TILE_ECO = 1 puts the ECO between them.
+TILE_ECO ?= 0
+TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),8_eco,7_route)
+
+$(STAMP_DIR)/tile-final-source.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TILE_ROUTED)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # stages
 $(TILE_DIR)/6_cts.odb: $(STAMP_DIR)/tile-cts.sum $(TILE_DIR)/scan/5_scan.odb | $(RUNTIME_LIBS)
@@ -42,8 +56,8 @@ $(TILE_DIR)/8_eco.odb: $(STAMP_DIR)/tile-eco.sum $(TILE_DIR)/7_route.odb | $(RUN
 	$(TILE_BACK_ENV) STAGE=8_eco $(TILE_BACK_OPENROAD) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/8_eco.log
 
 # final.tcl writes the DEF, netlist and GDS beside the database.
-$(TILE_DIR)/final.odb: $(STAMP_DIR)/tile-final.sum $(TILE_DIR)/8_eco.odb | $(RUNTIME_LIBS)
-	$(TILE_BACK_ENV) STAGE=final $(TILE_BACK_OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/final.log
+$(TILE_DIR)/final.odb: $(STAMP_DIR)/tile-final.sum $(TILE_ROUTED).odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=final FINAL_IN=$(TILE_ROUTED).odb $(TILE_BACK_OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/final.log
 	python3 scripts/routing_layers.py --top-layer M5 $(TILE_DIR)/final.def | tee $(TILE_DIR)/reports/final_layers.rpt
 
 # Picture of the routed tile (Qt draws off screen)

@@ -65,8 +65,19 @@ $(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIM
 	mv $@.partial $@
 
 # final.tcl writes the DEF, netlist, SPEF and timing reports beside the database.
-$(TOP_DIR)/final.odb: $(STAMP_DIR)/top-final.sum $(TOP_DIR)/6_eco.odb | $(RUNTIME_LIBS)
-	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/6_eco.odb TOP_FINAL=$(TOP_DIR)/final \
+# As at the tile, the ECO's detailed route would route the whole top again.
+# With TOP_ECO = 0, the default, the routed database goes to the final stage
+# as it is; TOP_ECO = 1 puts the ECO between them.
+TOP_ECO ?= 0
+TOP_ROUTED = $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO)),6_eco,5_route)
+
+$(STAMP_DIR)/top-final-source.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_ROUTED)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/final.odb: $(STAMP_DIR)/top-final.sum $(STAMP_DIR)/top-final-source.txt $(TOP_ROUTED).odb | $(RUNTIME_LIBS)
+	$(TOP_BACK_ENV) TOP_IN=$(TOP_ROUTED).odb TOP_FINAL=$(TOP_DIR)/final \
 	  $(TOP_BACK_OPENROAD) flow/top/final.tcl 2>&1 | tee $(TOP_DIR)/final.log
 
 # GDS

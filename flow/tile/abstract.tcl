@@ -5,7 +5,7 @@ source [file dirname [info script]]/../common/openroad.tcl
 read_db $::env(VIEW_DB)
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $::env(TILE_DIR)/nma_tile.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 } else {
   # One corner a session: with several loaded, every view would get the slow
   # corner's clock to output. TIMING_VIEW keeps the driving cell off the
@@ -26,5 +26,5 @@ if {$::env(VIEW) eq "lef"} {
     estimate_parasitics -placement
   }
   write_timing_model -library_name nma_tile_$corner -cell_name nma_tile \
-    $::env(TILE_DIR)/nma_tile_$corner.lib
+    $::env(VIEW_OUT)
 }

@@ -9,7 +9,7 @@ foreach lib [liberty_files SS {LVT RVT SLVT}] {
   read_liberty $lib
 }
 read_liberty $macro_lib
-read_db $::env(TILE_DIR)/8_eco.odb
+read_db $::env(FINAL_IN)
 set report_dir $::env(TILE_DIR)/reports
 file mkdir $report_dir
 set failures {}
