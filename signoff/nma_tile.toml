@@ -8,7 +8,7 @@ gds = "build/tile/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nma_tile_func.sdc"]
+sdc = ["constraints/nma_tile_func.sdc", "constraints/nma_tile_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -18,6 +18,41 @@ sdc = ["constraints/nma_tile_shift.sdc"]
 name = "fakeregfile_128x64"
 lib = { typical = "build/macro/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.v"]
+
+[[allow]]
+what = "constant_output"
+names = ["rd_req_addr[0]"]
+reason = "reads are 32-byte lines, so address bit 0 of a read request is always 0 (Interface, read requests); the port keeps the spine's address width"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the scan ports so that the tile's LEF and RTL agree; the tile's clock gates take scan_en as their test enable and its flops have no reset to bypass, so no cell reads it"
+
+# Clock-domain crossings between the ring node (ring_clk) and job control
+# (core_clk), as the engine's units description gives the handshake.
+# It comes first, so that the job registers' entry below does not take it.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+reason = "the ring_clk scan chain's last flop drives its scan output, which the spine takes only through a scan flop's scan input, blocked while scan_en is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_job_control.core_busy", "u_job_control.core_ready", "u_ring_node.start_req"]
+reason = "handshake levels, each into a two-stage nma_sync of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.job_*", "u_ring_node.s0_addr_upper", "u_ring_node.s1_addr_upper"]
+reason = "job registers, stable while busy; job control loads them with an enable that follows from the synchronized start_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_job_control.result_*"]
+reason = "result counts, held while core_busy is 0; the ring node loads them when the synchronized core_busy falls"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

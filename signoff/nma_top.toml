@@ -9,7 +9,7 @@ gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nma_top_func.sdc"]
+sdc = ["constraints/nma_top_func.sdc", "constraints/nma_top_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
