@@ -189,6 +189,11 @@ report_slacks tree
 # so most of that is taken here. A hold margin of 20 ps cost 10,000 buffers,
 # which crowded the core band's corner until global routing overflowed, so
 # hold gets 10 ps and the rest is repaired at global route.
+# Slew and load are repaired first, since the scan chains and scan_en's
+# net are built after the placement's repair: the routed tile of tile
+# sign-off run 1 had 268 pins over the slew limit at SS, 35 of them scan
+# enables and 13 scan inputs.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement

@@ -138,6 +138,11 @@ foreach inst $line_buffer place [list \
 # core-domain band is at the south end, in data-flow order from the bottom
 # (responses into the line buffer first), the clocks are in the middle and
 # the ring and test pins in the north part. Buses keep their bit order.
+# Pins stand at least three tracks apart, so that two M4 tracks pass between
+# neighbours, and the core band reaches up to the clocks: at two tracks'
+# pitch its 492 pins took the lowest 47 um of the edge, and 88% of the
+# detailed route's violations lay within 35 um of that corner ("Tile route,
+# runs 11 and 12").
 set pin_depth 0.192
 set pin_width 0.024
 set track_pitch 0.048
@@ -145,7 +150,7 @@ set track_offset 0.024
 proc place_pin_column {ports bottom top} {
   global die_width pin_depth pin_width track_pitch track_offset
   set count [llength $ports]
-  set step [expr {$track_pitch * max(2, floor(($top - $bottom) / $count / $track_pitch))}]
+  set step [expr {$track_pitch * max(3, floor(($top - $bottom) / $count / $track_pitch))}]
   if {$count * $step > $top - $bottom + 1e-6} {
     error "floorplan: $count pins do not fit between $bottom and $top um"
   }
@@ -178,11 +183,10 @@ if {$placed != [llength [get_ports *]]} {
   error "floorplan: [expr {[llength [get_ports *]] - $placed}] ports have no place on the edge"
 }
 
-place_pin_column $core_band [expr {$core_bottom + 1.0}] [expr {0.46 * $die_height}]
-place_pin_column $ring_band [expr {0.56 * $die_height}] [expr {$core_top - 1.0}]
-
 # The clocks sit in the middle of the edge, where the top's tree taps.
 set clock_y [snap [expr {$die_height / 2}] $track_pitch $track_offset]
+place_pin_column $core_band [expr {$core_bottom + 1.0}] [expr {$clock_y - 3.0}]
+place_pin_column $ring_band [expr {0.56 * $die_height}] [expr {$core_top - 1.0}]
 place_pin_column core_clk $clock_y [expr {$clock_y + 1.0}]
 place_pin_column ring_clk [expr {$clock_y + 2.4}] [expr {$clock_y + 3.4}]
 
