@@ -19,6 +19,24 @@ foreach flavour {L R SL} {
 filler_placement $fillers
 global_connect
 
+# names
+# The tree's buffers drive nets of their own names, and Verilog readers
+# (Yosys among them) refuse a net and a cell of one name in a module, so
+# such a net takes a suffix before anything is written.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from cells of the same name"
+
 # final checks
 if {[catch {check_placement -verbose} message]} {
   lappend failures "check_placement: $message"
