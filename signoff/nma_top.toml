@@ -26,6 +26,37 @@ lef = "build/tile/nma_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/nma_tile_SS.lib", typical = "build/tile/nma_tile_TT.lib", fast = "build/tile/nma_tile_FF.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["rk*_wack_tag[0]", "rk*_wack_tag[1]", "rk*_wack_tag[2]", "rk*_wack_tag[3]", "rk*_wack_tag[4]", "rk*_wack_tag[5]", "rk*_wack_tag[6]"]
+reason = "a write acknowledge's lower seven tag bits carry no meaning for the block (Interface, rank ports): only the tile field, bits 8 and 7, is read"
+
+# Clock-domain crossings of the spine. The scan entries come first, so that
+# no later entry takes their crossings.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan inputs reach only scan flops' scan inputs, which are not selected while scan_en is 0; in functional mode they are timed for hold only, so they count as asynchronous"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_ring_master.*", "u_tile_*"]
+to = ["scan_out"]
+reason = "the ring_clk chains' last flops drive their scan outputs, which carry nothing in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_irq.clear_ack", "u_irq.pending", "u_ring_master.clear_req"]
+reason = "the pending-bit clear handshake: single-bit levels, each into a two-stage nma_sync of the other domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+reason = "each reset pin goes only into its nma_reset_sync chain, whose output is then pipelined to the branches"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
