@@ -31,14 +31,7 @@ reason = "declared with the scan ports so that the tile's LEF and RTL agree; the
 
 # Clock-domain crossings between the ring node (ring_clk) and job control
 # (core_clk), as the engine's units description gives the handshake.
-# The scan entries come first, so that the job registers' entry below does
-# not take their crossings.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["scan_in"]
-reason = "scan inputs reach only scan flops' scan inputs, which are not selected while scan_en is 0; in functional mode they are timed for hold only, so they count as asynchronous"
-
+# It comes first, so that the job registers' entry below does not take it.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
