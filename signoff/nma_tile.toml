@@ -31,14 +31,6 @@ reason = "declared with the scan ports so that the tile's LEF and RTL agree; the
 
 # Clock-domain crossings between the ring node (ring_clk) and job control
 # (core_clk), as the engine's units description gives the handshake.
-# It comes first, so that the job registers' entry below does not take it.
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ring_node.*"]
-to = ["scan_out"]
-reason = "the ring_clk scan chain's last flop drives its scan output, which the spine takes only through a scan flop's scan input, blocked while scan_en is 0"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_job_control.core_busy", "u_job_control.core_ready", "u_ring_node.start_req"]
