@@ -200,13 +200,22 @@ set tile_netlist $::env(TILE_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set tile_spef $::env(TILE_SPEF)
 set macro_liberty $::env(MACRO_LIB)
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/nma_top_$mode.sdc"}]
+# Functional mode reads the scan ports' exceptions after the SDC, as sign-off does.
+if {[info exists ::env(FLAT_SDC)]} {
+  set sdc_files $::env(FLAT_SDC)
+} elseif {$mode eq "func"} {
+  set sdc_files {constraints/nma_top_func.sdc constraints/nma_top_func_scan.sdc}
+} else {
+  set sdc_files [list constraints/nma_top_$mode.sdc]
+}
 set tile_toml [expr {[info exists ::env(FLAT_TILE_CONFIG)] ? $::env(FLAT_TILE_CONFIG) : "signoff/nma_tile.toml"}]
 
 need_file "top netlist" $top_netlist
 need_file "tile netlist" $tile_netlist
 need_file "macro Liberty" $macro_liberty
-need_file "top constraints" $sdc
+foreach sdc $sdc_files {
+  need_file "top constraints" $sdc
+}
 need_file "tile port budgets" $tile_toml
 
 # the kit's Liberty, as the flow reads it
@@ -288,7 +297,9 @@ set status [catch {
 
   # constraints
   set ::clock_tree_built 1
-  read_sdc $sdc
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
 
   # The SRAM has a typical view only, so its own delays get 10% either way.
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
