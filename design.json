@@ -95,7 +95,8 @@
       "+test=registers",
       "+test=irq_race",
       "+test=scan_widths",
-      "+test=rank_collision"
+      "+test=rank_collision",
+      "+test=stalls"
     ]
   },
   "macros": [

@@ -86,7 +86,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_sw",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=agg_widths",
+      "+test=agg_shared_bank",
+      "+test=scan_wide",
+      "+test=agg_table_full",
+      "+test=registers",
+      "+test=irq_race",
+      "+test=scan_widths",
+      "+test=rank_collision",
+      "+test=stalls"
     ]
   },
   "macros": [

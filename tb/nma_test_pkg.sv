@@ -311,6 +311,34 @@ package nma_test_pkg;
       end
     endfunction
 
+    // A chain of links keys in one bank that share one home entry, then the
+    // last of them in almost every row, so that each of its updates walks the
+    // whole chain while the queue entries behind fill up to their row limit.
+    // The odd row for the next bank keeps two updates a cycle coming.
+    function void chain_tail_values(int bank, int links, int hot_rows);
+      bit [31:0] base;
+      bit [31:0] chain [$];
+      values.delete();
+      base = ($urandom & 32'hFFFF_FFFC) | 32'(bank);
+      for (int link = 0; link < links; link++)
+        chain.push_back(base ^ (32'(link) << 2) ^ (32'(link) << 9));
+      bank_keys(4, (bank + 1) % 4);
+      foreach (chain[i])
+        values.push_back(chain[i]);
+      for (int i = 0; i < hot_rows; i++)
+        values.push_back(($urandom_range(7) == 0) ? key_set[$urandom_range(3)]
+                                                  : chain[links - 1]);
+    endfunction
+
+    // list constants from key_set
+    function void list_from_keys(job_config job);
+      bit [31:0] pool [$];
+      pool = key_set;
+      pool.shuffle();
+      for (int i = 0; i < 8; i++)
+        job.list[i] = pool[i];
+    endfunction
+
     function void store_values(int rank, bit [31:0] address, int width);
       store_column(dram[rank], address, width, values);
     endfunction
@@ -379,6 +407,20 @@ package nma_test_pkg;
       random_values(rows, width);
       store_values(rank, address, width);
       choose_predicate(job, mode, width);
+      return job;
+    endfunction
+
+    // scan over twelve distinct values
+    function job_config listed_scan_job(int rows, int width, int rank, bit [31:0] address,
+                                        int result_rank, bit [31:0] result_address,
+                                        int first_byte, int mode);
+      job_config job;
+      job = scan_config(rows, width, rank, address, result_rank, result_address, first_byte);
+      random_keys(12, width);
+      key_values(rows, 0);
+      store_values(rank, address, width);
+      choose_predicate(job, mode, width);
+      list_from_keys(job);
       return job;
     endfunction
 
@@ -1246,6 +1288,114 @@ package nma_test_pkg;
       end
     endtask
 
+    task run_stalls();
+      int widths [4];
+      int rows [4];
+      int first_bytes [4];
+      int modes [4];
+      int lines_before [4];
+      int round_trip;
+      real bank_rate [4][BANKS];
+      real slowest;
+      real fastest;
+      real rate;
+      real target;
+      real resumed;
+
+      // Every tile writes its bit vector to rank 3, which takes a request in
+      // about one cycle of thirty, while the columns come from the other
+      // ranks at full speed. The result words back up into the writers,
+      // which then have to hold the scan.
+      set_ranks(100, 20, 60, 0);
+      settings[3].set(3, 20, 60, 0);
+      widths = '{12, 9, 7, 20};
+      rows = '{3000, 2941, 2100, 1700};
+      first_bytes = '{0, 5, 2, 11};
+      modes = '{2, 3, 1, 2};
+      for (int t = 0; t < 4; t++)
+        plan[t] = listed_scan_job(rows[t], widths[t], t % 3, 32'h01C0_0000 + 32'h1_0000 * t, 3,
+                                  32'h0D00_0000 + 32'h100 * t, first_bytes[t], modes[t]);
+      run_jobs(4'hF);
+      for (int t = 0; t < 4; t++) begin
+        rate = scan_rate(t);
+        $display("tile %0d scanned %0.4f values a cycle behind the slow result rank", t, rate);
+        if (rate > 0.5 * lanes)
+          fail($sformatf("tile %0d scanned %0.4f values a cycle: its result writes never backed up",
+                         t, rate));
+      end
+
+      // single words and short tails
+      rows = '{50, 41, 90, 300};
+      first_bytes = '{3, 0, 5, 1};
+      modes = '{3, 2, 2, 0};
+      for (int t = 0; t < 4; t++)
+        plan[t] = listed_scan_job(rows[t], 4 + 5 * t, (t + 1) % 3,
+                                  32'h01D0_0000 + 32'h1_0000 * t, 3, 32'h0D10_0000 + 32'h100 * t,
+                                  first_bytes[t], modes[t]);
+      run_jobs(4'hF);
+
+      // hot chain ends per bank
+      set_ranks(100, 20, 40, 0);
+      for (int shift = 0; shift < 4; shift++) begin
+        for (int t = 0; t < 4; t++) begin
+          chain_tail_values((t + shift) % 4, 16, 1500);
+          plan[t] = aggregate_job_with_keys(32, t, 32'h01E0_0000, 32, (t + 1) % 4,
+                                            32'h01F0_0000, (t + 2) % 4, 32'h0D20_0000, 0);
+        end
+        run_jobs(4'hF);
+        for (int t = 0; t < 4; t++)
+          bank_rate[t][(t + shift) % 4] = aggregate_rate(t);
+      end
+
+      // The banks are alike, so each tile must take the same load at about
+      // the same rate in every bank. The rates spread by up to 5% across
+      // seeds, hence the bound of 8%.
+      for (int t = 0; t < 4; t++) begin
+        slowest = bank_rate[t][0];
+        fastest = bank_rate[t][0];
+        for (int bank = 1; bank < BANKS; bank++) begin
+          slowest = (bank_rate[t][bank] < slowest) ? bank_rate[t][bank] : slowest;
+          fastest = (bank_rate[t][bank] > fastest) ? bank_rate[t][bank] : fastest;
+        end
+        $display("tile %0d aggregated %0.4f, %0.4f, %0.4f and %0.4f rows a cycle in banks 0 to 3",
+                 t, bank_rate[t][0], bank_rate[t][1], bank_rate[t][2], bank_rate[t][3]);
+        if (fastest > 1.08 * slowest)
+          fail($sformatf("tile %0d: chain ends ran at %0.4f to %0.4f rows a cycle across the banks",
+                         t, slowest, fastest));
+      end
+
+      // A pause of every rank drains the line buffers, and a long round trip
+      // follows. A stream's slots cover 128 lines in flight, so a round trip
+      // of 70% of the time that the scan spends on 128 lines keeps the full
+      // rate. The pause outlasts the lines held, so the rate after it counts
+      // the rows of the lines not yet answered, eight to a line.
+      target = (lanes < 8) ? lanes : 8;
+      round_trip = int'(0.7 * 128.0 * 8.0 / target);
+      set_ranks(100, 20, 40, 0);
+      for (int t = 0; t < 4; t++)
+        plan[t] = scan_job_with_data(20000, 32, t, 32'h0200_0000, (t + 1) % 4, 32'h0D30_0000, 0,
+                                     1);
+      load_jobs(4'hF);
+      start_jobs(4'hF);
+      while (boards[0].responses_taken < 400)
+        @(posedge core_clk);
+      set_ranks(0, 20, 40, 0);
+      core_cycles(300);
+      set_ranks(100, round_trip - 20, round_trip, 0);
+      resumed = $realtime;
+      for (int t = 0; t < 4; t++)
+        lines_before[t] = boards[t].responses_taken;
+      wait_jobs(4'hF);
+      for (int t = 0; t < 4; t++) begin
+        rate = real'(started[t].rows - 8 * lines_before[t])
+               / cycles_between(resumed, boards[t].last_write);
+        $display("tile %0d scanned %0.4f values a cycle after the pause", t, rate);
+        if (rate < 0.9 * target)
+          fail($sformatf("tile %0d scanned %0.4f values a cycle at a round trip of %0d cycles",
+                         t, rate, round_trip));
+      end
+    endtask
+
     // dispatch
 
     task run(string test);
@@ -1270,6 +1420,7 @@ package nma_test_pkg;
         "irq_race": run_irq_race();
         "scan_widths": run_scan_widths();
         "rank_collision": run_rank_collision();
+        "stalls": run_stalls();
         default: fail($sformatf("no run named %s", test));
       endcase
 

@@ -274,7 +274,7 @@ module nma_top_tb;
     watchdog_ns = 40_000.0;
     if (name == "workload")
       watchdog_ns = 100_000.0;
-    else if (name == "registers" || name == "agg_table_full")
+    else if (name == "registers" || name == "agg_table_full" || name == "stalls")
       watchdog_ns = 60_000.0;
 
     if (!$value$plusargs("period_ns=%f", core_period))

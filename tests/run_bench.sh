@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=${BENCH_BUILD:-build/bench}
 runs=(workload core_reset ring_reset agg_widths agg_shared_bank scan_wide agg_table_full
-      registers irq_race scan_widths rank_collision)
+      registers irq_race scan_widths rank_collision stalls)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
