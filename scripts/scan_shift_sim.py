@@ -95,8 +95,10 @@ def trace_chains(netlist, names):
             fail(f"{netlist}: cannot parse the pins of {instance}")
         loads.setdefault(pins["SI"].lstrip("\\"), []).append(instance)
         outputs[instance] = pins["QN"].lstrip("\\")
+    # Hold repair at the top uses the kit's hold buffers (HB1xp67 to HB4xp67),
+    # which carry a value as a BUF does.
     buffers = {}
-    for match in re.finditer(r"^\s*BUF\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+    for match in re.finditer(r"^\s*(?:BUF|HB)\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
         pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)", match.group(2)))
         if "A" in pins and "Y" in pins:
             buffers.setdefault(pins["A"].lstrip("\\"), []).append(pins["Y"].lstrip("\\"))
