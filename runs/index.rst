@@ -178,3 +178,27 @@ on a tile view written from placement is an estimate.
      - 0
      - 2,169, most at the south-east port corner
      - core_clk insertion 431.1 ps, spread 107.2 ps at SS, routed
+   * - Tile: final stage and sign-off, run 1
+     - fill, GDS and views of the routed tile (run 12); two sign-off runs
+     - -162.8 at sign-off (82 endpoints)
+     - -5,093
+     - -46.2 (FF) functional; -224.1 (SS) shift
+     - 0
+     - 2,169 route markers; 68 DRC markers in 5 rules; 177 LVS shorts
+     - SIGNOFF FAIL, 18 checks pass; 57.8% utilization, 5.58% hold buffers
+   * - Top: detailed route, final stage and sign-off, run 1
+     - detailed route, fill, GDS with the four tiles, flat timing
+     - -162.3 (325 endpoints)
+     - -10,893
+     - -42.6 (SS), -38.5 (FF); -52.4 (FF) flat, stations into tiles
+     - 0
+     - 0 after 8 rounds
+     - see the record; spine spread 126.9 ps, 184.3 ps flat across the hierarchy
+   * - Tile: floorplan with spread pins, run 13
+     - floorplan to global route; detailed route stopped after 3 rounds
+     - -116.4 at global route (all from scan_en)
+     - -19,661
+     - -18.6 (SS), -34.7 (FF) at global route
+     - 0
+     - 7,756 after round 2 (run 12: 9,273)
+     - 54% utilization; 6,904 hold buffers (5.00%); spread 95.4 ps at global route

@@ -9,17 +9,20 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_placement.png" width="320" alt="placed top: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_route_4.png" width="320" alt="routed top: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. Both levels are placed, with their scan
-chains stitched and their clock trees built; the top's tree is the scripted
-H-tree. The tile is routed in detail with 2,169 violations left after 13 rounds;
-its timing ECO repaired setup and hold on estimates, but its detailed route
-reroutes the whole tile and did not finish, so the tile has no fill or GDS
-yet. The top
-(now with a 70 um spine) routes globally without overflow; its detailed
-route has not finished. Neither level has had a whole sign-off run. The list
-of what is open is at the end of this page.
+The design is not signed off. Both levels are routed to GDS and have been
+through the sign-off command once ("Tile: final stage and sign-off, run 1";
+"Top: detailed route, final stage and sign-off, run 1"). The tile's detailed
+route stops with 2,169 violations at its south-east port corner, which also
+leave 177 shorts in its layout. The top, with a 70 um spine, routes clean in
+eight rounds, and its GDS holds the four routed tiles. Neither level meets
+timing: no timing repair has run after routing at either level, and the
+top's tree was balanced on the tile's clock-tree views, which the routed
+tile's views put 50 ps later. A second tile run with its pins spread along
+the edge routes globally with less skew and less hold to repair ("Tile:
+floorplan with spread pins, run 13"). The list of what is open is at the
+end of this page.
 
 ## Targets and results
 
@@ -44,19 +47,22 @@ of what is open is at the end of this page.
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner (open) | "Tile route, runs 11 and 12" (run 12) |
-| tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS, hold -24.0 ps (SS) and -46.2 ps (FF), before the ECO (open) | same |
+| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner; at sign-off 4 of 26 routing rules pass, 68 DRC markers in 5 rules there, 177 LVS shorts (open) | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1" |
+| tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS (82 endpoints), hold -46.2 ps at FF, shift hold -224.1 ps at SS; no ECO (open) | "Tile: final stage and sign-off, run 1" (sign-off run 2) |
 | tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | 431.1 ps at SS, spread 107.2 ps at SS and 87.4 ps at FF (open); SRAM clocks 51.3 ps ahead at SS | same |
 | tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
 | spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
-| tile tap spread at the top | at most 20 ps at SS | 4.9 ps at SS after the tree (284.1 to 289.0 ps); 1.5 ps at global route (223.0 to 224.5 ps) | "Top: routing, run 3, and the spine's width" (run 4) |
-| stations against the tiles' port registers | within 10 ps at FF | -7.9 to -2.4 ps at FF at global route | same |
-| insertion delay, top | at most 600 ps to any flop | spine 581.4 ps at SS after the tree; tiles' latest register 606.9 ps through the tile's clock-tree view (open) | "Top: clock trees, runs 4 and 5"; run 6 in "Top: routing, run 3, and the spine's width" |
-| skew across the hierarchy | at most 100 ps | 87.3 ps at SS after the tree; 130.1 ps at SS at global route, before the clock ECO (open) | same |
-| top hold buffers | under 8% of cell area | 3,083 buffers, 4.80% of cell area, after the tree (before the ECO) | same |
+| tile tap spread at the top | at most 20 ps at SS | `core_clk` 1.8 ps at SS routed (237.8 to 239.6 ps); `ring_clk` 31.3 ps (open) | "Top: detailed route, final stage and sign-off, run 1" |
+| stations against the tiles' port registers | within 10 ps at FF | -52.4 to -49.8 ps at FF through the routed tile's views, -110.2 to -107.9 ps flat; the tree was built on the clock-tree views (open) | same; flat timing in the same record |
+| insertion delay, top | at most 600 ps to any flop | spine 568.8 ps at SS; tiles' latest register 608.3 ps through the views, 626.2 ps flat (open) | same |
+| skew across the hierarchy | at most 100 ps | spine 126.9 ps at SS routed; 184.3 ps flat across both levels (open) | same |
+| top hold buffers | under 8% of cell area | 3,083 buffers, 4.80% of cell area | same |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
-| IR drop, flat timing, DRC, LVS | see the specification | not run yet | |
+| top detailed route | no violation | 0 after 8 rounds (84 minutes) | "Top: detailed route, final stage and sign-off, run 1" |
+| top after detailed route, extracted | setup and hold met at SS and FF | setup -162.3 ps at SS (325 endpoints), hold -42.6 ps (SS) and -38.5 ps (FF); 4,011 pins over the slew limit; no repair after the tree (open) | same |
+| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55% (open); top TOP_IR | "Tile: final stage and sign-off, run 1"; TOP_IR_RUN |
+| scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top TOP_SCAN | same records |
 
 Every figure names the run record under `runs/` that made it. The table of runs
 is `runs/index.rst`.
@@ -77,13 +83,13 @@ targets:
 |---|---|
 | `make synth-tile synth-top` | the synthesized netlists under `build/synth/` |
 | `make tile-place` | the tile through floorplan, scan flops, grid, global placement and placement |
-| `make tile-scan-stitch tile-scan-sim` | the tile's scan chains and their shift simulation |
-| `make tile-cts tile-groute tile-route tile-eco tile-final` | the tile's clock tree, global and detailed routing, timing ECO, fill, DEF, netlist and GDS |
+| `make tile-scan-stitch tile-scan-sim tile-scan-sim-final` | the tile's scan chains, and their shift simulation on the stitched and on the final database |
+| `make tile-cts tile-groute tile-route tile-final` | the tile's clock tree, global and detailed routing, fill, DEF, netlist and GDS; with `TILE_ECO=1` the timing ECO (`tile-eco`) runs between routing and fill |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the furthest stage reached |
 | `make macro-lib` | the run-time copy of the SRAM's Liberty at 1.5 mW a macro |
 | `make top-place top-scan-stitch` | the top through placement, and the spine's scan chains |
-| `make top-cts top-route top-eco top-final` | the top's H-tree and trees, global and detailed routing, timing and clock ECO, and its GDS with the four tiles |
-| `make top-scan-sim four-state-sim` | the shift simulation of all 60 chains, and the four-state reset simulation |
+| `make top-cts top-route top-final` | the top's H-tree and trees, global and detailed routing, and its GDS with the four tiles; with `TOP_ECO=1` the timing and clock ECO (`top-eco`) runs before the final stage |
+| `make top-scan-sim top-scan-sim-final four-state-sim` | the shift simulation of all 60 chains on the stitched and on the final databases, and the four-state reset simulation |
 | `make flat-timing checks checks-selftest` | flat timing across both levels, the design checks, and their bad cases |
 | `make bump-sources` | `signoff/nma_top_bumps.toml`, the top's supply sources at its bumps (generated) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command at each, and the checks above |
@@ -119,29 +125,38 @@ RTL change needs a reason from a report, a review or a failing test.
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
   and the top's (377.6 x 354.2 um) follow from it.
-- Five mutants survive the bench (27 of 30 and 18 of 20 caught, both bars
-  met); the record "Mutants, round 2" says why each survives.
-- The tile's clock tree comes out slower at global route than built (latest
-  flop 442.5 ps against 378.7, spread 117.5 ps), because its branches must go
-  round the SRAMs below M5.
 - The tile's detailed route stops after 13 rounds with 2,169 violations,
-  most of them in its south-east corner (88% after round 10), where the port band's
-  pins come in on M4 at two tracks' pitch ("Tile route, runs 11 and 12").
-  The band needs a longer stretch of the east edge; that changes the tile's
-  floorplan. Routed and extracted, the tile reads setup -162.8 ps at SS and
-  hold -46.2 ps at FF. The ECO stage's detailed route reroutes the whole
-  tile even for a few thousand changed nets, so an ECO costs a full detailed
-  route; the ECO, fill, GDS and views from the routed tile have not
-  finished.
-- The top routes globally without overflow on the 70 um spine, with the
-  trees and 3,083 hold buffers (4.80%). Its detailed route has not finished
-  ("Top: routing, run 3, and the spine's width"). The routed H-tree reaches
-  the tiles 60 ps earlier than estimated, which leaves the spine's branches
-  late (130.1 ps of spread at SS); the clock ECO that pads them again is
-  written and not yet run. The top's tree was built on the tile's
-  clock-tree views and must be built again on the routed tile's.
-- No whole sign-off run at either level yet. `make signoff`, flat timing
-  and the design checks have not run on final databases; IR drop, DRC and
-  LVS have not been run.
+  most of them in its south-east corner, where the port band's pins came in
+  on M4 at two tracks' pitch. Its GDS then fails DRC there and has 177
+  shorts, one of them between VDD and VSS. Run 13 puts the pins three
+  tracks apart along 70.8 um of the edge; its detailed route was stopped
+  after three rounds (7,756 violations against run 12's 9,273) and must run
+  again ("Tile: floorplan with spread pins, run 13").
+- No timing repair runs after routing. The ECO stages' detailed routes
+  reroute the whole level, which at the tile costs as much as the route
+  itself, so both levels now go from routing to fill directly unless
+  `TILE_ECO=1` or `TOP_ECO=1`. The routed tile reads setup -162.8 ps at SS
+  and hold -46.2 ps at FF; the top -162.3 ps and -38.5 ps, with 4,011 pins
+  over the slew limit at SS. Both levels miss hold in shift mode too (up to
+  224 ps at the tile and 146 ps at the top, at SS), where the flow does not
+  repair.
+- The top's tree was built on the tile's clock-tree views. On the routed
+  tile's views its station branches arrive about 50 ps ahead of the tiles'
+  port registers at FF, and flat timing reads 110 ps, with hold misses of up
+  to 52 ps from the stations into the tiles, 626.2 ps of insertion and
+  184.3 ps of skew across the hierarchy. The sign-off command also finds
+  that the tile's LEF differs from the one the top was built with (its
+  blockages). The top must be built again from its floorplan on the routed
+  tile's views.
+- `scan_en` reaches its loads through a string of about twenty buffers that
+  repair builds, which the flow's one-period bound on it catches at global
+  route (-116.4 ps in run 13). The net wants a tree.
+- The tile's IR drop is 0.74% on VDD against 0.5%, and 16 clock pins in the
+  aggregator's gated trees are over 60 ps of slew at TT.
+- The tile's own mutants, tested through the top's bench, are caught 20 of 30
+  and 13 of 20 times, under both bars; the top's run catches 27 of 30 and
+  18 of 20.
+- `make signoff` has not run from a clean checkout: the tile's detailed
+  route alone takes about three hours.
 
 The list of open sign-off items is `signoff/pending`.
