@@ -6,7 +6,12 @@
 # ports against the functional clock with their 2 ns budget, which is the
 # shift clock's and cannot be met at 1.25 ns. They keep their hold checks
 # here; shift mode times them in full at 100 MHz. The flow times them in the
-# same way.
-set_false_path -setup -from [get_ports scan_in]
-# The same for the chains' last flops towards the scan outputs.
-set_false_path -setup -to [get_ports scan_out]
+# same way. Before the chains are stitched the scan ports reach nothing, so
+# the exceptions are set only once they do.
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}] -filter "direction == input"]
+if {[llength $scan_loads] > 0} {
+  # scan inputs, hold only
+  set_false_path -setup -from [get_ports scan_in]
+  # The same for the chains' last flops towards the scan outputs.
+  set_false_path -setup -to [get_ports scan_out]
+}
