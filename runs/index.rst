@@ -184,7 +184,7 @@ on a tile view written from placement is an estimate.
      - -5,093
      - -46.2 (FF) functional; -224.1 (SS) shift
      - 0
-     - 2,169 route markers; 68 DRC markers in 5 rules; 177 LVS shorts
+     - 2,169 route markers; 72 DRC markers in 5 rules, on 52 of 256 windows; 177 LVS shorts
      - SIGNOFF FAIL, 18 checks pass; 57.8% utilization, 5.58% hold buffers
    * - Top: detailed route, final stage and sign-off, run 1
      - detailed route, fill, GDS with the four tiles, flat timing

@@ -54,8 +54,8 @@ its failures were in the configuration, not the layout:
   only, and the same two false paths now stand in an SDC of their own that
   sign-off reads after the functional one.
 
-The second run, with ``--record``, gave SIGNOFF FAIL with 20 checks passed.
-What failed there is the layout's:
+The second run, with ``--record``, gave SIGNOFF FAIL with 18 checks passed.
+What failed there, most of it in the layout:
 
 .. list-table::
    :header-rows: 1
@@ -68,11 +68,12 @@ What failed there is the layout's:
        on M2 to M5 the most)
      - the south-east port corner ("Tile route, runs 11 and 12")
    * - drc
-     - M4.AUX.3 (10), M4.S.1 (16), M4.S.2 (38), M5.S.2 (4)
-     - same corner, x 124 to 131 um, y 36 to 48 um
+     - M4.AUX.3 (10), M4.S.1 (16), M4.S.2 (38), M5.S.2 (4), V4.S.1-2-3 (4),
+       on the 52 of 256 windows that the deck ran
+     - same corner, x 124 to 133 um, y 36 to 48 um
    * - lvs
      - 177 shorts, one of them joining VDD and VSS
-     - the route's Short markers, most at x 124 to 150 um, y 4 to 47 um
+     - the route's Short and Cut_Short markers, not traced one by one
    * - slack
      - setup -162.8 ps at SS (82 endpoints); hold -24.0 ps (SS), -39.9 (TT),
        -46.2 (FF) in func; hold -224.1 ps at SS in shift, from ``scan_in``
@@ -91,16 +92,27 @@ What failed there is the layout's:
      - worst at the aggregator's gated clock buffers and an SRAM clock buffer
    * - mutants
      - 20 of 30 (all, bar 85%) and 13 of 20 (control, bar 70%)
-     - the tile's own mutants, tested through the top's bench; the top's run
-       of the same check catches 27 of 30 and 18 of 20
-   * - record
-     - the first run had no row in ``runs/signoff.csv``
-     - the second run wrote it
+     - the tile's own draw, tested through the top's bench with the
+       ``workload`` run alone
+   * - constrained
+     - no bound on the path from ``scan_in[11]`` into the ring chain's first
+       flop
+     - the functional SDC timed every scan port on ``core_clk``, and the
+       scan exceptions had taken away the setup bound
 
 Passed: lock, size, design, structure, placement, crossings, grid, equiv,
-coverage, bench, macros, parasitics, corners, constrained, exceptions, sdc,
-gatesim, rtl (28 of 31,446 compare points rest on random cycles), power
-(34.3 mW, estimate: the SRAM's power is the run-time copy's 1.5 mW a macro).
+coverage, bench, macros, parasitics, corners, exceptions, sdc, gatesim, rtl
+(28 of 31,446 compare points rest on random cycles) and power (34.3 mW, an
+estimate: the SRAM's power is the run-time copy's 1.5 mW a macro). The
+record check wrote the tile's figures.
+
+Two more runs followed, each with ``--only`` and ``--record``. The
+functional SDC now times the ring chain's scan ports (chain 11) on
+``ring_clk``; with it, sdc, constrained and exceptions pass, and the
+crossing entry for the ring chain's scan output matches nothing any more
+and was removed. With every bench run listed for the tile and the new
+``stalls`` run, bench and mutants pass, 28 of 30 and 19 of 20 ("Mutants,
+round 3").
 
 What follows
 ============
@@ -109,5 +121,5 @@ The floorplan now puts the tile's pins at least three M4 tracks apart, with
 the core band up to the clocks (70.8 um of edge against 47), the place stage
 buffers every port, and the tree stage repairs slew and load after the
 stitching. A run of those changes (tile run 13, under its own build folder)
-is in "Tile: floorplan with spread pins, run 13". Shift-mode hold repair, the
-clock leaf slew and the tile-level mutants are still open.
+is in "Tile: floorplan with spread pins, run 13". Shift-mode hold repair and
+the clock leaf slew are still open.

@@ -85,4 +85,93 @@ The layout picture is ``top_route_4.png``.
 Sign-off
 ========
 
-See "Top: sign-off, run 1" below once the run has ended.
+The whole run (``signoff run signoff/nma_top.toml --record``) did not end
+either time it was started. The first, beside the tile's detailed route of
+run 13, and the second, on the machine almost alone, were both killed for
+memory: the command's own process had grown to 32 GB and then to 44 GB of
+the machine's 47::
+
+   Out of memory: Killed process 22174 (python3) total-vm:48765360kB, anon-rss:44223792kB
+
+No whole run has therefore written the top's figures to the run record,
+which stands in the pending list as a fault of the command on this machine.
+The checks that had printed their verdict by then, and the groups run
+afterwards one at a time with ``--only``, each with an out folder of its
+own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, crossings, coverage, bench,
+       placement, grid, gatesim, power, rtl, parasitics, corners, mutants
+     - pass (mutants 27 of 30 and 18 of 20)
+   * - routing (alone)
+     - pass, 6 of 6
+   * - slack
+     - setup -162.3 ps at SS (325 endpoints); hold -42.6 ps (SS), -26.4 ps
+       (TT), -38.5 ps (FF, 1,030 endpoints, stations into the tiles) in
+       functional mode; hold -145.9 ps (SS) and -99.0 ps (FF) in shift mode,
+       at the tiles' scan inputs
+   * - electrical
+     - 4,011 pins over the 320 ps slew limit at SS, one output over its
+       capacitance limit (26.6 fF against 23.0); no repair after the tree
+   * - macros
+     - the tile's LEF differs from the one the layout was made with, in its
+       blockages (the clock-tree stage's LEF against the routed tile's)
+   * - ir
+     - VDD passes; VSS drops 2.98% against 2.5%. Each VSS bump covers one
+       M9 VSS strap where each VDD bump covers two (392 source points to
+       784), so the bump plan and the M9 pitch must be set together.
+   * - sdc (alone, with clocks, constrained, exceptions, levels and goals)
+     - pass, 21 of 21
+   * - clocks
+     - 5 of 9,684 clock pins over 60 ps of slew at TT (104.3 ps), at
+       ``u_irq``'s pending-bit registers
+   * - constrained
+     - no bound on the paths from ``scan_in`` into the ring_clk chains'
+       first flops (chain 11 of each tile, the spine's chain 59): the top's
+       SDC times every scan port on ``core_clk``
+   * - exceptions
+     - the two false paths from the reset pins to the handshake outputs
+       match no path in the routed top
+   * - levels
+     - fails: the tile's own run says FAIL
+   * - goals
+     - not judged: a run with ``--only`` and without the bench measures
+       none of the bench figures that the goals name
+   * - drc, lvs (each alone)
+     - not ended when the session closed; the LVS process held 13 GB after
+       23 minutes and was still growing
+
+Flat timing and the own checks
+==============================
+
+Flat timing across both levels (``make flat-timing``, four OpenSTA
+sessions, each level's final netlist and SPEF) passed 152 figures and
+failed 51. Its first run read the scan ports against their 2 ns shift budget
+in functional mode; it now reads the scan ports' SDC as sign-off does, and
+every bad case of ``make checks-selftest`` still fails. The hierarchy's
+clock figures at SS, and the station branches at FF::
+
+   func SS core_clk insertion to the latest of 46085 flops 626.2 ps, at most 600, FAIL
+   func SS core_clk skew across the hierarchy 184.3 ps, at most 100, FAIL
+   func SS core_clk tap spread 1.9 ps, at most 20, PASS
+   func FF u_station_sw branch against u_tile_sw port registers -110.2 ps, within +- 10, FAIL
+   func FF hold u_station_se to u_tile_se (from u_station_se.tile_rsp_data[5]$_DFF_P_) -52.4 ps, at least 0, FAIL
+
+Flat timing puts the stations 110 ps ahead of the tiles' port registers at
+FF, where the top's own report through the tile's views reads 50 ps; the
+difference between the view and the flat tile has not been traced yet. The
+tiles' port budgets hold at SS except ``core_rst_n`` (366.1 to 465.5 ps
+against 300 in three tiles), and at FF the minimum input budgets fail by up
+to 67 ps, for the same early stations.
+
+The design checks on both final databases pass (utilization, hold-buffer
+area, SLVT share, keep-out on M1 to M7, tile layers, outlines, channel,
+pin sides and order, port bands, macro orientation, routing layers). The
+shift simulation runs through all 60 chains of the final netlists. Its
+chain trace first failed on the 12 spine chains, because it did not follow
+the kit's hold buffers (``HB4xp67``) between flops; with that fixed it
+passes.

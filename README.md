@@ -47,7 +47,7 @@ end of this page.
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner; at sign-off 4 of 26 routing rules pass, 68 DRC markers in 5 rules there, 177 LVS shorts (open) | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1" |
+| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner; at sign-off 4 of 26 routing rules pass, 72 DRC markers in 5 rules, on 52 of 256 windows there, 177 LVS shorts (open) | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1" |
 | tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS (82 endpoints), hold -46.2 ps at FF, shift hold -224.1 ps at SS; no ECO (open) | "Tile: final stage and sign-off, run 1" (sign-off run 2) |
 | tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | 431.1 ps at SS, spread 107.2 ps at SS and 87.4 ps at FF (open); SRAM clocks 51.3 ps ahead at SS | same |
 | tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
@@ -61,8 +61,8 @@ end of this page.
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
 | top detailed route | no violation | 0 after 8 rounds (84 minutes) | "Top: detailed route, final stage and sign-off, run 1" |
 | top after detailed route, extracted | setup and hold met at SS and FF | setup -162.3 ps at SS (325 endpoints), hold -42.6 ps (SS) and -38.5 ps (FF); 4,011 pins over the slew limit; no repair after the tree (open) | same |
-| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55% (open); top TOP_IR | "Tile: final stage and sign-off, run 1"; TOP_IR_RUN |
-| scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top TOP_SCAN | same records |
+| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55%; top VDD within, VSS 2.98% (open) | "Tile: final stage and sign-off, run 1"; "Top: detailed route, final stage and sign-off, run 1" |
+| scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top 60 of 60 | same records |
 
 Every figure names the run record under `runs/` that made it. The table of runs
 is `runs/index.rst`.
@@ -153,9 +153,18 @@ RTL change needs a reason from a report, a review or a failing test.
   route (-116.4 ps in run 13). The net wants a tree.
 - The tile's IR drop is 0.74% on VDD against 0.5%, and 16 clock pins in the
   aggregator's gated trees are over 60 ps of slew at TT.
-- The tile's own mutants, tested through the top's bench, are caught 20 of 30
-  and 13 of 20 times, under both bars; the top's run catches 27 of 30 and
-  18 of 20.
+- Three of the tile's own mutants and five of the top's survive the
+  bench (28 of 30 and 19 of 20 caught at the tile, 27 of 30 and 18 of 20 at
+  the top, every bar met); "Mutants, round 3" says why each of the tile's
+  stands.
+- The sign-off command's whole run of the top is killed for memory (its
+  own process grew to 44 GB of the machine's 47), so the top's groups were
+  run one at a time with `--only`; DRC and LVS of the top had not ended when
+  the session closed. This stands in `signoff/pending` as a fault of the
+  command on this machine (`nma_top:record`); the groups run one at a
+  time stand in for the whole run.
+- The top's VSS drop is 2.98% against 2.5%, since each VSS bump covers one
+  M9 strap where each VDD bump covers two.
 - `make signoff` has not run from a clean checkout: the tile's detailed
   route alone takes about three hours.
 
