@@ -742,8 +742,11 @@ bus is planned across them.
 All pins are on the east edge, on M4. The core-domain band at the south end
 holds the 492 pins of the response, request, credit, acknowledge, ``job_done``
 and ``core_rst_n`` ports, in data-flow order from the bottom with the
-responses first. At one pin every two M4 tracks (0.096 um) it runs from
-y = 2.1 to 49.2 um, the south third of the edge. ``core_clk`` and ``ring_clk``
+responses first. At one pin every three M4 tracks (0.144 um), so that two
+tracks pass between neighbours, it runs from y = 2.1 to 72.8 um, up to the
+clocks. At two tracks' pitch the band took only the south third of the
+edge, and the tile's detailed route left most of its violations in that
+corner ("Tile route, runs 11 and 12"). ``core_clk`` and ``ring_clk``
 sit in the middle of the edge (y = 77.8 and 80.2 um), where the top's tree
 taps, and the 67 ring and test pins are spread at 0.96 um from y = 87.1 to
 150.5 um. With the clocks the tile has 561 signal pins (308 in, 253 out).
