@@ -141,9 +141,11 @@ own:
    * - goals
      - not judged: a run with ``--only`` and without the bench measures
        none of the bench figures that the goals name
-   * - drc, lvs (each alone)
-     - not ended when the session closed; the LVS process held 13 GB after
-       23 minutes and was still growing
+   * - lvs (alone)
+     - killed for memory as well, its process at 43 GB after about 40
+       minutes
+   * - drc (alone)
+     - not ended when the session closed
 
 Flat timing and the own checks
 ==============================

@@ -159,10 +159,12 @@ RTL change needs a reason from a report, a review or a failing test.
   stands.
 - The sign-off command's whole run of the top is killed for memory (its
   own process grew to 44 GB of the machine's 47), so the top's groups were
-  run one at a time with `--only`; DRC and LVS of the top had not ended when
-  the session closed. This stands in `signoff/pending` as a fault of the
-  command on this machine (`nma_top:record`); the groups run one at a
-  time stand in for the whole run.
+  run one at a time with `--only`. LVS alone was killed for memory as well
+  (43 GB), and DRC alone had not ended when the session closed. Both stand
+  in `signoff/pending` as faults of the command on this machine
+  (`nma_top:record`, `nma_top:lvs`). The groups run one at a time stand in
+  for the whole run; nothing of the project's own stands in for the top's
+  LVS, where the tiles' layout is their own GDS and the tile's LVS has run.
 - The top's VSS drop is 2.98% against 2.5%, since each VSS bump covers one
   M9 strap where each VDD bump covers two.
 - `make signoff` has not run from a clean checkout: the tile's detailed
