@@ -96,8 +96,10 @@ tile-place: $(TILE_DIR)/5_place.odb
 
 # Abstract and timing views, one session a corner
 # The views come from the furthest stage that the tile has reached: the
-# final database with its SPEF, else the clock tree, else the placement.
-TILE_VIEW_DB ?= $(firstword $(wildcard $(TILE_DIR)/final.odb $(TILE_DIR)/6_cts.odb) $(TILE_DIR)/5_place.odb)
+# final database with its SPEF, else the global route (estimated from a
+# global route made again in each view's session), else the clock tree,
+# else the placement.
+TILE_VIEW_DB ?= $(firstword $(wildcard $(TILE_DIR)/final.odb $(TILE_DIR)/7_groute.odb $(TILE_DIR)/6_cts.odb) $(TILE_DIR)/5_place.odb)
 TILE_VIEW_SPEF ?= $(if $(filter %/final.odb,$(TILE_VIEW_DB)),$(TILE_ROUTED).spef)
 TILE_VIEW_ENV = VIEW_DB=$(TILE_VIEW_DB) VIEW_SPEF=$(TILE_VIEW_SPEF)
 
@@ -106,7 +108,7 @@ $(STAMP_DIR)/tile-view-source.txt: FORCE
 	@echo '$(TILE_VIEW_DB) $(TILE_VIEW_SPEF)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(STAMP_DIR)/tile-abstract.sum: flow/tile/abstract.tcl $(COMMON_TCL) constraints/nma_tile_func.sdc \
+$(STAMP_DIR)/tile-abstract.sum: flow/tile/abstract.tcl flow/tile/route_layers.tcl $(COMMON_TCL) constraints/nma_tile_func.sdc \
   $(STAMP_DIR)/tile-view-source.txt FORCE
 	$(stamp)
 

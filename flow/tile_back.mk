@@ -6,7 +6,7 @@ TILE_BACK_CPUS ?= 0-7
 TILE_BACK_OPENROAD := taskset -c $(TILE_BACK_CPUS) openroad -no_init -no_splash -exit
 TILE_BACK_ENV = $(TILE_ENV) THREADS=$(TILE_BACK_THREADS)
 
-TILE_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/tile/scan_ports.tcl \
+TILE_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/tile/scan_ports.tcl flow/tile/route_layers.tcl \
   scripts/clock_report.tcl scripts/hold_buffer_report.tcl scripts/slack_report.tcl
 
 $(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
@@ -48,7 +48,8 @@ $(TILE_DIR)/7_groute.odb: $(STAMP_DIR)/tile-groute.sum $(TILE_DIR)/6_cts.odb | $
 	$(TILE_BACK_ENV) STAGE=7_groute $(TILE_BACK_OPENROAD) flow/tile/groute.tcl 2>&1 | tee $(TILE_DIR)/7_groute.log
 
 $(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/7_groute.odb | $(RUNTIME_LIBS)
-	$(TILE_BACK_ENV) STAGE=7_route $(TILE_BACK_OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/7_route.log
+	$(TILE_BACK_ENV) STAGE=7_route $(if $(TILE_ROUTE_ROUNDS),TILE_ROUTE_ROUNDS=$(TILE_ROUTE_ROUNDS)) \
+	  $(TILE_BACK_OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/7_route.log
 
 # The ECO repairs hold, and what setup is left, on the routed tile's
 # extracted parasitics, and routes the changed nets.

@@ -6,11 +6,61 @@ read_db $::env(VIEW_DB)
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+
+  # The bloated blockage on each layer is the box round that layer's shapes,
+  # so it moved with each routing of the tile (fill reaches the edge), and
+  # the top built on an earlier abstract no longer matched the routed tile's
+  # ("Top: detailed route, final stage and sign-off, run 1"). Each blockage
+  # is written as the whole outline instead: the top may not use M1 to M5
+  # over a tile in any case, and the abstract then changes only with the
+  # tile's outline, pins and layers.
+  set die [ord::get_die_area]
+  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" {*}$die]
+  set input [open $::env(VIEW_OUT)]
+  set lines [split [read $input] "\n"]
+  close $input
+  set in_obs 0
+  set replaced 0
+  set written {}
+  foreach line $lines {
+    set word [lindex [string trim $line] 0]
+    if {$word eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $word eq "END"} {
+      set in_obs 0
+    } elseif {$in_obs && $word eq "RECT"} {
+      set line "     $outline"
+      incr replaced
+    }
+    lappend written $line
+  }
+  if {$replaced == 0} {
+    error "abstract: no blockage found in $::env(VIEW_OUT)"
+  }
+  set output [open $::env(VIEW_OUT) w]
+  puts -nonewline $output [join $written "\n"]
+  close $output
 } else {
   # One corner a session: with several loaded, every view would get the slow
   # corner's clock to output. TIMING_VIEW keeps the driving cell off the
   # clocks, so the arcs leave the clock driver to the top.
   set ::env(TIMING_VIEW) 1
+
+  # From the global route, before the detailed route, the route is made
+  # again as its stage made it, before any clock is defined (the router
+  # would take the tree's nets as clock nets), and the wires are estimated
+  # from it. The clock-tree stage's views put the tile's port registers
+  # about 50 ps earlier than the routed tile's did ("Top: detailed route,
+  # final stage and sign-off, run 1"), and the top balances its stations to
+  # them.
+  set has_spef [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
+  set from_global_route [expr {!$has_spef && [string match *7_groute.odb $::env(VIEW_DB)]}]
+  source [file dirname [info script]]/../common/rc.tcl
+  if {$from_global_route} {
+    source [file dirname [info script]]/route_layers.tcl
+    global_route -congestion_iterations 30
+  }
+
   # Clocks are propagated once the database has its tree. On ideal clocks
   # the view's clock-tree path counted the falling edge (659 ps at FF).
   set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
@@ -19,10 +69,11 @@ if {$::env(VIEW) eq "lef"} {
   # The view serves both modes at the top, so the scan paths stay in it.
   unset_case_analysis [get_ports {scan_en test_mode}]
 
-  if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  if {$has_spef} {
     read_spef $::env(VIEW_SPEF)
+  } elseif {$from_global_route} {
+    estimate_parasitics -global_routing
   } else {
-    source [file dirname [info script]]/../common/rc.tcl
     estimate_parasitics -placement
   }
   write_timing_model -library_name nma_tile_$corner -cell_name nma_tile \

@@ -21,19 +21,8 @@ set_dont_use $dont_use_cells
 set report_dir $::env(TILE_DIR)/reports
 file mkdir $report_dir
 
-# layers
-# M6 and up belong to the top, which crosses the tile there.
-set_routing_layers -signal M2-M5 -clock M4-M5
-
-# The core band's pins come in on M4 at two tracks' pitch, and at the usual
-# derating of 25% the horizontal layers overflowed a few microns inside the
-# east edge. M4 carries a fifth of the wiring elsewhere, so it keeps its full
-# capacity, and M2 is derated by 10%. A region adjustment for the edge alone
-# cannot raise capacity, and over the macros it wrapped to huge values.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.25
+# layers and their derating
+source [file dirname [info script]]/route_layers.tcl
 
 # global route
 # The tree's nets are routed as signals. The router takes its clock nets from
@@ -61,6 +50,12 @@ source [file dirname [info script]]/../common/test_controls.tcl
 source [file dirname [info script]]/scan_ports.tcl
 estimate_parasitics -global_routing
 report_slacks global
+# Sign-off holds scan_en at 0 in functional mode, so the flow's own bound on
+# it (one core_clk period to every scan enable) is left out here.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_slacks global_func
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/route_global_func_setup.rpt
+source [file dirname [info script]]/../common/test_controls.tcl
 report_clock_figures $report_dir/route_global_clocks.rpt
 
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \

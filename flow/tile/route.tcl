@@ -33,11 +33,13 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # Run 11 at 64 rounds fell from 35,296 violations after the first round to
 # 4,495 after the fourth and then by about 5% a round (3,183 after the
 # eighth, at 5 to 7 minutes a round), so it could not end within a session.
-# The stage now stops after 12 rounds and writes the markers every second
-# round, so that where they sit can be read while it runs.
+# The stage stops after TILE_ROUTE_ROUNDS rounds (12 unless told) and
+# writes the markers every second round, so that where they sit can be read
+# while it runs.
+set rounds [expr {[info exists ::env(TILE_ROUTE_ROUNDS)] && $::env(TILE_ROUTE_ROUNDS) ne "" ? $::env(TILE_ROUTE_ROUNDS) : 12}]
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
-  -droute_end_iter 12 -verbose 1
+  -droute_end_iter $rounds -verbose 1
 
 # antennas
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7 today.
