@@ -50,10 +50,36 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # test ports
-set_input_delay {*}$core_outside -max 2000 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 2000 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# Ports 0 to 47 are the tiles' chains (tile t's chain c is port 12t + c), and
+# each tile's last chain (11, 23, 35, 47) holds its ring_clk flops; ports 48
+# to 58 are the spine's core_clk chains and port 59 its ring_clk chain. Each
+# chain's ports are timed on its own clock, so that no scan path crosses
+# between the clocks (given to both clocks, the ring chains' inputs were
+# crossings with no bound, and the core chains' inputs were timed against
+# ring_clk's early arrival: "Top: detailed route, final stage and sign-off,
+# run 1").
+set ring_chains {11 23 35 47 59}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in "scan_in\[$chain\]"
+    lappend ring_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 
 # asynchronous resets
 # Each reset pin is asserted asynchronously and released through its
@@ -70,10 +96,12 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Each reset pin's assertion also clears the handshake outputs at once,
 # through its synchronizer's asynchronous clear (rank valid and ready and irq
-# for core_rst_n, the ring's ready and valid for ring_rst_n). That edge comes
-# from the board's reset sequence and not from a clock, so no clock times it.
-set_false_path -from [get_ports core_rst_n] -to [get_ports {rk*_req_valid rk*_rsp_ready irq}]
-set_false_path -from [get_ports ring_rst_n] -to [get_ports {ring_in_ready ring_out_valid}]
+# for core_rst_n, the ring's ready and valid for ring_rst_n). The timer does
+# not follow a flop's clear-to-output arc, so in this mode, where test_mode
+# holds the synchronizers in the path, there is no such path to time and no
+# exception is written; the false paths that stood here matched nothing
+# ("Top: detailed route, final stage and sign-off, run 1"). In shift mode the
+# reset bypass makes the path combinational, and its SDC keeps them.
 
 # crossings between ring_clk and core_clk
 # Each synchronizer's first stage may go metastable by design (the pending

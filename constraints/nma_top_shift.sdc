@@ -51,16 +51,36 @@ set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # test ports
-# A chain runs on one clock, and which chains are on ring_clk is settled at
-# stitching, so every scan port is given to both clocks.
-set_input_delay {*}$core_outside -max 2000 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_input_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_in]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_in]
-set_output_delay {*}$core_outside -max 2000 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
-set_output_delay {*}$ring_outside -max 2000 -add_delay [get_ports scan_out]
-set_output_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_out]
+# Ports 0 to 47 are the tiles' chains (tile t's chain c is port 12t + c), and
+# each tile's last chain (11, 23, 35, 47) holds its ring_clk flops; ports 48
+# to 58 are the spine's core_clk chains and port 59 its ring_clk chain. Each
+# chain's ports are timed on its own clock, so that no scan path crosses
+# between the clocks (given to both clocks, the ring chains' inputs were
+# crossings with no bound, and the core chains' inputs were timed against
+# ring_clk's early arrival: "Top: detailed route, final stage and sign-off,
+# run 1").
+set ring_chains {11 23 35 47 59}
+set core_scan_in {}
+set core_scan_out {}
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < 60} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_in "scan_in\[$chain\]"
+    lappend ring_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+}
+set_input_delay {*}$core_outside -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_outside -max 2000 [get_ports $ring_scan_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports $ring_scan_out]
 
 # asynchronous resets
 # The tester moves the reset pins only while the clocks stand, so each pin is
