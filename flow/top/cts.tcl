@@ -707,6 +707,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # mean needs buffers, more than the default share of 10% allows (RSZ-0060).
 # At 30% the repair stopped at 11,297 buffers with 7,450 endpoints to go, so
 # the limit is 60% until the tree itself is mended.
+#
+# Slew and load are repaired first: the routed top of "Top: detailed route,
+# final stage and sign-off, run 1" had 4,011 pins over the slew limit at SS
+# and its worst setup path came from an AO21x1 driving 31 fF, since nothing
+# had repaired the spine's long nets after placement.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 # Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
 # platform's *xp* pattern bars: HB4xp67 gives about 45 ps at FF for 1.4
