@@ -37,11 +37,7 @@ foreach inst [$block getInsts] {
 }
 
 # routing layers and derating as in the route stage
-set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.0
-set_global_routing_layer_adjustment M5 0.25
+source [file dirname [info script]]/route_layers.tcl
 
 # The router keeps the guides of the route stage and routes again only the
 # nets that change from here on.

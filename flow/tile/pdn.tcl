@@ -17,7 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The routed tile of "Tile: final stage and sign-off, run 1", with 0.12 um
+# straps every 5.4 um, dropped 0.74% (VDD) and 0.55% (VSS) against 0.5%.
+# On run 13's clock-tree database, OpenROAD's own analysis read 0.98% and
+# 1.17% with those straps, 0.92% and 1.09% with 0.216 um ones, 0.66% and
+# 0.76% with 0.12 um ones every 2.7 um, 0.65% every 1.8 um, and 0.62% and
+# 0.71% with 0.216 um ones every 2.7 um ("Tile: detailed route of run 13, and
+# run 14's global route"). The rails' share ends at 2.7 um, so the straps
+# are 0.216 um wide every 2.7 um, which scales to about 0.47% at sign-off.
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 
