@@ -40,13 +40,6 @@ from = ["scan_in"]
 reason = "scan inputs reach only scan flops' scan inputs, which are not selected while scan_en is 0; in functional mode they are timed for hold only, so they count as asynchronous"
 
 [[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_ring_master.*", "u_tile_*"]
-to = ["scan_out"]
-reason = "the ring_clk chains' last flops drive their scan outputs, which carry nothing in functional mode"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_irq.clear_ack", "u_irq.pending", "u_ring_master.clear_req"]
 reason = "the pending-bit clear handshake: single-bit levels, each into a two-stage nma_sync of the other domain"
