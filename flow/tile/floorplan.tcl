@@ -133,6 +133,19 @@ foreach inst $line_buffer place [list \
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
+# The gap between each column's macros carries the response bus west from
+# the port band. Run 13's detailed route left most of its last markers at
+# the gaps' mouths by the macros' pin edges (x 90 to 100 and 120 to 130 um,
+# y 30 to 50 um), where the placer had filled the gaps with logic ("Tile:
+# detailed route of run 13, and run 14's global route"). A soft blockage
+# keeps global placement out of each gap.
+foreach x [list $west_column $east_column] {
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x * $microns)}] [expr {round(($lower_y + $macro_height) * $microns)}] \
+    [expr {round(($x + $macro_width) * $microns)}] [expr {round($upper_y * $microns)}]]
+  $blockage setSoft
+}
+
 # pins
 # Every pin is on the east edge, which faces the spine, on M4 tracks. The
 # core-domain band is at the south end, in data-flow order from the bottom
