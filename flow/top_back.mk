@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 
 TOP_BACK_ENV = $(TOP_ENV) THREADS=$(TOP_BACK_THREADS) TILE_LIB_SS=$(TILE_LIB) TILE_LIB_FF=$(TILE_LIB_FF)
 
-TOP_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/top/scan_ports.tcl \
+TOP_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/top/scan_ports.tcl flow/top/rename_nets.tcl \
   scripts/top_corners.tcl scripts/clock_report.tcl scripts/htree_report.tcl \
   scripts/tile_clock_latency.tcl scripts/hold_buffer_report.tcl scripts/slack_report.tcl
 

@@ -14,6 +14,8 @@ set block [ord::get_db_block]
 
 # parasitics of the routed top
 # One SPEF is read into each corner, or FF keeps the placement estimate.
+source [file dirname [info script]]/rename_nets.tcl
+puts "eco: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(TOP_ROUTE_SPEF)

@@ -20,22 +20,10 @@ filler_placement $fillers
 global_connect
 
 # names
-# The tree's buffers drive nets of their own names, and Verilog readers
-# (Yosys among them) refuse a net and a cell of one name in a module, so
-# such a net takes a suffix before anything is written.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
-  }
-}
-puts "final: $renamed nets renamed apart from cells of the same name"
+# The tree's buffers drive nets of their own names, which Verilog and SPEF
+# readers take amiss, so such nets take a suffix before anything is written.
+source [file dirname [info script]]/rename_nets.tcl
+puts "final: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
 
 # final checks
 if {[catch {check_placement -verbose} message]} {

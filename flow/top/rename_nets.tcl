@@ -1,0 +1,23 @@
+# Nets renamed apart from cells of the same name
+
+# The tree's buffers drive nets named after themselves. Verilog readers
+# (Yosys among them) refuse a net and a cell of one name in a module, and
+# the SPEF reader takes such a net's inner nodes (name:index) for the cell's
+# pins, which it then does not find (STA-1652 on the H-tree's nets in the
+# top's ECO, whose clock wires then lost their parasitics). Each such net
+# takes the suffix _net, and more underscores while that name is taken.
+proc rename_nets_apart_from_cells {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+      }
+      $net rename $new_name
+      incr renamed
+    }
+  }
+  return $renamed
+}
