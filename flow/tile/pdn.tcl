@@ -19,13 +19,16 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 # The routed tile of "Tile: final stage and sign-off, run 1", with 0.12 um
 # straps every 5.4 um, dropped 0.74% (VDD) and 0.55% (VSS) against 0.5%.
-# On run 13's clock-tree database, OpenROAD's own analysis read 0.98% and
-# 1.17% with those straps, 0.92% and 1.09% with 0.216 um ones, 0.66% and
-# 0.76% with 0.12 um ones every 2.7 um, 0.65% every 1.8 um, and 0.62% and
-# 0.71% with 0.216 um ones every 2.7 um ("Tile: detailed route of run 13, and
-# run 14's global route"). The rails' share ends at 2.7 um, so the straps
-# are 0.216 um wide every 2.7 um, which scales to about 0.47% at sign-off.
-add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 0.3
+# OpenROAD's own analysis on run 13's clock-tree database put the gain in the
+# strap pitch, not its width (0.98% for this grid, 0.66% at 2.7 um). Run 15
+# built 0.216 um straps every 2.7 um, but their via stacks from M2 to M5 on
+# every rail took 13% of M3's capacity at global route, and the detailed
+# route's first round counted 42,183 markers against run 13's 32,455, most
+# of the growth on M3, V3 and M4, which the stacks cross (that run also had
+# the gaps' soft blockages and the new scan_en bound): "Tile: detailed route
+# of run 13, and run 14's global route". Routing is the tile's blocker, so
+# the grid is back at 5.4 um, and the drop stays open.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 
