@@ -202,3 +202,19 @@ on a tile view written from placement is an estimate.
      - 0
      - 7,756 after round 2 (run 12: 9,273)
      - 54% utilization; 6,904 hold buffers (5.00%); spread 95.4 ps at global route
+   * - Tile: detailed route of run 13, and run 14's global route
+     - run 13's detailed route, stopped after 12 rounds; run 14's global route; drop analysis of five grids; run 15 to global route
+     - -932.9 at global route (run 14); -122.3 at global route (run 15)
+     - -25,595 at global route (run 15)
+     - -41.3 (SS), -61.9 (FF) at global route (run 15)
+     - 0 (runs 14 and 15)
+     - 877 after round 12 (run 13), stopped
+     - run 15: 58% utilization, 7,351 hold buffers (5.30%), spread 134.2 ps at global route
+   * - Top: sign-off fixes on the routed top, and run 2 from the floorplan
+     - SDC and bump fixes judged on run 1; run 2 from the floorplan to the final database on the tile's global-route views; sign-off groups
+     - -27.2 (7 endpoints)
+     - -53.6
+     - -25.3 (SS), -10.6 (FF)
+     - 0
+     - 0 after 8 rounds; no GDS (the tile is not routed)
+     - tile pins within 3.8 ps; stations within 8.1 ps at FF; spine insertion 615.3 ps, spread 106.2 ps; 3,027 hold buffers (4.68%)

@@ -9,20 +9,22 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_route_4.png" width="320" alt="routed top: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_route_5.png" width="320" alt="routed top of run 2: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. Both levels are routed to GDS and have been
+The design is not signed off. Both levels have been routed to GDS and
 through the sign-off command once ("Tile: final stage and sign-off, run 1";
-"Top: detailed route, final stage and sign-off, run 1"). The tile's detailed
-route stops with 2,169 violations at its south-east port corner, which also
-leave 177 shorts in its layout. The top, with a 70 um spine, routes clean in
-eight rounds, and its GDS holds the four routed tiles. Neither level meets
-timing: no timing repair has run after routing at either level, and the
-top's tree was balanced on the tile's clock-tree views, which the routed
-tile's views put 50 ps later. A second tile run with its pins spread along
-the edge routes globally with less skew and less hold to repair ("Tile:
-floorplan with spread pins, run 13"). The list of what is open is at the
-end of this page.
+"Top: detailed route, final stage and sign-off, run 1"). The top has since
+been built again from its floorplan on views of a tile with its pins spread
+along the edge, and routes clean; with its new supply mesh, scan-port
+clocks and slew repair it misses setup by 27 ps and hold by 25 ps at a
+handful of endpoints, its tiles' clock pins lie within 4 ps of each other,
+and its stations within 8 ps of the tiles' port registers ("Top: sign-off
+fixes on the routed top, and run 2 from the floorplan"). The tile is the
+blocker: its detailed route does not finish within a session, since the
+gaps between its line-buffer macros stay crowded ("Tile: detailed route of
+run 13, and run 14's global route"), and without a routed tile the top has
+no GDS, DRC, LVS or flat timing of its own run. The list of what is open is
+at the end of this page.
 
 ## Targets and results
 
@@ -47,21 +49,21 @@ end of this page.
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | 2,169 violations after 13 rounds, most at the south-east port corner; at sign-off 4 of 26 routing rules pass, 72 DRC markers in 5 rules, on 52 of 256 windows there, 177 LVS shorts (open) | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1" |
+| tile detailed route | no violation | run 12: 2,169 violations after 13 rounds; at sign-off 4 of 26 routing rules pass, 72 DRC markers in 5 rules on 52 of 256 windows, 177 LVS shorts (open). Run 13 (pins spread): 877 after 12 rounds, in the gaps between the line-buffer macros, stopped unfinished | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1"; "Tile: detailed route of run 13, and run 14's global route" |
 | tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS (82 endpoints), hold -46.2 ps at FF, shift hold -224.1 ps at SS; no ECO (open) | "Tile: final stage and sign-off, run 1" (sign-off run 2) |
 | tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | 431.1 ps at SS, spread 107.2 ps at SS and 87.4 ps at FF (open); SRAM clocks 51.3 ps ahead at SS | same |
 | tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
 | spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
-| tile tap spread at the top | at most 20 ps at SS | `core_clk` 1.8 ps at SS routed (237.8 to 239.6 ps); `ring_clk` 31.3 ps (open) | "Top: detailed route, final stage and sign-off, run 1" |
-| stations against the tiles' port registers | within 10 ps at FF | -52.4 to -49.8 ps at FF through the routed tile's views, -110.2 to -107.9 ps flat; the tree was built on the clock-tree views (open) | same; flat timing in the same record |
-| insertion delay, top | at most 600 ps to any flop | spine 568.8 ps at SS; tiles' latest register 608.3 ps through the views, 626.2 ps flat (open) | same |
-| skew across the hierarchy | at most 100 ps | spine 126.9 ps at SS routed; 184.3 ps flat across both levels (open) | same |
-| top hold buffers | under 8% of cell area | 3,083 buffers, 4.80% of cell area | same |
+| tile tap spread at the top | at most 20 ps at SS | `core_clk` 3.8 ps (248.5 to 252.3 ps), `ring_clk` 3.7 ps (181.5 to 185.2 ps) at SS, routed, through the tile's global-route views | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| stations against the tiles' port registers | within 10 ps at FF | -8.1 to +4.7 ps at FF through the tile's global-route views (run 1: -52.4 ps); no flat timing of run 2, since its tile is not routed | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| insertion delay, top | at most 600 ps to any flop | spine 615.3 ps at SS; tiles' latest register 590.2 ps through the views (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| skew across the hierarchy | at most 100 ps | spine 106.2 ps at SS; port registers and spine 143.3 ps at SS, 47.4 ps at FF (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| top hold buffers | under 8% of cell area | 3,027 buffers, 4.68% of cell area | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
-| top detailed route | no violation | 0 after 8 rounds (84 minutes) | "Top: detailed route, final stage and sign-off, run 1" |
-| top after detailed route, extracted | setup and hold met at SS and FF | setup -162.3 ps at SS (325 endpoints), hold -42.6 ps (SS) and -38.5 ps (FF); 4,011 pins over the slew limit; no repair after the tree (open) | same |
-| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55%; top VDD within, VSS 2.98% (open) | "Tile: final stage and sign-off, run 1"; "Top: detailed route, final stage and sign-off, run 1" |
+| top detailed route | no violation | 0 after 8 rounds (73 minutes) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| top after detailed route, extracted | setup and hold met at SS and FF | setup -27.2 ps at SS (7 endpoints), hold -25.3 ps (SS) and -10.6 ps (FF) at 5 endpoints; 1,394 pins over the slew limit at SS; no ECO (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55% (open); top VDD 1.89%, VSS 2.12% (run 2, with run 12's tile GDS and power) | "Tile: final stage and sign-off, run 1"; "Top: sign-off fixes on the routed top, and run 2 from the floorplan" |
 | scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top 60 of 60 | same records |
 
 Every figure names the run record under `runs/` that made it. The table of runs
@@ -125,34 +127,33 @@ RTL change needs a reason from a report, a review or a failing test.
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
   and the top's (377.6 x 354.2 um) follow from it.
-- The tile's detailed route stops after 13 rounds with 2,169 violations,
-  most of them in its south-east corner, where the port band's pins came in
-  on M4 at two tracks' pitch. Its GDS then fails DRC there and has 177
-  shorts, one of them between VDD and VSS. Run 13 puts the pins three
-  tracks apart along 70.8 um of the edge; its detailed route was stopped
-  after three rounds (7,756 violations against run 12's 9,273) and must run
-  again ("Tile: floorplan with spread pins, run 13").
-- No timing repair runs after routing. The ECO stages' detailed routes
-  reroute the whole level, which at the tile costs as much as the route
-  itself, so both levels now go from routing to fill directly unless
-  `TILE_ECO=1` or `TOP_ECO=1`. The routed tile reads setup -162.8 ps at SS
-  and hold -46.2 ps at FF; the top -162.3 ps and -38.5 ps, with 4,011 pins
-  over the slew limit at SS. Both levels miss hold in shift mode too (up to
-  224 ps at the tile and 146 ps at the top, at SS), where the flow does not
-  repair.
-- The top's tree was built on the tile's clock-tree views. On the routed
-  tile's views its station branches arrive about 50 ps ahead of the tiles'
-  port registers at FF, and flat timing reads 110 ps, with hold misses of up
-  to 52 ps from the stations into the tiles, 626.2 ps of insertion and
-  184.3 ps of skew across the hierarchy. The sign-off command also finds
-  that the tile's LEF differs from the one the top was built with (its
-  blockages). The top must be built again from its floorplan on the routed
-  tile's views.
-- `scan_en` reaches its loads through a string of about twenty buffers that
-  repair builds, which the flow's one-period bound on it catches at global
-  route (-116.4 ps in run 13). The net wants a tree.
-- The tile's IR drop is 0.74% on VDD against 0.5%, and 16 clock pins in the
-  aggregator's gated trees are over 60 ps of slew at TT.
+- The tile's detailed route does not finish within a session. Run 12's
+  stopped after 13 rounds with 2,169 violations, and its GDS fails DRC and
+  has 177 shorts, one of them between VDD and VSS. Run 13, with its pins
+  three tracks apart, fell to 877 after 12 rounds, at a quarter of an hour a
+  round, with its markers in the gaps between each line-buffer column's two
+  macros, which global placement had filled with logic ("Tile: detailed
+  route of run 13, and run 14's global route"). The floorplan now puts a
+  soft blockage over each gap; run 15, with that, a denser supply grid and
+  the shift-period bound on `scan_en`, reached global route (setup -122.3 ps
+  at SS from a 160 ps clock skew round the aggregator's SRAMs, spread
+  134.2 ps), and its detailed route was stopped after its first round.
+- The tile's IR drop is 0.74% on VDD against 0.5%. Straps every 2.7 um
+  instead of 5.4 would scale to about 0.47%, but in run 15 their via stacks
+  took 13% of M3's capacity, and the detailed route's first round counted
+  42,183 markers against run 13's 32,455; the grid went back to 5.4 um.
+  Sixteen clock pins in the tile's aggregator trees are over 60 ps of slew
+  at TT, and four at the top's core reset synchronizer (76.9 ps).
+- No timing repair runs after routing at either level: the ECO's detailed
+  route takes the whole routed level as new work (394,717 markers at 20% of
+  its first round on the clean top of run 2), so both levels go from routing
+  to fill directly unless `TILE_ECO=1` or `TOP_ECO=1`. The routed tile of
+  run 12 reads setup -162.8 ps at SS and hold -46.2 ps at FF; the top of run
+  2 setup -27.2 ps and hold -25.3 ps, with 1,394 pins over the slew limit at
+  SS and 38 ports without a buffer.
+- The top's insertion is 615.3 ps at SS against 600, and its registers and
+  the tiles' port registers spread over 143.3 ps at SS (47.4 ps at FF, where
+  the stations are balanced) against 100.
 - Three of the tile's own mutants and five of the top's survive the
   bench (28 of 30 and 19 of 20 caught at the tile, 27 of 30 and 18 of 20 at
   the top, every bar met); "Mutants, round 3" says why each of the tile's
@@ -162,12 +163,12 @@ RTL change needs a reason from a report, a review or a failing test.
   run one at a time with `--only`. LVS alone was killed for memory as well
   (43 GB), and DRC alone had not ended when the session closed. Both stand
   in `signoff/pending` as faults of the command on this machine
-  (`nma_top:record`, `nma_top:lvs`). The groups run one at a time stand in
-  for the whole run; nothing of the project's own stands in for the top's
-  LVS, where the tiles' layout is their own GDS and the tile's LVS has run.
-- The top's VSS drop is 2.98% against 2.5%, since each VSS bump covers one
-  M9 strap where each VDD bump covers two.
+  (`nma_top:record`, `nma_top:lvs`); they have not been tried again, since
+  run 2 of the top has no tile GDS to merge. The groups run one at a time
+  stand in for the whole run; nothing of the project's own stands in for the
+  top's LVS, where the tiles' layout is their own GDS and the tile's LVS has
+  run.
 - `make signoff` has not run from a clean checkout: the tile's detailed
-  route alone takes about three hours.
+  route alone takes over three hours.
 
 The list of open sign-off items is `signoff/pending`.
