@@ -66,6 +66,13 @@ source [file dirname [info script]]/pins.tcl
 # sends past the keep-out.
 global_placement -timing_driven -density 0.60
 
+# port buffers
+# Sign-off wants a buffer between each switching port and the logic; on the
+# routed top of run 2, 38 ports (ring_in_data among them) met logic
+# directly ("Top: sign-off fixes on the routed top, and run 2 from the
+# floorplan"). The tile's place stage does the same.
+buffer_ports -inputs -outputs
+
 # repair
 estimate_parasitics -placement
 repair_design
