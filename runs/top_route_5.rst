@@ -189,4 +189,22 @@ sign-off, run 1" (34.3 mW a tile, the same netlist as run 13), the drop is
 the one above. The tile GDS in that run is run 12's, which has run 13's
 supply grid; the top's own grid and bumps are run 2's.
 
+LVS of run 1, tried again
+=========================
+
+The LVS group of the routed top of run 1 (its GDS with run 12's tiles) had
+been killed for memory when run alone. Run alone again, with nothing else
+on the machine, it ended after 36 minutes, the machine near 44 GB of its
+47::
+
+   OPEN  lvs  6 of 7 items passed, 2165 s
+     fail shorts: 9 shorts: VDD to VSS to the inside of u_tile_se to the inside of u_tile_sw,
+       tile_rsp_data[832] to tile_rsp_data[899], tile_rsp_data[866] to tile_rsp_data[877], ...
+
+Wires, cells, wells, device layers, port labels and opens (0 of 38,092 nets)
+pass. Every short runs into a tile: they are the routed tile's own shorts
+(177 in run 12, "Tile: final stage and sign-off, run 1"), seen through its
+pins. The pending row for the top's LVS now holds these figures instead of
+the command's fault; the whole run of the top was not tried again.
+
 The layout picture is ``top_route_5.png``.

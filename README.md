@@ -159,15 +159,13 @@ RTL change needs a reason from a report, a review or a failing test.
   the top, every bar met); "Mutants, round 3" says why each of the tile's
   stands.
 - The sign-off command's whole run of the top is killed for memory (its
-  own process grew to 44 GB of the machine's 47), so the top's groups were
-  run one at a time with `--only`. LVS alone was killed for memory as well
-  (43 GB), and DRC alone had not ended when the session closed. Both stand
-  in `signoff/pending` as faults of the command on this machine
-  (`nma_top:record`, `nma_top:lvs`); they have not been tried again, since
-  run 2 of the top has no tile GDS to merge. The groups run one at a time
-  stand in for the whole run; nothing of the project's own stands in for the
-  top's LVS, where the tiles' layout is their own GDS and the tile's LVS has
-  run.
+  own process grew to 44 GB of the machine's 47), so the top's groups are
+  run one at a time with `--only`; that stands in `signoff/pending` as a
+  fault of the command on this machine (`nma_top:record`). Run alone again,
+  the LVS group of the routed top of run 1 ended this time (near 44 GB): 9
+  shorts, all of them the tile GDS's own (VDD to VSS inside two tiles, and
+  pairs of `rsp_data` nets at the tiles' pins), its other six items passing.
+  The whole run was not tried again, since the top of run 2 has no GDS.
 - `make signoff` has not run from a clean checkout: the tile's detailed
   route alone takes over three hours.
 
