@@ -192,7 +192,7 @@ The routed tile of "Tile: final stage and sign-off, run 1" dropped 0.74%
 over M1 and M2 rails joined to M5 at each crossing. OpenROAD's own analysis
 (``analyze_power_grid``, SS, its default activity, so that only the ratios
 count) on run 13's clock-tree database, with the grid built again each
-time:
+time (``scripts/tile_grid_drop.tcl``):
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +211,13 @@ time:
      - 0.76%
    * - 0.12 um every 1.8 um
      - 0.65%
-     -
+     - 0.80%
    * - 0.216 um every 2.7 um
      - 0.62%
      - 0.71%
    * - 0.312 um every 2.7 um
      - 0.62%
-     -
+     - 0.70%
 
 The strap's width matters little and the rails' length to the next strap
 ends mattering at 2.7 um. Run 15 built 0.216 um straps every 2.7 um, which
