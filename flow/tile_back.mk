@@ -18,7 +18,10 @@ $(STAMP_DIR)/tile-groute.sum: flow/tile/groute.tcl $(TILE_BACK_TCL) $(TILE_SDC) 
 $(STAMP_DIR)/tile-route.sum: flow/tile/route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/tile-eco.sum: flow/tile/eco.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+$(STAMP_DIR)/tile-eco.sum: flow/tile/eco.tcl scripts/eco_route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+	$(stamp)
+
+$(STAMP_DIR)/tile-vt_eco.sum: flow/tile/vt_eco.tcl scripts/vt_swap.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl scripts/routing_layers.py \
@@ -26,12 +29,13 @@ $(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl script
 	$(stamp)
 
 # The database that goes to the final stage
-# The ECO's detailed route routes the whole tile again, at the cost of the
-# route stage itself ("Tile route, runs 11 and 12", ECO run 1). With
-# TILE_ECO = 0, the default, the routed database goes to the final stage as
-# it is, with its timing misses; TILE_ECO = 1 puts the ECO between them.
-TILE_ECO ?= 0
-TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),8_eco,7_route)
+# The routing ECO's detailed route routes the whole tile again, at the cost
+# of the route stage itself ("Tile route, runs 11 and 12", ECO run 1), so it
+# stays out of the default flow: TILE_ECO = 1 puts it between routing and
+# fill. TILE_ECO = vt, the default, puts the threshold-voltage ECO there,
+# which changes no wire; TILE_ECO = 0 takes the routed database as it is.
+TILE_ECO ?= vt
+TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),8_eco,$(if $(filter vt,$(TILE_ECO)),8_vt,7_route))
 
 $(STAMP_DIR)/tile-final-source.txt: FORCE
 	@mkdir -p $(@D)
@@ -56,6 +60,11 @@ $(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/7_groute.odb | 
 $(TILE_DIR)/8_eco.odb: $(STAMP_DIR)/tile-eco.sum $(TILE_DIR)/7_route.odb | $(RUNTIME_LIBS)
 	$(TILE_BACK_ENV) STAGE=8_eco $(TILE_BACK_OPENROAD) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/8_eco.log
 
+# The threshold-voltage ECO swaps flavours on failing paths and writes the
+# database with the route stage's SPEF, which still holds.
+$(TILE_DIR)/8_vt.odb: $(STAMP_DIR)/tile-vt_eco.sum $(TILE_DIR)/7_route.odb | $(RUNTIME_LIBS)
+	$(TILE_BACK_ENV) STAGE=8_vt $(TILE_BACK_OPENROAD) flow/tile/vt_eco.tcl 2>&1 | tee $(TILE_DIR)/8_vt.log
+
 # final.tcl writes the DEF, netlist and GDS beside the database.
 $(TILE_DIR)/final.odb: $(STAMP_DIR)/tile-final.sum $(TILE_ROUTED).odb | $(RUNTIME_LIBS)
 	$(TILE_BACK_ENV) STAGE=final FINAL_IN=$(TILE_ROUTED).odb $(TILE_BACK_OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE_DIR)/final.log
@@ -71,6 +80,7 @@ tile-cts: $(TILE_DIR)/6_cts.odb
 tile-groute: $(TILE_DIR)/7_groute.odb
 tile-route: $(TILE_DIR)/7_route.odb
 tile-eco: $(TILE_DIR)/8_eco.odb
+tile-vt-eco: $(TILE_DIR)/8_vt.odb
 tile-final: $(TILE_DIR)/final.odb
 
-.PHONY: tile-cts tile-groute tile-route tile-eco tile-final tile-final-picture
+.PHONY: tile-cts tile-groute tile-route tile-eco tile-vt-eco tile-final tile-final-picture

@@ -27,7 +27,10 @@ $(STAMP_DIR)/top-route_global.sum: flow/top/route_global.tcl $(TOP_BACK_TCL) $(T
 $(STAMP_DIR)/top-route.sum: flow/top/route.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/top-eco.sum: flow/top/eco.tcl flow/top/clock_eco.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
+$(STAMP_DIR)/top-eco.sum: flow/top/eco.tcl scripts/eco_route.tcl flow/top/clock_eco.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
+	$(stamp)
+
+$(STAMP_DIR)/top-vt_eco.sum: flow/top/vt_eco.tcl scripts/vt_swap.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/top-final.sum: flow/top/final.tcl $(TOP_BACK_TCL) $(TOP_SDC) FORCE
@@ -64,12 +67,19 @@ $(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIM
 	  $(TOP_BACK_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
 	mv $@.partial $@
 
+# The threshold-voltage ECO swaps flavours on failing paths; no wire changes.
+$(TOP_DIR)/6_vt.odb: $(STAMP_DIR)/top-vt_eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIME_LIBS)
+	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route.odb TOP_OUT=$@.partial TOP_ROUTE_SPEF=$(TOP_DIR)/5_route.spef \
+	  $(TOP_BACK_OPENROAD) flow/top/vt_eco.tcl 2>&1 | tee $(TOP_DIR)/6_vt.log
+	mv $@.partial $@
+
 # final.tcl writes the DEF, netlist, SPEF and timing reports beside the database.
-# As at the tile, the ECO's detailed route would route the whole top again.
-# With TOP_ECO = 0, the default, the routed database goes to the final stage
-# as it is; TOP_ECO = 1 puts the ECO between them.
-TOP_ECO ?= 0
-TOP_ROUTED = $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO)),6_eco,5_route)
+# As at the tile, the routing ECO's detailed route would route the whole top
+# again, so TOP_ECO = 1 alone puts it before the final stage. TOP_ECO = vt,
+# the default, puts the threshold-voltage ECO there; TOP_ECO = 0 takes the
+# routed database as it is.
+TOP_ECO ?= vt
+TOP_ROUTED = $(TOP_DIR)/$(if $(filter 1,$(TOP_ECO)),6_eco,$(if $(filter vt,$(TOP_ECO)),6_vt,5_route))
 
 $(STAMP_DIR)/top-final-source.txt: FORCE
 	@mkdir -p $(@D)
@@ -112,6 +122,7 @@ top-final-picture: $(TOP_DIR)/final.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/6_eco.odb
+top-vt-eco: $(TOP_DIR)/6_vt.odb
 top-final: $(TOP_DIR)/final.odb $(TOP_GDS)
 
-.PHONY: top-cts top-route top-eco top-final top-final-picture top-gds-standin top-htree-report
+.PHONY: top-cts top-route top-eco top-vt-eco top-final top-final-picture top-gds-standin top-htree-report

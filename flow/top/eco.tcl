@@ -31,10 +31,8 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/eco_before_hold.rpt
 
 # places before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+source [file dirname [info script]]/../../scripts/eco_route.tcl
+set before [eco_snapshot $block]
 
 # routing layers and derating as in the route stage
 set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-M7
@@ -51,53 +49,25 @@ source [file dirname [info script]]/clock_eco.tcl
 # Nets that repair creates or changes are timed on estimates until they are
 # routed, so the margins stay small. Hold repair may use the kit's hold
 # buffers HB1xp67 to HB4xp67, as at the clock tree.
+# Slew and load first: the routed wires of long nets gave slews up to
+# twice the limit where placement's estimate had none (top run 2: 1,394
+# pins over 320 ps at SS, 110 loads on one BUFx10).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10
 
-# Cells that repair left alone are locked while the new and resized ones
-# are legalized, so that only those move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+eco_legalize $block $before
 global_connect
 
 # Every net on a new, moved or resized cell loses its wires and is routed
-# again. The rest of the routing stays.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+# again, as do the clock ECO's nets. The rest of the routing stays.
+set touched [eco_touched_nets $block $before]
 foreach net $clock_eco_nets {
   dict set touched [$net getName] $net
 }
 puts "eco: [dict size $touched] nets to route again"
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+eco_destroy_wires $touched
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 set drc_report $report_dir/eco_drc.rpt
@@ -106,18 +76,7 @@ set drc_report $report_dir/eco_drc.rpt
 # percent each (tile run 12: 2,870 to 2,530 in its tenth round).
 detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
   -droute_end_iter 4 -verbose 1
-
-set markers 0
-if {[file exists $drc_report]} {
-  set input [open $drc_report]
-  foreach line [split [read $input] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $input
-}
-puts "eco: $markers DRC markers after detailed routing"
+puts "eco: [eco_marker_count $drc_report] DRC markers after detailed routing"
 
 write_db $::env(TOP_OUT)
 report_hold_buffers $report_dir/eco_hold_buffers.rpt

@@ -1,0 +1,44 @@
+# nma_tile threshold-voltage ECO on the routed database, on its extracted
+# parasitics: no cell moves and no wire changes (scripts/vt_swap.tcl)
+
+source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../../scripts/clock_report.tcl
+source [file dirname [info script]]/../../scripts/slack_report.tcl
+source [file dirname [info script]]/../../scripts/vt_swap.tcl
+
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [liberty_files $corner {LVT RVT SLVT}] {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $macro_lib
+}
+read_db $::env(TILE_DIR)/7_route.odb
+source [file dirname [info script]]/../common/rc.tcl
+set report_dir $::env(TILE_DIR)/reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source [file dirname [info script]]/../common/test_controls.tcl
+source [file dirname [info script]]/scan_ports.tcl
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(TILE_DIR)/7_route.spef
+}
+report_slacks routed
+
+lassign [vt_repair $report_dir/vt_swaps.rpt] setup_swaps hold_swaps
+puts "vt_eco: $setup_swaps cells faster for setup, $hold_swaps slower for hold"
+vt_report vt_eco
+
+write_db $::env(TILE_DIR)/$::env(STAGE).odb
+# The wires are the route stage's, and so are the parasitics.
+file copy -force $::env(TILE_DIR)/7_route.spef $::env(TILE_DIR)/$::env(STAGE).spef
+
+report_clock_figures $report_dir/vt_eco_clocks.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input fanout} -digits 1 > $report_dir/vt_eco_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/vt_eco_hold.rpt
+report_design_area

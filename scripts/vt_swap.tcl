@@ -1,0 +1,134 @@
+# Threshold-voltage swaps on a routed database
+#
+# The kit's LVT, RVT and SLVT flavours of a cell share its outline and
+# pins, so a swap leaves every wire as it is and changes only the cell's
+# timing (and the implant layers in the GDS). This is the ECO that needs no
+# routing: the routing ECO's detailed route takes the whole routed level as
+# new work ("Tile route, runs 11 and 12"; "Top: sign-off fixes on the
+# routed top, and run 2 from the floorplan").
+#
+# Setup: cells on failing setup paths go one flavour faster (RVT to LVT,
+# LVT to SLVT). Hold: cells on failing hold paths go one flavour slower
+# (SLVT to LVT, LVT to RVT), each only where the worst setup slack through
+# its output stays above a margin, so that a hold swap never opens a setup
+# miss. Clock-network cells are never on a data path's points, so the trees
+# stay as they are. The parasitics read before the swaps stay valid.
+
+set vt_flavour_order {R L SL}
+
+# The same cell in another flavour, or "" if the kit has none
+proc vt_twin {master step} {
+  global vt_flavour_order
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $vt_flavour_order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $vt_flavour_order]} {
+    return ""
+  }
+  set twin $base[lindex $vt_flavour_order $index]
+  if {![llength [get_lib_cells -quiet */$twin]]} {
+    return ""
+  }
+  return $twin
+}
+
+# Output pins on the data path of a path end (the launching flop's output
+# and every gate's output up to the capturing pin)
+proc vt_path_drivers {path_end} {
+  set drivers {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+      lappend drivers $pin
+    }
+  }
+  return $drivers
+}
+
+proc vt_is_macro {cell} {
+  return [string match fakeregfile* [get_property $cell ref_name]]
+}
+
+# One round of swaps over the failing path ends; returns the number swapped.
+# The drivers are gathered first: a swap updates the timing, and the path
+# ends found before it are then stale (reading one crashed the timer).
+proc vt_swap_round {path_delay step target setup_margin log} {
+  upvar $log swaps
+  set ends [find_timing_paths -path_delay $path_delay -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $target]
+  set drivers [dict create]
+  foreach path_end $ends {
+    foreach pin [vt_path_drivers $path_end] {
+      set cell [get_cells -of_objects $pin]
+      if {[vt_is_macro $cell]} continue
+      dict set drivers [get_full_name $cell] [get_full_name $pin]
+    }
+  }
+  set count 0
+  dict for {name pin_name} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set twin [vt_twin $master $step]
+    if {$twin eq ""} continue
+    if {$path_delay eq "min" && [get_property [get_pins $pin_name] slack_max] < $setup_margin} continue
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    lappend swaps [list $name $master $twin]
+    incr count
+  }
+  return $count
+}
+
+proc vt_worst {path_delay {corner ""}} {
+  set options {}
+  if {$corner ne ""} {
+    set options [list -corner $corner]
+  }
+  set ends [find_timing_paths -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1 \
+    -sort_by_slack {*}$options]
+  if {![llength $ends]} {
+    error "vt_swap: no $path_delay path found"
+  }
+  return [expr {[get_property [lindex $ends 0] slack]}]
+}
+
+# Slacks after the swaps, in report_slacks' form. The timer's worst_slack
+# read -1201.2 ps of setup after the swaps of top run 2 (tns -16,402.6),
+# where its paths and a new session on the written database read +16.7 ps:
+# it is read from the paths here.
+proc vt_report {label} {
+  set line [format "slack: %s setup SS %.1f, hold SS %.1f, hold FF %.1f" $label \
+    [vt_worst max SS] [vt_worst min SS] [vt_worst min FF]]
+  puts $line
+  return $line
+}
+
+# Setup first, then hold; writes one line a swap to the report, and
+# returns {setup_swaps hold_swaps}. Paths under the targets (ps) are
+# repaired, so that a small difference between this timer and sign-off's
+# leaves no miss; a hold swap needs setup_margin through the cell.
+proc vt_repair {report {rounds 6} {setup_target 10} {hold_target 5} {setup_margin 30}} {
+  set setup_swaps {}
+  set hold_swaps {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [vt_swap_round max 1 $setup_target $setup_margin setup_swaps]
+    puts [format "vt_swap: setup round %d, %d cells faster, setup %.1f ps" $round $count [vt_worst max]]
+    if {!$count} break
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set count [vt_swap_round min -1 $hold_target $setup_margin hold_swaps]
+    puts [format "vt_swap: hold round %d, %d cells slower, hold %.1f ps, setup %.1f ps" \
+      $round $count [vt_worst min] [vt_worst max]]
+    if {!$count} break
+  }
+  set output [open $report w]
+  puts $output "# threshold-voltage swaps: kind instance from to"
+  foreach swap $setup_swaps {
+    puts $output "setup [join $swap { }]"
+  }
+  foreach swap $hold_swaps {
+    puts $output "hold [join $swap { }]"
+  }
+  close $output
+  return [list [llength $setup_swaps] [llength $hold_swaps]]
+}
