@@ -50,11 +50,11 @@ proc vt_is_macro {cell} {
   return [string match fakeregfile* [get_property $cell ref_name]]
 }
 
-# One round of swaps over the failing path ends; returns the number swapped.
-# The drivers are gathered first: a swap updates the timing, and the path
-# ends found before it are then stale (reading one crashed the timer).
-proc vt_swap_round {path_delay step target setup_margin log} {
-  upvar $log swaps
+# Cells that drive the data paths of the path ends under a target slack,
+# as {cell pin}. They are gathered before any swap: a swap updates the
+# timing, and path ends found before it are then stale (reading one
+# crashed the timer).
+proc vt_drivers {path_delay target} {
   set ends [find_timing_paths -path_delay $path_delay -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $target]
   set drivers [dict create]
@@ -65,18 +65,47 @@ proc vt_swap_round {path_delay step target setup_margin log} {
       dict set drivers [get_full_name $cell] [get_full_name $pin]
     }
   }
-  set count 0
-  dict for {name pin_name} $drivers {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
+  return $drivers
+}
+
+proc vt_replace {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+}
+
+# One round of swaps one flavour faster (step 1) for setup or slower (-1)
+# for hold; returns {name master twin} for each swap.
+proc vt_swap_round {path_delay step target setup_margin} {
+  set swaps {}
+  dict for {name pin_name} [vt_drivers $path_delay $target] {
+    set master [get_property [get_cells $name] ref_name]
     set twin [vt_twin $master $step]
     if {$twin eq ""} continue
     if {$path_delay eq "min" && [get_property [get_pins $pin_name] slack_max] < $setup_margin} continue
-    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    vt_replace $name $twin
     lappend swaps [list $name $master $twin]
-    incr count
   }
-  return $count
+  return $swaps
+}
+
+# Hold swaps that put a setup path under the floor go back. Each hold swap
+# was checked against the setup slack through its cell, but several on one
+# path add up (tile run 16: setup from +10.1 to -12.3 ps).
+proc vt_revert {swaps floor} {
+  set swapped [dict create]
+  foreach swap $swaps {
+    dict set swapped [lindex $swap 0] $swap
+  }
+  while {[dict size $swapped]} {
+    set reverted 0
+    dict for {name pin_name} [vt_drivers max $floor] {
+      if {![dict exists $swapped $name]} continue
+      vt_replace $name [lindex [dict get $swapped $name] 1]
+      dict unset swapped $name
+      incr reverted
+    }
+    if {!$reverted} break
+  }
+  return [dict values $swapped]
 }
 
 proc vt_worst {path_delay {corner ""}} {
@@ -111,15 +140,19 @@ proc vt_repair {report {rounds 6} {setup_target 10} {hold_target 5} {setup_margi
   set setup_swaps {}
   set hold_swaps {}
   for {set round 1} {$round <= $rounds} {incr round} {
-    set count [vt_swap_round max 1 $setup_target $setup_margin setup_swaps]
-    puts [format "vt_swap: setup round %d, %d cells faster, setup %.1f ps" $round $count [vt_worst max]]
-    if {!$count} break
+    set swaps [vt_swap_round max 1 $setup_target $setup_margin]
+    lappend setup_swaps {*}$swaps
+    puts [format "vt_swap: setup round %d, %d cells faster, setup %.1f ps" $round [llength $swaps] [vt_worst max]]
+    if {![llength $swaps]} break
   }
   for {set round 1} {$round <= $rounds} {incr round} {
-    set count [vt_swap_round min -1 $hold_target $setup_margin hold_swaps]
-    puts [format "vt_swap: hold round %d, %d cells slower, hold %.1f ps, setup %.1f ps" \
-      $round $count [vt_worst min] [vt_worst max]]
-    if {!$count} break
+    set floor [expr {min(0.0, [vt_worst max])}]
+    set swaps [vt_swap_round min -1 $hold_target $setup_margin]
+    set kept [vt_revert $swaps $floor]
+    lappend hold_swaps {*}$kept
+    puts [format "vt_swap: hold round %d, %d cells slower (%d put back for setup), hold %.1f ps, setup %.1f ps" \
+      $round [llength $kept] [expr {[llength $swaps] - [llength $kept]}] [vt_worst min] [vt_worst max]]
+    if {![llength $kept]} break
   }
   set output [open $report w]
   puts $output "# threshold-voltage swaps: kind instance from to"

@@ -21,13 +21,15 @@ set_dont_use $dont_use_cells
 set report_dir $::env(TILE_DIR)/reports
 set block [ord::get_db_block]
 
+# The SDC follows the SPEF: the port budgets count from the registers'
+# mean arrival, which must be read on the extracted clock wires.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(TILE_DIR)/7_route.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source [file dirname [info script]]/../common/test_controls.tcl
 source [file dirname [info script]]/scan_ports.tcl
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(TILE_DIR)/7_route.spef
-}
 report_slacks routed
 
 # places before the repair
