@@ -67,8 +67,17 @@ $(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIM
 	  $(TOP_BACK_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
 	mv $@.partial $@
 
+# The routed top's SPEF, from a session that writes no database
+$(STAMP_DIR)/top-extract.sum: flow/top/extract.tcl flow/top/rename_nets.tcl flow/common/platform.tcl FORCE
+	$(stamp)
+
+$(TOP_DIR)/5_route.spef: $(STAMP_DIR)/top-extract.sum $(TOP_DIR)/5_route.odb
+	TOP_IN=$(TOP_DIR)/5_route.odb TOP_ROUTE_SPEF=$@.partial \
+	  $(TOP_BACK_OPENROAD) flow/top/extract.tcl 2>&1 | tee $(TOP_DIR)/5_route_extract.log
+	mv $@.partial $@
+
 # The threshold-voltage ECO swaps flavours on failing paths; no wire changes.
-$(TOP_DIR)/6_vt.odb: $(STAMP_DIR)/top-vt_eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIME_LIBS)
+$(TOP_DIR)/6_vt.odb: $(STAMP_DIR)/top-vt_eco.sum $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef | $(RUNTIME_LIBS)
 	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route.odb TOP_OUT=$@.partial TOP_ROUTE_SPEF=$(TOP_DIR)/5_route.spef \
 	  $(TOP_BACK_OPENROAD) flow/top/vt_eco.tcl 2>&1 | tee $(TOP_DIR)/6_vt.log
 	mv $@.partial $@

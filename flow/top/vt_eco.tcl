@@ -11,13 +11,15 @@ set report_dir $::env(TOP_REPORTS)
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# parasitics of the routed top
+# parasitics of the routed top, from a session of their own
+# (flow/top/extract.tcl): extraction here would drop the router's patches
+# from the database that this stage writes.
 # One SPEF is read into each corner, or FF keeps the placement estimate.
 source [file dirname [info script]]/rename_nets.tcl
 puts "vt_eco: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_ROUTE_SPEF)
+if {![file exists $::env(TOP_ROUTE_SPEF)]} {
+  error "vt_eco: no SPEF $::env(TOP_ROUTE_SPEF)"
+}
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
 }
