@@ -218,3 +218,27 @@ on a tile view written from placement is an estimate.
      - 0
      - 0 after 8 rounds; no GDS (the tile is not routed)
      - tile pins within 3.8 ps; stations within 8.1 ps at FF; spine insertion 615.3 ps, spread 106.2 ps; 3,027 hold buffers (4.68%)
+   * - Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO
+     - run 16: run 13's global route routed in detail to the end; run 17 from the floorplan with the gap blockages to the final database and views
+     - run 17: -87.6 routed, +13.9 after the threshold-voltage ECO (run 16: -64.2 routed)
+     - run 17: -5,523.2 routed, 0 after the ECO
+     - run 17: -13.4 (SS), -16.3 (FF) routed; -8.6, -10.3 after the ECO (run 16: -25.8, -40.8 routed)
+     - 0
+     - run 17: 88 after rounds 0 to 12 in 1 h 32 min; run 16: 778 in 2 h 35 min
+     - run 17: 58.3% utilization, 7,351 hold buffers (5.30%), spread 116.8 ps at SS routed (run 16: 90.6 ps)
+   * - Tile: sign-off, run 2
+     - the whole sign-off run on tile run 17: SIGNOFF FAIL (drc's stale pending row, record); open routing, LVS, slack, clocks, electrical, IR
+     - +13.9
+     - 0
+     - -8.8 (SS), -10.3 (FF, 44 endpoints)
+     - 0
+     - deck: none; routing: 88 violations, 32 shorts; LVS: 18 shorts
+     - IR VDD 0.59%, VSS 0.57%; 139 slew pins at SS; 34.3 mW
+   * - Top: threshold-voltage ECO and sign-off on the routed tile
+     - top run 2 on tile run 17's routed views: threshold-voltage ECO, final stage, GDS with four tile GDS; sign-off groups, flat timing, design checks, shift simulation
+     - +28.4 (after the ECO; -27.2 before)
+     - 0
+     - +7.1 (SS), -22.0 (FF, one endpoint: scan_in[28] into a tile)
+     - 0
+     - see the record for the routing group on the second ECO'd top; DRC and LVS not run
+     - IR VDD 1.89%, VSS 2.11%; 146.6 mW; flat: insertion 636.8 ps, skew 127.7 ps, stations 49.7 to 53.0 ps early at FF

@@ -11,20 +11,19 @@ job registers.
 
 <img src="runs/top_route_5.png" width="320" alt="routed top of run 2: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. Both levels have been routed to GDS and
-through the sign-off command once ("Tile: final stage and sign-off, run 1";
-"Top: detailed route, final stage and sign-off, run 1"). The top has since
-been built again from its floorplan on views of a tile with its pins spread
-along the edge, and routes clean; with its new supply mesh, scan-port
-clocks and slew repair it misses setup by 27 ps and hold by 25 ps at a
-handful of endpoints, its tiles' clock pins lie within 4 ps of each other,
-and its stations within 8 ps of the tiles' port registers ("Top: sign-off
-fixes on the routed top, and run 2 from the floorplan"). The tile is the
-blocker: its detailed route does not finish within a session, since the
-gaps between its line-buffer macros stay crowded ("Tile: detailed route of
-run 13, and run 14's global route"), and without a routed tile the top has
-no GDS, DRC, LVS or flat timing of its own run. The list of what is open is
-at the end of this page.
+The design is not signed off. Both levels are routed to GDS and have been
+through the sign-off command: the tile of run 17 ("Tile runs 16 and 17:
+detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off,
+run 2") and the top of run 2 on it ("Top: threshold-voltage ECO and
+sign-off on the routed tile"). Soft placement blockages over the gaps
+between the line-buffer macros cut the tile's detailed-route markers from
+778 to 88 and its route to an hour and a half, and the tile's DRC now
+passes; a threshold-voltage ECO, which changes no wire, meets setup at both
+levels. What stays open at the tile is the 88 markers in one gap (18 LVS
+shorts), hold misses of about 10 ps on scan inputs that only a hold buffer
+can mend, slew, clock skew and a supply drop of 0.59% against 0.5%; the
+routing ECO that would add buffers still routes the whole level again. The
+list of what is open is at the end of this page.
 
 ## Targets and results
 
@@ -37,34 +36,34 @@ at the end of this page.
 | cells, four tiles and spine | about 120,000 (estimate) | 299,000 at first synthesis | "Sizing" (open) |
 | tile setup at SS, placed | WNS no worse than -0.063 ns | +0.040 ns | "Tile placement, run 1" |
 | top setup at SS, placed | WNS no worse than -0.063 ns | +0.091 ns (tile views from placement) | "Top: first placement and trial global route" |
-| tile utilization | 53% | 53% | "Tile placement, run 1" |
+| tile utilization | 53% | 54% after placement, 58.3% routed with its 7,351 hold buffers (run 17) | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off, run 2" |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Top: first placement and trial global route", "Top: routing, run 3, and the spine's width" |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell inside; routing not yet run | same |
 | top global route | no overflow | none, with the trees and 3,083 hold buffers (146 overflowed edges on the 60 um spine at placement) | "Top: routing, run 3, and the spine's width" (run 4) |
 | macro power for the IR check | 1.5 mW a macro | 1.500 mW (estimate, typical view) | same |
-| SLVT share | at most 25% of cells | 0% (tile, placed) | "Tile placement, run 1" |
+| SLVT share | at most 25% of cells | tile 1.7% (1,311 of 75,437), top 1.2% (430 of 36,739), after the threshold-voltage ECOs | "Top: threshold-voltage ECO and sign-off on the routed tile" (design checks) |
 | tile insertion delay, core_clk | at most 600 ps | 379 ps at SS (before routing) | "Tile clock tree and route, run 1" |
 | tile flop arrival spread, core_clk | skew at most 100 ps across the hierarchy | 79 ps at SS inside the tile | same |
 | SRAM clocks ahead of the flops | about 50 ps | 47.5 ps at SS, 29.0 ps at FF | same |
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | run 12: 2,169 violations after 13 rounds; at sign-off 4 of 26 routing rules pass, 72 DRC markers in 5 rules on 52 of 256 windows, 177 LVS shorts (open). Run 13 (pins spread): 877 after 12 rounds, in the gaps between the line-buffer macros, stopped unfinished | "Tile route, runs 11 and 12" (run 12); "Tile: final stage and sign-off, run 1"; "Tile: detailed route of run 13, and run 14's global route" |
-| tile after detailed route, extracted | setup and hold met at SS and FF | setup -162.8 ps at SS (82 endpoints), hold -46.2 ps at FF, shift hold -224.1 ps at SS; no ECO (open) | "Tile: final stage and sign-off, run 1" (sign-off run 2) |
-| tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | 431.1 ps at SS, spread 107.2 ps at SS and 87.4 ps at FF (open); SRAM clocks 51.3 ps ahead at SS | same |
-| tile hold buffers | under 8% of cell area | 5.58% (7,649 buffers, 73 on SRAM inputs) after the tree | same |
+| tile detailed route | no violation | run 17: 88 markers after rounds 0 to 12 (1 h 32 min), in the east line-buffer gap; at sign-off 4 of 20 routing rules pass (88 violations, 32 shorts), the DRC deck finds nothing, 18 LVS shorts (open). Run 16, without the gap blockages: 778 | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off, run 2" |
+| tile after detailed route, extracted | setup and hold met at SS and FF | run 17: setup -87.6 ps routed, met after the threshold-voltage ECO (+13.9 ps at SS); hold -8.8 ps at SS (1 endpoint) and -10.3 ps at FF (44 endpoints), scan inputs and short writer paths (open) | "Tile: sign-off, run 2" |
+| tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | run 17: 430.4 ps at SS, spread 116.8 ps at SS and 91.5 ps at FF (open; run 16: 90.6 ps); SRAM clocks 45.1 ps ahead at SS | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO" |
+| tile hold buffers | under 8% of cell area | 5.30% (7,351 buffers, 187 on SRAM inputs), run 17 | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO" |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
 | spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
-| tile tap spread at the top | at most 20 ps at SS | `core_clk` 3.8 ps (248.5 to 252.3 ps), `ring_clk` 3.7 ps (181.5 to 185.2 ps) at SS, routed, through the tile's global-route views | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| stations against the tiles' port registers | within 10 ps at FF | -8.1 to +4.7 ps at FF through the tile's global-route views (run 1: -52.4 ps); no flat timing of run 2, since its tile is not routed | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| insertion delay, top | at most 600 ps to any flop | spine 615.3 ps at SS; tiles' latest register 590.2 ps through the views (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| skew across the hierarchy | at most 100 ps | spine 106.2 ps at SS; port registers and spine 143.3 ps at SS, 47.4 ps at FF (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| tile tap spread at the top | at most 20 ps at SS | flat timing on tile run 17: `core_clk` 4.2 ps (267.0 to 271.2 ps), `ring_clk` 3.7 ps at SS | "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| stations against the tiles' port registers | within 10 ps at FF | flat timing on tile run 17: stations 49.7 to 53.0 ps early at FF; the top's own report through the routed views 15.7 to 18.6 ps (open); run 2 had been padded to the global-route views | "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| insertion delay, top | at most 600 ps to any flop | 617.0 ps at SS to the tiles' latest register through tile run 17's views, 636.8 ps in flat timing (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| skew across the hierarchy | at most 100 ps | port registers and spine 116.6 ps at SS (47.4 ps at FF); all flops of both levels 127.7 ps at SS in flat timing (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
 | top hold buffers | under 8% of cell area | 3,027 buffers, 4.68% of cell area | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
 | top detailed route | no violation | 0 after 8 rounds (73 minutes) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| top after detailed route, extracted | setup and hold met at SS and FF | setup -27.2 ps at SS (7 endpoints), hold -25.3 ps (SS) and -10.6 ps (FF) at 5 endpoints; 1,394 pins over the slew limit at SS; no ECO (open) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.74%, VSS 0.55% (open); top VDD 1.89%, VSS 2.12% (run 2, with run 12's tile GDS and power) | "Tile: final stage and sign-off, run 1"; "Top: sign-off fixes on the routed top, and run 2 from the floorplan" |
-| scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top 60 of 60 | same records |
+| top after detailed route, extracted | setup and hold met at SS and FF | setup met after the threshold-voltage ECO (+28.4 ps at SS, from -27.2); hold -22.0 ps at FF at one endpoint, a scan input straight into a tile; 1,389 pins over the slew limit at SS (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.59%, VSS 0.57% (open); top VDD 1.89%, VSS 2.11% with tile run 17's GDS and power | "Tile: sign-off, run 2"; "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top 60 of 60 through both levels' final netlists | "Top: threshold-voltage ECO and sign-off on the routed tile" |
 
 Every figure names the run record under `runs/` that made it. The table of runs
 is `runs/index.rst`.
@@ -86,11 +85,11 @@ targets:
 | `make synth-tile synth-top` | the synthesized netlists under `build/synth/` |
 | `make tile-place` | the tile through floorplan, scan flops, grid, global placement and placement |
 | `make tile-scan-stitch tile-scan-sim tile-scan-sim-final` | the tile's scan chains, and their shift simulation on the stitched and on the final database |
-| `make tile-cts tile-groute tile-route tile-final` | the tile's clock tree, global and detailed routing, fill, DEF, netlist and GDS; with `TILE_ECO=1` the timing ECO (`tile-eco`) runs between routing and fill |
+| `make tile-cts tile-groute tile-route tile-final` | the tile's clock tree, global and detailed routing, the threshold-voltage ECO (`tile-vt-eco`), fill, DEF, netlist and GDS; `TILE_ECO=1` puts the routing ECO (`tile-eco`) there instead, and `TILE_ECO=0` neither |
 | `make tile-abstract` | the tile's LEF and its Liberty at SS, TT and FF, from the furthest stage reached |
 | `make macro-lib` | the run-time copy of the SRAM's Liberty at 1.5 mW a macro |
 | `make top-place top-scan-stitch` | the top through placement, and the spine's scan chains |
-| `make top-cts top-route top-final` | the top's H-tree and trees, global and detailed routing, and its GDS with the four tiles; with `TOP_ECO=1` the timing and clock ECO (`top-eco`) runs before the final stage |
+| `make top-cts top-route top-final` | the top's H-tree and trees, global and detailed routing, the threshold-voltage ECO (`top-vt-eco`), and its GDS with the four tiles; `TOP_ECO=1` puts the routing and clock ECO (`top-eco`) there instead, and `TOP_ECO=0` neither |
 | `make top-scan-sim top-scan-sim-final four-state-sim` | the shift simulation of all 60 chains on the stitched and on the final databases, and the four-state reset simulation |
 | `make flat-timing checks checks-selftest` | flat timing across both levels, the design checks, and their bad cases |
 | `make bump-sources` | `signoff/nma_top_bumps.toml`, the top's supply sources at its bumps (generated) |
@@ -127,33 +126,28 @@ RTL change needs a reason from a report, a review or a failing test.
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
   and the top's (377.6 x 354.2 um) follow from it.
-- The tile's detailed route does not finish within a session. Run 12's
-  stopped after 13 rounds with 2,169 violations, and its GDS fails DRC and
-  has 177 shorts, one of them between VDD and VSS. Run 13, with its pins
-  three tracks apart, fell to 877 after 12 rounds, at a quarter of an hour a
-  round, with its markers in the gaps between each line-buffer column's two
-  macros, which global placement had filled with logic ("Tile: detailed
-  route of run 13, and run 14's global route"). The floorplan now puts a
-  soft blockage over each gap; run 15, with that, a denser supply grid and
-  the shift-period bound on `scan_en`, reached global route (setup -122.3 ps
-  at SS from a 160 ps clock skew round the aggregator's SRAMs, spread
-  134.2 ps), and its detailed route was stopped after its first round.
-- The tile's IR drop is 0.74% on VDD against 0.5%. Straps every 2.7 um
-  instead of 5.4 would scale to about 0.47%, but in run 15 their via stacks
-  took 13% of M3's capacity, and the detailed route's first round counted
-  42,183 markers against run 13's 32,455; the grid went back to 5.4 um.
-  Sixteen clock pins in the tile's aggregator trees are over 60 ps of slew
-  at TT, and four at the top's core reset synchronizer (76.9 ps).
-- No timing repair runs after routing at either level: the ECO's detailed
-  route takes the whole routed level as new work (394,717 markers at 20% of
-  its first round on the clean top of run 2), so both levels go from routing
-  to fill directly unless `TILE_ECO=1` or `TOP_ECO=1`. The routed tile of
-  run 12 reads setup -162.8 ps at SS and hold -46.2 ps at FF; the top of run
-  2 setup -27.2 ps and hold -25.3 ps, with 1,394 pins over the slew limit at
-  SS and 38 ports without a buffer.
-- The top's insertion is 615.3 ps at SS against 600, and its registers and
-  the tiles' port registers spread over 143.3 ps at SS (47.4 ps at FF, where
-  the stations are balanced) against 100.
+- The tile's detailed route ends with 88 markers, nearly all in the gap
+  between the east line-buffer column's two macros, whose pins face into
+  it; they give 32 shorts at the routing check and 18 at LVS ("Tile: sign-off,
+  run 2"). The soft blockage over that gap cleared the west one but not it.
+- Hold buffers cannot be added after routing: the routing ECO's detailed
+  route takes the whole routed level as new work (markers by the hundred
+  thousand in its first round), also with the guides of unchanged nets taken
+  away ("Top: threshold-voltage ECO and sign-off on the routed tile"). The
+  threshold-voltage ECO meets setup at both levels but leaves hold at the
+  tile (-10.3 ps at FF, 44 endpoints) and at the top (-22.0 ps at FF, one
+  scan input into a tile), where no cell has a slower flavour to give, and
+  cannot mend slew (139 pins at the tile, 1,389 at the top).
+- The tile's supply drop is 0.59% (VDD) and 0.57% (VSS) against 0.5%. A
+  denser M5 grid would scale to about 0.47%, but cost M3 capacity and
+  detailed-route markers in run 15.
+- Clocks: the tile's flops spread over 116.8 ps at SS (the aggregator's gated
+  branches round its SRAMs, which also give the global route's worst setup
+  path), the top's insertion is 617.0 ps (636.8 ps flat) against 600, and the
+  hierarchy's skew 116.6 ps (127.7 ps flat) against 100. The stations were
+  padded to the tile's global-route views; against the routed tile they are
+  15.7 to 18.6 ps early at FF through its views, and 49.7 to 53.0 ps early
+  in flat timing.
 - Three of the tile's own mutants and five of the top's survive the
   bench (28 of 30 and 19 of 20 caught at the tile, 27 of 30 and 18 of 20 at
   the top, every bar met); "Mutants, round 3" says why each of the tile's
@@ -161,12 +155,10 @@ RTL change needs a reason from a report, a review or a failing test.
 - The sign-off command's whole run of the top is killed for memory (its
   own process grew to 44 GB of the machine's 47), so the top's groups are
   run one at a time with `--only`; that stands in `signoff/pending` as a
-  fault of the command on this machine (`nma_top:record`). Run alone again,
-  the LVS group of the routed top of run 1 ended this time (near 44 GB): 9
-  shorts, all of them the tile GDS's own (VDD to VSS inside two tiles, and
-  pairs of `rsp_data` nets at the tiles' pins), its other six items passing.
-  The whole run was not tried again, since the top of run 2 has no GDS.
-- `make signoff` has not run from a clean checkout: the tile's detailed
-  route alone takes over three hours.
+  fault of the command on this machine (`nma_top:record`). The top's DRC and
+  LVS groups have not run on the top of run 2; LVS of the top of run 1 found
+  only the tile GDS's own shorts.
+- `make signoff` has not run from a clean checkout in one go: the tile to
+  its views takes about three hours and the top about as long again.
 
 The list of open sign-off items is `signoff/pending`.
