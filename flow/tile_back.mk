@@ -6,7 +6,7 @@ TILE_BACK_CPUS ?= 0-7
 TILE_BACK_OPENROAD := taskset -c $(TILE_BACK_CPUS) openroad -no_init -no_splash -exit
 TILE_BACK_ENV = $(TILE_ENV) THREADS=$(TILE_BACK_THREADS)
 
-TILE_BACK_TCL := flow/common/platform.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/tile/scan_ports.tcl flow/tile/route_layers.tcl \
+TILE_BACK_TCL := flow/common/platform.tcl scripts/tile_corners.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/tile/scan_ports.tcl flow/tile/route_layers.tcl \
   scripts/clock_report.tcl scripts/hold_buffer_report.tcl scripts/slack_report.tcl
 
 $(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE

@@ -62,7 +62,7 @@ $(TOP_DIR)/5_route.odb: $(STAMP_DIR)/top-route.sum $(TOP_DIR)/5_route_global.odb
 
 # The ECO repairs setup and hold on the routed top's extracted parasitics,
 # and routes the changed nets.
-$(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb | $(RUNTIME_LIBS)
+$(TOP_DIR)/6_eco.odb: $(STAMP_DIR)/top-eco.sum $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef | $(RUNTIME_LIBS)
 	$(TOP_BACK_ENV) TOP_IN=$(TOP_DIR)/5_route.odb TOP_OUT=$@.partial TOP_ROUTE_SPEF=$(TOP_DIR)/5_route.spef \
 	  $(TOP_BACK_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_DIR)/6_eco.log
 	mv $@.partial $@

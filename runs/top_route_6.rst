@@ -99,9 +99,11 @@ tile's route stage had already been written round that, by writing its
 database before extracting), and the ECO had written the database after
 it. The ECO now reads a SPEF made in a session that writes no database, and
 the top was taken through the ECO, final stage and GDS again (same swaps,
-same slacks). The routing ECO also extracts before its detailed route and
-writes its database after; whether the lost patches are what made its
-first round count markers by the hundred thousand was not tried.
+same slacks). The routing ECO had also extracted before its detailed
+route and written its database after; it now reads the same SPEF instead.
+Whether the lost patches are what made its first round count markers by
+the hundred thousand on the top was not tried: it has not run since (the
+tile's routing ECO never extracted in its session, and blew up too).
 
 Sign-off groups
 ===============

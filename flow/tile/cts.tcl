@@ -1,22 +1,10 @@
 # nma_tile clock trees, the SRAM branch and timing repair at SS and FF
 
-source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../../scripts/tile_corners.tcl
 source [file dirname [info script]]/../../scripts/clock_report.tcl
 source [file dirname [info script]]/../../scripts/hold_buffer_report.tcl
 source [file dirname [info script]]/../../scripts/slack_report.tcl
 
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
-
-# Setup is repaired at SS and hold at FF in the same session, so both corners
-# are loaded. The macro has a typical view only and serves both.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [liberty_files $corner {LVT RVT SLVT}] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $macro_lib
-}
 # The scan chains are stitched on the placed database before the tree.
 read_db $::env(TILE_DIR)/scan/5_scan.odb
 

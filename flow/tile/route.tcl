@@ -1,20 +1,10 @@
 # nma_tile detailed routing on M2 to M5 from the global route, timed at SS and FF
 
-source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../../scripts/tile_corners.tcl
 source [file dirname [info script]]/../../scripts/clock_report.tcl
 source [file dirname [info script]]/../../scripts/hold_buffer_report.tcl
 source [file dirname [info script]]/../../scripts/slack_report.tcl
 
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
-
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [liberty_files $corner {LVT RVT SLVT}] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $macro_lib
-}
 read_db $::env(TILE_DIR)/7_groute.odb
 source [file dirname [info script]]/../common/rc.tcl
 set_dont_use $dont_use_cells

@@ -1,21 +1,11 @@
 # nma_tile threshold-voltage ECO on the routed database, on its extracted
 # parasitics: no cell moves and no wire changes (scripts/vt_swap.tcl)
 
-source [file dirname [info script]]/../common/platform.tcl
+source [file dirname [info script]]/../../scripts/tile_corners.tcl
 source [file dirname [info script]]/../../scripts/clock_report.tcl
 source [file dirname [info script]]/../../scripts/slack_report.tcl
 source [file dirname [info script]]/../../scripts/vt_swap.tcl
 
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
-
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [liberty_files $corner {LVT RVT SLVT}] {
-    read_liberty -corner $corner $lib
-  }
-  read_liberty -corner $corner $macro_lib
-}
 read_db $::env(TILE_DIR)/7_route.odb
 source [file dirname [info script]]/../common/rc.tcl
 set report_dir $::env(TILE_DIR)/reports

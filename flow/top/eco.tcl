@@ -12,16 +12,9 @@ set report_dir $::env(TOP_REPORTS)
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# parasitics of the routed top
-# One SPEF is read into each corner, or FF keeps the placement estimate.
+# parasitics of the routed top (flow/top/rename_nets.tcl)
 source [file dirname [info script]]/rename_nets.tcl
-puts "eco: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_ROUTE_SPEF)
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
-}
+read_routed_parasitics $block $::env(TOP_ROUTE_SPEF) eco
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/scan_ports.tcl

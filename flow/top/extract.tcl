@@ -11,7 +11,8 @@ source [file dirname [info script]]/../common/platform.tcl
 
 read_db $::env(TOP_IN)
 set block [ord::get_db_block]
-# The SPEF's names are those that the ECO and final stages give the nets.
+# The SPEF's names are those that the ECO stages give the nets
+# (read_routed_parasitics in flow/top/rename_nets.tcl).
 source [file dirname [info script]]/rename_nets.tcl
 puts "extract: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
 define_process_corner -ext_model_index 0 X

@@ -21,3 +21,18 @@ proc rename_nets_apart_from_cells {block} {
   }
   return $renamed
 }
+
+# The routed top's parasitics, from the SPEF that flow/top/extract.tcl
+# writes in a session of its own: extraction drops the router's patches from
+# the database in memory, so a stage that writes its database must not
+# extract. The nets are renamed first, as they were for the SPEF, and the
+# SPEF is read into each corner, or FF keeps the placement estimate.
+proc read_routed_parasitics {block spef label} {
+  puts "$label: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
+  if {![file exists $spef]} {
+    error "$label: no SPEF $spef"
+  }
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}

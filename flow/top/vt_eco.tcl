@@ -11,18 +11,9 @@ set report_dir $::env(TOP_REPORTS)
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# parasitics of the routed top, from a session of their own
-# (flow/top/extract.tcl): extraction here would drop the router's patches
-# from the database that this stage writes.
-# One SPEF is read into each corner, or FF keeps the placement estimate.
+# parasitics of the routed top (flow/top/rename_nets.tcl)
 source [file dirname [info script]]/rename_nets.tcl
-puts "vt_eco: [rename_nets_apart_from_cells $block] nets renamed apart from cells of the same name"
-if {![file exists $::env(TOP_ROUTE_SPEF)]} {
-  error "vt_eco: no SPEF $::env(TOP_ROUTE_SPEF)"
-}
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(TOP_ROUTE_SPEF)
-}
+read_routed_parasitics $block $::env(TOP_ROUTE_SPEF) vt_eco
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source [file dirname [info script]]/scan_ports.tcl
