@@ -240,5 +240,5 @@ on a tile view written from placement is an estimate.
      - 0
      - +7.1 (SS), -22.0 (FF, one endpoint: scan_in[28] into a tile)
      - 0
-     - routing check passes (the second ECO'd top); DRC not run
+     - routing check and LVS pass (the second ECO'd top); DRC not run
      - IR VDD 1.89%, VSS 2.11%; 146.6 mW; flat: insertion 636.8 ps, skew 127.7 ps, stations 49.7 to 53.0 ps early at FF

@@ -186,5 +186,17 @@ On the second ECO'd top (``--only routing,parasitics,slack,electrical``):
    PASS  routing      6 of 6 items passed, 1158 s
 
 The routing check passes again, with every rule holding; slack and
-electrical read as on the first. The DRC group was not run on this top
-(``nma_top:drc``).
+electrical read as on the first. The LVS group followed, alone
+(``--only lvs``, 848 s, the machine under 10 GB this time):
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 848 s
+           fail pending/*: nothing fails under the pending row nma_top:lvs: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: nma_tile
+
+Every item of the top's own LVS passes; the tiles are traced to their pins
+and not checked inside (the tile's 18 shorts stand under ``nma_tile:lvs``).
+The pending row for the top's LVS is gone. The DRC group was not run on
+this top (``nma_top:drc``).

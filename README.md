@@ -19,7 +19,8 @@ sign-off on the routed tile"). Soft placement blockages over the gaps
 between the line-buffer macros cut the tile's detailed-route markers from
 778 to 88 and its route to an hour and a half, and the tile's DRC now
 passes; a threshold-voltage ECO, which changes no wire, meets setup at both
-levels. What stays open at the tile is the 88 markers in one gap (18 LVS
+levels. The top of run 2 on that tile passes its routing check, supply drop
+and LVS, and misses hold at one scan input by 22 ps at FF. What stays open at the tile is the 88 markers in one gap (18 LVS
 shorts), hold misses of about 10 ps on scan inputs that only a hold buffer
 can mend, slew, clock skew and a supply drop of 0.59% against 0.5%; the
 routing ECO that would add buffers still routes the whole level again. The
@@ -155,9 +156,9 @@ RTL change needs a reason from a report, a review or a failing test.
 - The sign-off command's whole run of the top is killed for memory (its
   own process grew to 44 GB of the machine's 47), so the top's groups are
   run one at a time with `--only`; that stands in `signoff/pending` as a
-  fault of the command on this machine (`nma_top:record`). The top's DRC and
-  LVS groups have not run on the top of run 2; LVS of the top of run 1 found
-  only the tile GDS's own shorts.
+  fault of the command on this machine (`nma_top:record`). The top of run 2
+  passes the routing check and LVS (its tiles traced to their pins); its DRC
+  group has not run.
 - `make signoff` has not run from a clean checkout in one go: the tile to
   its views takes about three hours and the top about as long again.
 
