@@ -74,3 +74,18 @@ The project's own checks on the same databases (``make checks``,
 ECO and sign-off on the routed tile". The tile's shift simulation on
 ``final.odb`` passes through all 12 chains (11 of 830 or 831 flops on
 ``core_clk``, one of 627 on ``ring_clk``).
+
+The whole run again, with ``--record``
+======================================
+
+With the DRC row gone, the whole run was repeated with ``--record``
+(``-j 12``, about 34 minutes), which wrote the tile's figures to
+``runs/signoff.csv`` (setup +0.0139 ns, hold -0.0103 ns, cell area
+10,109.5 um2, power 34.3 mW among them)::
+
+   SIGNOFF OPEN nma_tile (not signed off): 20 passed; open: routing, ir,
+   lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+Every failure now stands on the pending list; the open groups read as in
+the first run.
