@@ -17,8 +17,9 @@ detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off,
 run 2") and the top of run 2 on it ("Top: threshold-voltage ECO and
 sign-off on the routed tile"). Soft placement blockages over the gaps
 between the line-buffer macros cut the tile's detailed-route markers from
-778 to 88 and its route to an hour and a half, and the tile's DRC now
-passes; a threshold-voltage ECO, which changes no wire, meets setup at both
+778 to 88 and its route to an hour and a half; the tile's DRC now
+passes, and its whole sign-off run reads SIGNOFF OPEN, every failure on
+the pending list; a threshold-voltage ECO, which changes no wire, meets setup at both
 levels. The top of run 2 on that tile passes its routing check, supply drop
 and LVS, and misses hold at one scan input by 22 ps at FF. What stays open at the tile is the 88 markers in one gap (18 LVS
 shorts), hold misses of about 10 ps on scan inputs that only a hold buffer
