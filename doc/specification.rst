@@ -733,9 +733,9 @@ sum macro. The bank rows start at y = 29.7 and 92.1 um, which splits the
 86.2 um of height that the macros leave into three gaps of 28.7 um.
 
 The line buffer's four macros stand in two columns in the east half, from
-the south edge of the core up to y = 81.1 um, with their pins facing each
+the south edge of the core up to y = 87.8 um, with their pins facing each
 other across the unpacker. The east column backs onto the strip of the port
-band. A gap of 12.96 um between the lower and upper macro of each column lets
+band. A gap of 19.44 um between the lower and upper macro of each column lets
 the response bus run west from the band. The macros block M1 to M4, so no
 bus is planned across them.
 

@@ -180,8 +180,10 @@ report_slacks tree
 # Slew and load are repaired first, since the scan chains and scan_en's
 # net are built after the placement's repair: the routed tile of tile
 # sign-off run 1 had 268 pins over the slew limit at SS, 35 of them scan
-# enables and 13 scan inputs.
-repair_design -slew_margin 10 -cap_margin 10
+# enables and 13 scan inputs. Routed tile run 17 still had 139 pins over
+# the limit at SS (worst 444 ps, 39% over it), on nets that the route takes
+# round the macros, so the slew margin is 20%.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement

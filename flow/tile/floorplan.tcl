@@ -119,9 +119,13 @@ foreach bank {0 1 2 3} {
 # Two columns of two macros with their pins facing each other across the
 # unpacker. The east column backs onto the port strip. A gap between the
 # lower and upper macro of each column lets the response bus run west from
-# the middle of the port band.
+# the middle of the port band. On tile run 17 the 12.8 um gap carried 442
+# nets past the middle of the east column (225 on M4, of its 267 tracks
+# there, and 217 on M2), and 73 of the detailed route's last 88 markers lay
+# at the gap's west mouth, by the macro corners, where the bus turns among
+# the macros' pins. At 19.44 um the gap has half as many tracks again.
 set port_strip $strip
-set fill_gap 12.96
+set fill_gap 19.44
 set east_column [snap [expr {$core_right - $port_strip - $macro_width}] $site_width $core_left]
 set west_column [snap [expr {$core_left + 3 * $strip + 4 * $macro_width}] $site_width $core_left]
 set lower_y $core_bottom

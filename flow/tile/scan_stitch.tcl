@@ -126,6 +126,36 @@ proc reaches_scan_enable {net} {
   return $found
 }
 
+# port buffers
+# Placement buffered the ports that had logic, and the scan ports had none
+# then. Each scan port gets its own buffer here: on tile run 17 four of them
+# met their flops with no buffer between (tile sign-off, run 2). The buffer
+# on a scan input stands by its port; the one on a scan output by the
+# chain's last flop, whose output also feeds the logic. RVT buffers, since
+# the scan input paths are short and hold-critical.
+set db [ord::get_db]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set port_buffers {}
+proc add_port_buffer {name input_net x y} {
+  global block port_buffer_master port_buffers
+  set buffer [odb::dbInst_create $block $port_buffer_master ${name}_buffer]
+  set output_net [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $buffer
+  return $output_net
+}
+proc port_place {bterm} {
+  global block
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min([$box xMin], [$core xMax] - [$::port_buffer_master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$::port_buffer_master getHeight])}]
+  return [list $x $y]
+}
+
 # stitching
 set chain_file [open $scan_dir/chains.txt w]
 puts $chain_file "# chain position clock flop"
@@ -148,7 +178,13 @@ foreach {domain chains} $chain_plan {
   for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]
     set last [expr {($count * ($index + 1)) / $chain_count}]
-    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+    set previous_net [$scan_in_port getNet]
+    if {$previous_net eq "NULL"} {
+      set previous_net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in_port connect $previous_net
+    }
+    set previous_net [add_port_buffer scan_in_$chain $previous_net {*}[port_place $scan_in_port]]
     set previous_place {}
     set wire_length 0
     for {set position 0} {$first + $position < $last} {incr position} {
@@ -198,7 +234,7 @@ foreach {domain chains} $chain_plan {
       $port disconnect
       odb::dbNet_destroy $port_net
     }
-    $port connect $previous_net
+    $port connect [add_port_buffer scan_out_$chain $previous_net {*}$previous_place]
 
     lappend summary [format "chain %2d  %-8s %4d flops  %7.1f um" $chain $domain $position [expr {$wire_length / 1000.0}]]
     set first $last
@@ -211,6 +247,16 @@ foreach line $summary {
   puts "scan_stitch: $line"
 }
 puts "scan_stitch: $plain_flops plain flops off the chains, $dropped_ties tie cells removed, $moved_enables scan enables moved to the port"
+puts "scan_stitch: [llength $port_buffers] port buffers"
+set chain_total 0
+foreach {domain chains} $chain_plan {
+  incr chain_total [llength $chains]
+}
+if {[llength $port_buffers] != 2 * $chain_total} {
+  error "scan_stitch: expected [expr {2 * $chain_total}] port buffers, made [llength $port_buffers]"
+}
+detailed_placement
+check_placement
 set loose 0
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
