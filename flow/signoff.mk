@@ -20,6 +20,9 @@ check-bump-sources: $(TOP_DIR)/2_pdn.odb
 tile-views: tile-final
 	$(MAKE) tile-abstract
 
+# The tile's sign-off reads the macro's Liberty copy, which the top's
+# stages would otherwise be the first to build: from a clean checkout the
+# tile's run found no such file (run of make signoff on tile run 18).
 # Each step's result goes into the summary, and a failed step stops only
 # the steps that need it. The target fails at the end if any step failed.
 define signoff_step
@@ -37,7 +40,7 @@ endef
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_SUMMARY)
-	$(call signoff_step,tile to GDS and views,$(MAKE) tile-views tile-final-picture)
+	$(call signoff_step,tile to GDS and views,$(MAKE) tile-views tile-final-picture macro-lib)
 	$(call signoff_run,nma_tile)
 	$(call signoff_step,top to GDS,$(MAKE) top-final top-final-picture check-bump-sources)
 	$(call signoff_run,nma_top)
