@@ -2,6 +2,8 @@
 # command at each level, and the project's own checks
 
 SIGNOFF_THREADS ?= 8
+# The tile's sign-off runs beside the top's stages, on the tile's cores
+SIGNOFF_TILE_CPUS ?= $(TILE_BACK_CPUS)
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 BUMP_SOURCES := signoff/nma_top_bumps.toml
 
@@ -32,7 +34,7 @@ define signoff_step
 endef
 
 define signoff_run
-	$(call signoff_step,signoff $(1),signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) \
+	$(call signoff_step,signoff $(1),$(2)signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) \
 	  | tee $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS')
 	@tail -1 $(SIGNOFF_OUT)/$(1).log >> $(SIGNOFF_SUMMARY)
 endef
@@ -41,8 +43,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,tile to GDS and views,$(MAKE) tile-views tile-final-picture macro-lib)
-	$(call signoff_run,nma_tile)
-	$(call signoff_step,top to GDS,$(MAKE) top-final top-final-picture check-bump-sources)
+	$(MAKE) -j 2 signoff-tile signoff-top-build
 	$(call signoff_run,nma_top)
 	$(call signoff_step,tile scan shift,$(MAKE) tile-scan-sim-final)
 	$(call signoff_step,top scan shift,$(MAKE) top-scan-sim-final)
@@ -52,4 +53,13 @@ signoff:
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q 'FAIL' $(SIGNOFF_SUMMARY)
 
-.PHONY: bump-sources check-bump-sources tile-views signoff
+# The tile's sign-off needs only the tile's views, and the top's stages need
+# the same views, so the two run side by side: the tile's run took 45
+# minutes at eight threads (tile run 18), ahead of the top's two hours.
+signoff-tile:
+	$(call signoff_run,nma_tile,taskset -c $(SIGNOFF_TILE_CPUS) )
+
+signoff-top-build:
+	$(call signoff_step,top to GDS,$(MAKE) top-final top-final-picture check-bump-sources)
+
+.PHONY: bump-sources check-bump-sources tile-views signoff signoff-tile signoff-top-build
