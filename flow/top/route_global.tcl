@@ -46,29 +46,31 @@ foreach inst [$block getInsts] {
 }
 
 # H-tree nets
-# The trunk, bar and arm nets of both clocks get three times the width and
-# twice the spacing on M6 and M7. The deck's M6.W.3 and M7.W.3 bar a width
-# that is an even multiple of the layer's least, and top run 3's double
-# width gave 12 M6.W.3 markers at sign-off. The router takes one layer range
-# for every clock net that drives no register, so during global routing
-# only these nets are left as clock nets and given M6 to M7. Every other
-# clock net routes as a signal on M2 to M7, since the tile pins and the
-# cells' pins are on M4 and M1.
+# The trunk, bar and arm nets of both clocks get five times the width and
+# twice the spacing on M6 and M7: 160 nm, the next width after the least in
+# the layers' width table (32, 160, 288, 416 and 544 nm in the kit's
+# technology LEF). The deck's M6.W.3 and M7.W.3 bar a width that is an even
+# multiple of the least, and top run 3's double width gave 12 M6.W.3
+# markers at sign-off. The router takes one layer range for every clock net
+# that drives no register, so during global routing only these nets are
+# left as clock nets and given M6 to M7. Every other clock net routes as a
+# signal on M2 to M7, since the tile pins and the cells' pins are on M4 and
+# M1.
 set ndr_widths {}
 set ndr_spacings {}
 foreach layer_name {M6 M7} {
   set layer [$tech findLayer $layer_name]
-  lappend ndr_widths $layer_name [expr {3 * [ord::dbu_to_microns [$layer getWidth]]}]
+  lappend ndr_widths $layer_name [expr {5 * [ord::dbu_to_microns [$layer getWidth]]}]
   lappend ndr_spacings $layer_name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
-create_ndr -name htree_3w2s -width $ndr_widths -spacing $ndr_spacings
+create_ndr -name htree_5w2s -width $ndr_widths -spacing $ndr_spacings
 set htree_nets {}
 set other_clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   if {[regexp {^htree_\w+_clk_(\d+|center|west|east)$} [$net getName]]} {
     lappend htree_nets $net
-    assign_ndr -ndr htree_3w2s -net [$net getName]
+    assign_ndr -ndr htree_5w2s -net [$net getName]
   } else {
     lappend other_clock_nets $net
   }
