@@ -358,8 +358,20 @@ estimate_parasitics -placement
 # Each round measures the branches at FF against their target and changes
 # the padding: delay cells for the bulk and small buffers for the rest. A
 # branch that is late with no padding moves to its next, earlier source.
-set pad_masters [dict create coarse HB4xp67_ASAP7_75t_L fine BUFx2_ASAP7_75t_L]
-set pad_guess [dict create coarse 45.0 fine 10.0]
+# The tile's path to its port registers grows 1.46 times from FF to SS,
+# its wires not at all, while a pad cell grows more: at a light load, 1.78
+# times for HB4xp67 and 1.76 for BUFx2 in LVT, 1.65 and 1.67 in SLVT (the
+# kit's tables at the second slew and load). Padded at FF with LVT cells,
+# top run 3's stations were 38.9 to 54.5 ps late at SS, so the pads are
+# SLVT.
+set pad_masters [dict create coarse HB4xp67_ASAP7_75t_SL fine BUFx2_ASAP7_75t_SL]
+set pad_guess [dict create coarse 28.0 fine 12.5]
+# The aim at FF moves early by half of what a branch is later at SS than at
+# FF, by at most pad_aim_limit, so that the SS lateness that the pads still
+# bring is shared between the corners. With the settling band of 5 ps,
+# the stations then stand within -9 and +5 ps of their target at FF, inside
+# their 10 ps.
+set pad_aim_limit 4.0
 
 # Register clock pins below a branch's tap, through the tree's buffers and
 # the clock gates.
@@ -519,11 +531,13 @@ for {set round 1} {$round <= 10} {incr round} {
     set target [branch_target $clock FF]
     set mean [branch_arrival $name FF]
     set miss [expr {$mean - $target}]
+    set ss_miss [expr {[branch_arrival $name SS] - [branch_target $clock SS]}]
+    set aim [expr {-min($pad_aim_limit, max(0.0, ($ss_miss - $miss) / 2.0))}]
     set coarse [dict get $branch coarse]
     set fine [dict get $branch fine]
     dict set branch_misses $name $miss
-    puts [format "cts: round %d %s FF %.1f ps, target %.1f, %+.1f, source %d, pads %d + %d" \
-      $round $name $mean $target $miss [dict get $branch source] $coarse $fine]
+    puts [format "cts: round %d %s FF %.1f ps, target %.1f, %+.1f (SS %+.1f, aim %+.1f), source %d, pads %d + %d" \
+      $round $name $mean $target $miss $ss_miss $aim [dict get $branch source] $coarse $fine]
 
     # delay of one pad of a kind, from the last change of that kind alone
     if {[dict exists $last_round $name]} {
@@ -540,6 +554,7 @@ for {set round 1} {$round <= 10} {incr round} {
     }
     dict set last_round $name [list $mean $coarse $fine]
 
+    set miss [expr {$miss - $aim}]
     if {abs($miss) <= 5.0} continue
     set settled 0
     if {$miss > 0 && $coarse == 0 && $fine == 0} {
