@@ -242,3 +242,19 @@ on a tile view written from placement is an estimate.
      - 0
      - routing check and LVS pass (the second ECO'd top); DRC not run
      - IR VDD 1.89%, VSS 2.11%; 146.6 mW; flat: insertion 636.8 ps, skew 127.7 ps, stations 49.7 to 53.0 ps early at FF
+   * - Tile run 18: the wider line-buffer gap, from a clean checkout
+     - the tile part of make signoff from a clean clone: synthesis to the final database, views and GDS in 2 h 3 min; the whole sign-off run: SIGNOFF FAIL (drc; clocks' stale pending row); open routing, LVS, slack, electrical, IR
+     - -61.1 routed, +11.7 after the threshold-voltage ECO
+     - -626.0 routed, 0 after the ECO
+     - -11.2 (SS), -14.5 (FF) after the ECO; sign-off -13.2 (SS), -14.4 (FF, 36 endpoints), scan inputs first
+     - 0
+     - 44 after rounds 0 to 12 in 1 h 2 min; deck: 5 markers (M4.S.1, M4.S.2, V4.S.1-2-3) at bank 0's sum memory; LVS: 9 shorts
+     - 6,831 hold buffers (4.99%); spread 100.5 ps at SS routed; IR VDD 0.64%, VSS 0.66%; 34 slew pins at SS
+   * - Top run 3: from the floorplan on the routed tile's views, and DRC
+     - top run 3 on tile run 17's routed views, floorplan to GDS in 2 h 10 min; the DRC group alone on its GDS
+     - +34.7 after the threshold-voltage ECO (-99.2 routed)
+     - 0 after the ECO
+     - -9.0 (SS), -5.8 (FF) after the ECO
+     - 0
+     - 0 after rounds 0 to 5 (1 h 19 min); deck: 12 M6.W.3 markers
+     - 3,000 hold buffers (4.56%); spine insertion 632.7 ps at SS, hierarchy spread 144.1 ps at SS; stations -8.3 to +0.7 ps at FF, 38.9 to 54.5 ps late at SS

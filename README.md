@@ -9,23 +9,25 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_route_5.png" width="320" alt="routed top of run 2: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_route_7.png" width="320" alt="routed top of run 3: four tiles around the spine, the keep-out south of center">
 
 The design is not signed off. Both levels are routed to GDS and have been
-through the sign-off command: the tile of run 17 ("Tile runs 16 and 17:
-detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off,
-run 2") and the top of run 2 on it ("Top: threshold-voltage ECO and
-sign-off on the routed tile"). Soft placement blockages over the gaps
-between the line-buffer macros cut the tile's detailed-route markers from
-778 to 88 and its route to an hour and a half; the tile's DRC now
-passes, and its whole sign-off run reads SIGNOFF OPEN, every failure on
-the pending list; a threshold-voltage ECO, which changes no wire, meets setup at both
-levels. The top of run 2 on that tile passes its routing check, supply drop
-and LVS, and misses hold at one scan input by 22 ps at FF. What stays open at the tile is the 88 markers in one gap (18 LVS
-shorts), hold misses of about 10 ps on scan inputs that only a hold buffer
-can mend, slew, clock skew and a supply drop of 0.59% against 0.5%; the
-routing ECO that would add buffers still routes the whole level again. The
-list of what is open is at the end of this page.
+through the sign-off command. The tile of run 18 ("Tile run 18: the wider
+line-buffer gap, from a clean checkout") was built by `make signoff` from a
+clean checkout; its whole sign-off run reads SIGNOFF FAIL, with 5 DRC
+markers at one corner of an SRAM (the failure) and routing, LVS, hold,
+slew and IR open on the pending list. Widening the gap between the
+line-buffer macros cut the detailed route's markers from 88 to 44 and its
+time to an hour. The top of run 3 ("Top run 3: from the floorplan on the
+routed tile's views, and DRC") is routed without a marker on tile run 17's
+views, and its GDS with the four tiles placed gave 12 DRC markers, all of
+one width rule on the H-tree's double-width wires. A threshold-voltage ECO,
+which changes no wire, meets setup at both levels; hold misses of 6 to 15
+ps stay, which only a hold buffer mends, and the routing ECO that would add
+one still reroutes the whole level. The top's clocks miss at SS: padded to
+the tile at FF with cells, the spine's branches come 39 to 55 ps late at SS
+(insertion 632.7 ps, skew 144.1 ps). The list of what is open is at the end
+of this page.
 
 ## Targets and results
 
@@ -50,21 +52,21 @@ list of what is open is at the end of this page.
 | tile setup and hold after the tree | met at SS; hold met at SS and FF | setup +54.3 ps (50 ps margin), hold +9.2 ps (SS) and +5.5 ps (FF), placement parasitics, stitched chains | "Tile clock tree and route, runs 5 to 7" |
 | tile setup at global route | nearly met before detailed routing | -124.9 ps; routed in detail without repair, which the ECO stage takes | "Tile route, runs 8 to 10", "Tile route, runs 11 and 12" |
 | tile flop arrival spread at global route | skew at most 100 ps across the hierarchy | 117.5 ps at SS (open) | "Tile clock tree and route, runs 5 to 7" |
-| tile detailed route | no violation | run 17: 88 markers after rounds 0 to 12 (1 h 32 min), in the east line-buffer gap; at sign-off 4 of 20 routing rules pass (88 violations, 32 shorts), the DRC deck finds nothing, 18 LVS shorts (open). Run 16, without the gap blockages: 778 | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO"; "Tile: sign-off, run 2" |
-| tile after detailed route, extracted | setup and hold met at SS and FF | run 17: setup -87.6 ps routed, met after the threshold-voltage ECO (+13.9 ps at SS); hold -8.8 ps at SS (1 endpoint) and -10.3 ps at FF (44 endpoints), scan inputs and short writer paths (open) | "Tile: sign-off, run 2" |
-| tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | run 17: 430.4 ps at SS, spread 116.8 ps at SS and 91.5 ps at FF (open; run 16: 90.6 ps); SRAM clocks 45.1 ps ahead at SS | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO" |
-| tile hold buffers | under 8% of cell area | 5.30% (7,351 buffers, 187 on SRAM inputs), run 17 | "Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO" |
+| tile detailed route | no violation | run 18: 44 markers after rounds 0 to 12 (1 h 2 min), 28 of them at one corner of bank 0's sum memory; at sign-off 4 of 18 routing rules pass, 5 DRC markers in 3 rules at that corner, 9 LVS shorts (open). Run 17: 88 markers, in the east line-buffer gap | "Tile run 18: the wider line-buffer gap, from a clean checkout" |
+| tile after detailed route, extracted | setup and hold met at SS and FF | run 18: setup -61.1 ps routed, met after the threshold-voltage ECO (+11.7 ps at SS); hold at sign-off -13.2 ps at SS (1 endpoint) and -14.4 ps at FF (36 endpoints), scan inputs at the chains' heads first (open) | "Tile run 18: the wider line-buffer gap, from a clean checkout" |
+| tile insertion and spread, routed | at most 600 ps; skew at most 100 ps | run 18: 393.2 ps at SS, spread 100.5 ps at SS and 72.4 ps at FF (open); SRAM clocks 50.3 ps ahead at SS | "Tile run 18: the wider line-buffer gap, from a clean checkout" |
+| tile hold buffers | under 8% of cell area | 4.99% (6,831 buffers, 114 on SRAM inputs), run 18 | "Tile run 18: the wider line-buffer gap, from a clean checkout" |
 | tile scan chains | at most 1,000 flops, one clock each | 12 chains, longest 831; shift simulation passes | "Tile scan chains, run 1" |
 | spine scan chains | same | 12 chains, longest 867, each through one clock branch at a time; all 60 chains of the top shift | "Top scan chains, run 1", "Top: clock trees, runs 4 and 5" |
 | tile tap spread at the top | at most 20 ps at SS | flat timing on tile run 17: `core_clk` 4.2 ps (267.0 to 271.2 ps), `ring_clk` 3.7 ps at SS | "Top: threshold-voltage ECO and sign-off on the routed tile" |
-| stations against the tiles' port registers | within 10 ps at FF | flat timing on tile run 17: stations 49.7 to 53.0 ps early at FF; the top's own report through the routed views 15.7 to 18.6 ps (open); run 2 had been padded to the global-route views | "Top: threshold-voltage ECO and sign-off on the routed tile" |
-| insertion delay, top | at most 600 ps to any flop | 617.0 ps at SS to the tiles' latest register through tile run 17's views, 636.8 ps in flat timing (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
-| skew across the hierarchy | at most 100 ps | port registers and spine 116.6 ps at SS (47.4 ps at FF); all flops of both levels 127.7 ps at SS in flat timing (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
-| top hold buffers | under 8% of cell area | 3,027 buffers, 4.68% of cell area | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
+| stations against the tiles' port registers | within 10 ps at FF | top run 3 through tile run 17's routed views: -8.3 to +0.7 ps at FF, but 38.9 to 54.5 ps late at SS; flat timing not run on run 3 (run 2: 49.7 to 53.0 ps early at FF, padded to global-route views) | "Top run 3: from the floorplan on the routed tile's views, and DRC" |
+| insertion delay, top | at most 600 ps to any flop | top run 3: 632.7 ps at SS to the spine's latest register, 607.5 ps to the tiles' latest through tile run 17's views (open); run 2: 636.8 ps in flat timing | "Top run 3: from the floorplan on the routed tile's views, and DRC" |
+| skew across the hierarchy | at most 100 ps | top run 3: port registers and spine 144.1 ps at SS, 51.7 ps at FF (open); run 2: 127.7 ps in flat timing | "Top run 3: from the floorplan on the routed tile's views, and DRC" |
+| top hold buffers | under 8% of cell area | 3,000 buffers, 4.56% of cell area (run 3) | "Top run 3: from the floorplan on the routed tile's views, and DRC" |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "Four-state reset simulation, run 1" (run 2) |
-| top detailed route | no violation | 0 after 8 rounds (73 minutes) | "Top: sign-off fixes on the routed top, and run 2 from the floorplan" (run 2) |
-| top after detailed route, extracted | setup and hold met at SS and FF | setup met after the threshold-voltage ECO (+28.4 ps at SS, from -27.2); hold -22.0 ps at FF at one endpoint, a scan input straight into a tile; 1,389 pins over the slew limit at SS (open) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
-| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.59%, VSS 0.57% (open); top VDD 1.89%, VSS 2.11% with tile run 17's GDS and power | "Tile: sign-off, run 2"; "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| top detailed route | no violation | 0 after rounds 0 to 5 (1 h 19 min, run 3); the DRC deck on run 3's GDS: 12 M6.W.3 markers (open) | "Top run 3: from the floorplan on the routed tile's views, and DRC" |
+| top after detailed route, extracted | setup and hold met at SS and FF | run 3: setup -99.2 ps routed, +34.7 ps after the threshold-voltage ECO; hold -9.0 ps at SS and -5.8 ps at FF, rank inputs into their response registers (open); run 2: 1,389 pins over the slew limit at SS | "Top run 3: from the floorplan on the routed tile's views, and DRC"; "Top: threshold-voltage ECO and sign-off on the routed tile" |
+| IR drop | tile 0.5%, top 2.5% a rail | tile VDD 0.64%, VSS 0.66% (run 18, open); top VDD 1.89%, VSS 2.11% (run 2 with tile run 17's GDS and power) | "Tile run 18: the wider line-buffer gap, from a clean checkout"; "Top: threshold-voltage ECO and sign-off on the routed tile" |
 | scan shift on the final databases | every chain shifts | tile 12 of 12 chains; top 60 of 60 through both levels' final netlists | "Top: threshold-voltage ECO and sign-off on the routed tile" |
 
 Every figure names the run record under `runs/` that made it. The table of runs
@@ -128,39 +130,45 @@ RTL change needs a reason from a report, a review or a failing test.
 
 - The cell count is 2.5 times the estimate; the tile's outline (153.8 x 155.5 um)
   and the top's (377.6 x 354.2 um) follow from it.
-- The tile's detailed route ends with 88 markers, nearly all in the gap
-  between the east line-buffer column's two macros, whose pins face into
-  it; they give 32 shorts at the routing check and 18 at LVS ("Tile: sign-off,
-  run 2"). The soft blockage over that gap cleared the west one but not it.
+- The tile's detailed route of run 18 ends with 44 markers, 28 of them at
+  the lower east corner of bank 0's sum memory, where its pins meet the
+  bank's record bus; the DRC deck finds 5 there (M4.S.1, M4.S.2,
+  V4.S.1-2-3) and LVS 9 shorts ("Tile run 18: the wider line-buffer gap,
+  from a clean checkout").
 - Hold buffers cannot be added after routing: the routing ECO's detailed
-  route takes the whole routed level as new work (markers by the hundred
-  thousand in its first round), also with the guides of unchanged nets taken
-  away ("Top: threshold-voltage ECO and sign-off on the routed tile"). The
-  threshold-voltage ECO meets setup at both levels but leaves hold at the
-  tile (-10.3 ps at FF, 44 endpoints) and at the top (-22.0 ps at FF, one
-  scan input into a tile), where no cell has a slower flavour to give, and
-  cannot mend slew (139 pins at the tile, 1,389 at the top).
-- The tile's supply drop is 0.59% (VDD) and 0.57% (VSS) against 0.5%. A
-  denser M5 grid would scale to about 0.47%, but cost M3 capacity and
+  route counted markers by the hundred thousand in its first round. With
+  no edit, the router left a routed tile as it was and then stopped on a
+  pin without access on an untouched net (`DRT-1231`), so the blow-up comes
+  from what the ECO's edits touch ("Tile run 18: the wider line-buffer
+  gap, from a clean checkout"). The threshold-voltage ECO meets setup at
+  both levels but leaves hold at the tile (-14.4 ps at FF, 36 endpoints,
+  scan inputs at the chains' heads first) and at the top (-5.8 ps at FF,
+  rank inputs), and cannot mend slew (34 pins at SS at the tile). The flow
+  now repairs the tile's scan inputs with 30 ps more hold margin than the
+  SDC gives; no routed tile has that yet.
+- The tile's supply drop is 0.64% (VDD) and 0.66% (VSS) against 0.5% (run
+  18). A denser M5 grid would scale to about 0.47%, but cost M3 capacity and
   detailed-route markers in run 15.
-- Clocks: the tile's flops spread over 116.8 ps at SS (the aggregator's gated
-  branches round its SRAMs, which also give the global route's worst setup
-  path), the top's insertion is 617.0 ps (636.8 ps flat) against 600, and the
-  hierarchy's skew 116.6 ps (127.7 ps flat) against 100. The stations were
-  padded to the tile's global-route views; against the routed tile they are
-  15.7 to 18.6 ps early at FF through its views, and 49.7 to 53.0 ps early
-  in flat timing.
+- Clocks: the tile's flops spread over 100.5 ps at SS (run 18). At the top
+  of run 3, the spine's branches are balanced at FF with pad cells whose
+  delay grows more from FF to SS than the tile's wire-heavy tree does, so
+  the stations are 38.9 to 54.5 ps late at SS, the insertion is 632.7 ps
+  against 600 and the hierarchy's skew 144.1 ps against 100. The flow now
+  pads with SLVT cells and aims a little early at FF; no top has been built
+  with that yet. The H-tree's double-width wires broke the deck's M6.W.3;
+  they are now five times the least width, also not yet run.
 - Three of the tile's own mutants and five of the top's survive the
   bench (28 of 30 and 19 of 20 caught at the tile, 27 of 30 and 18 of 20 at
   the top, every bar met); "Mutants, round 3" says why each of the tile's
   stands.
-- The sign-off command's whole run of the top is killed for memory (its
+- The sign-off command's whole run of the top was killed for memory (its
   own process grew to 44 GB of the machine's 47), so the top's groups are
   run one at a time with `--only`; that stands in `signoff/pending` as a
-  fault of the command on this machine (`nma_top:record`). The top of run 2
-  passes the routing check and LVS (its tiles traced to their pins); its DRC
-  group has not run.
-- `make signoff` has not run from a clean checkout in one go: the tile to
-  its views takes about three hours and the top about as long again.
+  fault of the command on this machine (`nma_top:record`). `make signoff`
+  tries the whole run again.
+- `make signoff` has not run from a clean checkout to its end: it built tile
+  run 18 and ran its sign-off (2 h 3 min and 45 min), and the top's stages
+  were stopped in detailed route. It now runs the tile's sign-off beside the
+  top's stages.
 
 The list of open sign-off items is `signoff/pending`.
