@@ -258,3 +258,19 @@ on a tile view written from placement is an estimate.
      - 0
      - 0 after rounds 0 to 5 (1 h 19 min); deck: 12 M6.W.3 markers
      - 3,000 hold buffers (4.56%); spine insertion 632.7 ps at SS, hierarchy spread 144.1 ps at SS; stations -8.3 to +0.7 ps at FF, 38.9 to 54.5 ps late at SS
+   * - Tile run 19: scan-input hold margin, and make signoff in one go
+     - the tile part of make signoff from a clean clone, about 50 minutes to the final database; sign-off FAIL on a stale pending row, then with --record: SIGNOFF OPEN
+     - -59.4 routed, +12.1 after the threshold-voltage ECO
+     - 0 after the ECO
+     - sign-off -2.3 (FF, 3 endpoints); the scan inputs pass
+     - 0
+     - 61 after rounds 0 to 12 (29 min); deck: passes; LVS: 16 shorts
+     - 6,845 hold buffers (5.00%); spread 97.6 ps at SS routed; IR VDD 0.64%, VSS 0.66%
+   * - Top run 4: wide H-tree wires, SLVT padding, and the whole sign-off run
+     - the top part of the same make signoff, to GDS, the whole sign-off run (SIGNOFF FAIL on a stale pending row), scan, four-state, flat timing, design checks
+     - +28.0 after the ECO (-59.2 routed)
+     - 0 after the ECO
+     - sign-off -4.3 (SS), -19.7 (FF, 27 endpoints)
+     - 0
+     - 0 after 8 rounds (35 min); deck: judged rules pass
+     - 3,449 hold buffers (5.20%); insertion 615.3 ps, spread 158.6 ps at SS; stations 49 to 58 ps late at SS; flat timing fails

@@ -9,25 +9,23 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_route_7.png" width="320" alt="routed top of run 3: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_route_8.png" width="320" alt="routed top of run 4: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. Both levels are routed to GDS and have been
-through the sign-off command. The tile of run 18 ("Tile run 18: the wider
-line-buffer gap, from a clean checkout") was built by `make signoff` from a
-clean checkout; its whole sign-off run reads SIGNOFF FAIL, with 5 DRC
-markers at one corner of an SRAM (the failure) and routing, LVS, hold,
-slew and IR open on the pending list. Widening the gap between the
-line-buffer macros cut the detailed route's markers from 88 to 44 and its
-time to an hour. The top of run 3 ("Top run 3: from the floorplan on the
-routed tile's views, and DRC") is routed without a marker on tile run 17's
-views, and its GDS with the four tiles placed gave 12 DRC markers, all of
-one width rule on the H-tree's double-width wires. A threshold-voltage ECO,
-which changes no wire, meets setup at both levels; hold misses of 6 to 15
-ps stay, which only a hold buffer mends, and the routing ECO that would add
-one still reroutes the whole level. The top's clocks miss at SS: padded to
-the tile at FF with cells, the spine's branches come 39 to 55 ps late at SS
-(insertion 632.7 ps, skew 144.1 ps). The list of what is open is at the end
-of this page.
+The design is not signed off. `make signoff` has run from a clean clone to
+its end (about 3 h 20 min): tile run 19 ("Tile run 19: scan-input hold
+margin, and make signoff in one go") and top run 4 on it ("Top run 4: wide
+H-tree wires, SLVT padding, and the whole sign-off run"), both to GDS, the
+sign-off command's whole run at each level, scan shift, the four-state
+reset simulation, flat timing and the design checks. The tile reads
+SIGNOFF OPEN (run with `--record`): its DRC passes, and routing (61
+markers, 31 at bank 0's SRAM corners), LVS (16 shorts), hold (-2.3 ps at
+FF, 3 endpoints), slew and IR (0.66%) stay open. The top's whole run now
+ends in memory; its judged DRC rules pass with the H-tree at 160 nm, and
+hold (-19.7 ps at FF on rank inputs), slew and clock slew stay open. The
+top's clocks miss at SS: balanced at FF, the spine's branches come 49 to
+58 ps late at SS (insertion 615.3 ps, skew 158.6 ps), and flat timing
+fails. Earlier runs: tile run 18 and top run 3. The list of what is open
+is at the end of this page.
 
 ## Targets and results
 
@@ -164,11 +162,11 @@ RTL change needs a reason from a report, a review or a failing test.
 - The sign-off command's whole run of the top was killed for memory (its
   own process grew to 44 GB of the machine's 47), so the top's groups are
   run one at a time with `--only`; that stands in `signoff/pending` as a
-  fault of the command on this machine (`nma_top:record`). `make signoff`
-  tries the whole run again.
-- `make signoff` has not run from a clean checkout to its end: it built tile
-  run 18 and ran its sign-off (2 h 3 min and 45 min), and the top's stages
-  were stopped in detailed route. It now runs the tile's sign-off beside the
-  top's stages.
+  fault of the command on this machine. On top run 4 the whole run ended
+  in memory, and the row is gone.
+- `make signoff` ran from a clean clone to its end (tile run 19, top run
+  4); the README's table of targets still names runs 18 and 3 where run 19
+  and run 4 have not been written into it; their records hold the newer
+  figures.
 
 The list of open sign-off items is `signoff/pending`.
