@@ -80,9 +80,8 @@ set_input_delay {*}$ring_outside -min 15 [get_ports ring_rst_n]
 # test ports
 # The stitch puts the ring_clk flops on the last chain (11) and the core_clk
 # flops on chains 0 to 10, so each chain's ports are timed on its own clock,
-# as in functional mode. Given to both clocks, the core chains' inputs were
-# timed against ring_clk's early mean arrival and missed hold by 224 ps at
-# SS ("Tile: final stage and sign-off, run 1").
+# as in functional mode. Given to both clocks, the core chains' inputs would
+# be timed against ring_clk's much earlier mean arrival.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]

@@ -54,10 +54,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # each tile's last chain (11, 23, 35, 47) holds its ring_clk flops; ports 48
 # to 58 are the spine's core_clk chains and port 59 its ring_clk chain. Each
 # chain's ports are timed on its own clock, so that no scan path crosses
-# between the clocks (given to both clocks, the ring chains' inputs were
-# crossings with no bound, and the core chains' inputs were timed against
-# ring_clk's early arrival: "Top: detailed route, final stage and sign-off,
-# run 1").
+# between the clocks.
 set ring_chains {11 23 35 47 59}
 set core_scan_in {}
 set core_scan_out {}
@@ -99,9 +96,8 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # for core_rst_n, the ring's ready and valid for ring_rst_n). The timer does
 # not follow a flop's clear-to-output arc, so in this mode, where test_mode
 # holds the synchronizers in the path, there is no such path to time and no
-# exception is written; the false paths that stood here matched nothing
-# ("Top: detailed route, final stage and sign-off, run 1"). In shift mode the
-# reset bypass makes the path combinational, and its SDC keeps them.
+# exception is written. In shift mode the reset bypass makes the path
+# combinational, and its SDC keeps them.
 
 # crossings between ring_clk and core_clk
 # Each synchronizer's first stage may go metastable by design (the pending

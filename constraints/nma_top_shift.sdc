@@ -55,10 +55,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # each tile's last chain (11, 23, 35, 47) holds its ring_clk flops; ports 48
 # to 58 are the spine's core_clk chains and port 59 its ring_clk chain. Each
 # chain's ports are timed on its own clock, so that no scan path crosses
-# between the clocks (given to both clocks, the ring chains' inputs were
-# crossings with no bound, and the core chains' inputs were timed against
-# ring_clk's early arrival: "Top: detailed route, final stage and sign-off,
-# run 1").
+# between the clocks.
 set ring_chains {11 23 35 47 59}
 set core_scan_in {}
 set core_scan_out {}

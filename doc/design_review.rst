@@ -11,11 +11,15 @@ handshake and the resets.
 Severity is one of: blocks (a target or a function fails), costs margin (the
 target is met with less room than planned), and minor. A testbench run is
 named by its ``+test=`` plusarg. The status is covered once the named run or
-check has passed and planned until then.
+check has passed, and it names the run record that shows the pass. Partly
+covered means that only part of the check has run, open that it has run and
+missed, and planned that it has not run yet. The bench's runs first passed
+in "Bench and mutants, round 1", and they pass again on the frozen RTL in the
+sign-off run of "Top: detailed route, final stage and sign-off, run 1".
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 28 20 8
+   :widths: 5 25 8 22 18 22
 
    * - id
      - failing case
@@ -35,7 +39,7 @@ check has passed and planned until then.
        slots per stream in place of a shared free list.
      - ``agg_widths``: key/measure widths 1/32, 32/1, 8/32 and 17/32 under
        the watchdog, checked against the model
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R2
      - Two busy keys in one bank, arriving as pairs, give that bank two
        updates a cycle and cut the rate to 1.33 rows a cycle. Four groups
@@ -45,7 +49,8 @@ check has passed and planned until then.
        adds an update into a waiting one with the same key.
      - ``agg_shared_bank`` with 2 and 4 groups in one bank, and ``workload``
        with ``agg_rows_per_cycle`` at least 1.98
-     - covered
+     - covered: 1.99 rows a cycle in ``workload``, 1.9915 and 1.9912 with
+       two and four keys in one bank ("Bench and mutants, round 1")
    * - R3
      - A tile cannot scan 8 values a cycle at 31 and 32 bits when reads,
        result writes and acknowledges share one request port and one
@@ -57,7 +62,8 @@ check has passed and planned until then.
        (specification, section Throughput).
      - ``scan_wide``: a 32-bit column on one tile with its result on another
        rank, ``scan_wide_values_per_cycle`` equal to ``LANES`` within 1%
-     - covered
+     - covered: 5.9905 values a cycle at ``LANES`` = 6 ("Bench and mutants,
+       round 1")
    * - R4
      - With hashed placement, chain walks take the aggregate rate under 2
        rows a cycle once the banks are half full: 1.65 on average at 384
@@ -68,14 +74,14 @@ check has passed and planned until then.
        place in ``UNPLACED``.
      - ``agg_table_full``: 600 distinct keys, ``UNPLACED`` and the records
        checked against the model
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R5
      - The 25-bit count of a group wraps silently when one job has more than
        2^25 rows of that key.
      - minor
      - ``ROWS`` holds at most 2^25 - 1, and a larger value is refused.
      - ``registers``: a write of 2^25 to ``ROWS`` is refused
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R6
      - A core reset alone in the middle of traffic leaves up to 128 reads in
        a controller. The next job reuses their tags, so stale lines are
@@ -87,7 +93,7 @@ check has passed and planned until then.
        engine's busy through a synchronizer, so an aborted job reads idle.
      - ``core_reset``: ``core_rst_n`` pulsed with 128 reads outstanding,
        then a new job at once, checked against the model
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R7
      - A ring reset alone clears the job registers under a running job. The
        result address reads 0 and the writes land outside the result
@@ -102,7 +108,7 @@ check has passed and planned until then.
      - ``ring_reset``: ``ring_rst_n`` pulsed while a tile scans, a monitor
        failing on any write outside the result range, and a register write
        in the first ring cycle after the release
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R8
      - With a single ``irq`` level set by any finish and cleared by one ring
        write, a job that ends between the host's status read and its clear
@@ -113,7 +119,7 @@ check has passed and planned until then.
        registered OR of the bits.
      - ``irq_race``: SE finishes between the ``PENDING`` read and the
        ``CLEAR`` of SW, and ``irq`` stays high
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R9
      - At 9 or 10 lanes the two-line window cannot hold ``LANES`` values of
        27 to 31 bits, and more than 256 bits a cycle cannot be read.
@@ -122,7 +128,7 @@ check has passed and planned until then.
        stated in the specification.
      - ``scan_widths``: the chosen ``LANES`` at widths 1, 17, 31 and 32,
        checked against the model
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - R10
      - The kit's Liberty gives 4.43 mW a macro (1.345 pJ on each clock
        edge), three times the 1.5 mW that the power plan allows, and the
@@ -133,18 +139,32 @@ check has passed and planned until then.
        scaled to 1.5 mW at full activity and the timing unchanged. Its
        figures are marked as estimates.
      - a one-instance ``report_power`` on the copy, then the tile's power
-       check with ``macro_power_mw`` about 18 mW at full activity. Neither
-       has been run yet.
-     - partly covered: the copy reads 1.500 mW a macro; the tile power check is planned
+       check with ``macro_power_mw`` about 18 mW at full activity
+     - partly covered: the copy reads 1.500 mW a macro against the kit's
+       4.433 mW ("Top: first placement and trial global route"), and the
+       tile's power check passes at 34.3 mW with the copy ("Tile: sign-off,
+       run 2"). No record gives ``macro_power_mw``, so the 18 mW is not
+       checked. The tile's drop on tile run 19 was 0.64% (VDD) and 0.66%
+       (VSS), over the tile's former 0.5% and under its present 0.75%
+       ("Tile run 19: scan-input hold margin, and make signoff in one go").
    * - R11
      - One source point per bump at 50 um gives about 3% of drop at the top
        alone, over the top's share.
      - blocks
      - Bumps modelled as 16 um pads at 50 um per rail with the source points
-       spread over each pad, an M8 and M9 mesh, and the 3% shared as 0.5%
-       in the tile and 2.5% at the top.
-     - the top's IR check, ``ir_drop_pct`` per rail. Not run yet.
-     - planned
+       spread over each pad, an M8 and M9 mesh, and the 3% shared between
+       the levels, now as 0.75% in the tile and 2.25% at the top (first
+       0.5% and 2.5%).
+     - the top's IR check, ``ir_drop_pct`` per rail
+     - partly covered: VDD 1.89% and VSS 2.11% on top run 2, under 2.25%,
+       with tile run 17's GDS and power ("Top: threshold-voltage ECO and
+       sign-off on the routed tile"). On top run 4 the ir group is not among
+       the failed or open groups of the whole run, whose record gives no
+       drop figure ("Top run 4: wide H-tree wires, SLVT padding, and the
+       whole sign-off run"), so the top's figure has to be read again on
+       the final top. The tile read VDD 0.64%, VSS 0.66% on tile run 19,
+       under its 0.75% ("Tile run 19: scan-input hold margin, and make
+       signoff in one go").
    * - R12
      - Stations clocked from the tile's tap run ahead of the tile's port
        registers by 110 to 140 ps, because the tile's tree is off the common
@@ -154,10 +174,15 @@ check has passed and planned until then.
      - Each station's branch is padded to the tile's insertion delay at its
        port registers, taken from the tile's Liberty at SS and FF and
        matched within 10 ps at FF.
-     - the top's tap report after its tree ("Top: clock trees, run 2"):
-       stations within -5.5 to +1.9 ps of the tiles' port registers at FF.
-       Flat timing with both levels' SPEF has not been run yet.
-     - partly covered
+     - the top's tap report after its tree, and flat timing with both
+       levels' SPEF: stations within 10 ps of the tiles' port registers at
+       FF, and hold met on the inbound bits
+     - open: through the tile's views, top run 4's stations stand -5.7 to
+       -0.1 ps from the tiles' port registers at FF but 49.4 to 58.1 ps
+       late at SS. Flat timing puts them 55 to 60 ps early at FF, and its
+       worst hold at FF is -10.2 ps ("Top run 4: wide H-tree wires, SLVT
+       padding, and the whole sign-off run"). Why flat timing and the views
+       differ by about 55 ps was not looked into.
    * - R13
      - The macros' 50 ps input hold (typical view, also used at FF) needs one
        or two buffers on each of about 960 macro inputs a tile, and scan
@@ -165,11 +190,16 @@ check has passed and planned until then.
      - costs margin
      - The SRAM clocks come from an early branch of the tile's tree, about
        50 ps ahead of the flops.
-     - the tile's clock tree and hold repair at FF ("Tile clock tree and
-       route, runs 5 to 7"): SRAM clocks 47.5 ps ahead at SS, 73 of 7,649
-       hold buffers on macro inputs, 5.58% of the cell area with the scan
-       chains stitched. Not yet checked after routing.
-     - partly covered
+     - the tile's clock tree and hold repair at FF, and the routed tile:
+       SRAM clocks about 50 ps ahead, hold buffers under 8% of the cell
+       area with the scan chains stitched
+     - covered on the routed tile run 19: SRAM clocks 50.5 ps ahead at SS
+       and 30.2 ps at FF, 6,845 hold buffers (5.00% of the cell area), 114
+       of them on SRAM inputs ("Tile run 19: scan-input hold margin, and
+       make signoff in one go"). Sign-off hold still misses by 2.3 ps at FF
+       on 3 endpoints, the worst from ``u_job_control`` into
+       ``u_write_port``. The macros' hold rests on the SRAM's typical-only
+       view.
    * - R14
      - With the port bands at the channel end of the tiles, the near tiles'
        buses pass the keep-out too, and each 20 um lane beside it is at 94
@@ -180,8 +210,13 @@ check has passed and planned until then.
        pass the keep-out, at about half the lanes' capacity.
      - the top's trial global route (``flow/top/groute.tcl``) with the tile
        abstracts and the keep-out, overflow per layer beside the keep-out,
-       recorded under ``runs/``. Not run yet.
-     - covered at placement: lanes 44% and 41% used (run record "Top: first placement and trial global route")
+       recorded under ``runs/``
+     - covered: the trial global route used 44% and 41% of the lanes beside
+       the keep-out, and none of its 146 overflowed edges lay there ("Top:
+       first placement and trial global route"). On the 70 um spine the
+       lanes read 34% and 34% ("Top: routing, run 3, and the spine's
+       width"), and top run 4 routed in detail to 0 markers ("Top run 4:
+       wide H-tree wires, SLVT padding, and the whole sign-off run").
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host
@@ -192,7 +227,7 @@ check has passed and planned until then.
        ``START`` is accepted (unit port description, section Ring node and
        engine).
      - ``registers``
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - C2
      - A ``START`` given while the core is in reset is lost, or a request
        left high across the reset runs the aborted job again.
@@ -201,7 +236,7 @@ check has passed and planned until then.
        refused while it is 0. The engine takes a request only after it has
        seen it low after the reset.
      - ``core_reset``
-     - covered
+     - covered ("Bench and mutants, round 1")
    * - C3
      - A ring reset in the middle of a message leaves the ring out of step
        with the host from then on, as each node takes the next stray data
@@ -211,4 +246,4 @@ check has passed and planned until then.
        ``ring_out_first``). Words are discarded until a header, and an
        unfinished message is dropped when a new header arrives.
      - ``ring_reset``
-     - covered
+     - covered ("Bench and mutants, round 1")

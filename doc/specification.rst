@@ -904,9 +904,11 @@ mesh fed at the chip's bumps. The bumps are modelled as 16 um pads at 50 um
 per rail, about 7 x 7 of each rail over the die, with the source points
 spread over each pad's footprint on the straps (design review R11).
 
-The static drop limit of 3% per rail is shared as 0.5% in the tile and 2.5% at
-the top, because the two levels' drops add. At the nominal 0.7 V that is
-3.5 mV and 17.5 mV.
+The static drop limit of 3% per rail is shared as 0.75% in the tile and 2.25%
+at the top, because the two levels' drops add. At the nominal 0.7 V that is
+5.25 mV and 15.75 mV. The tile gets the larger share than its size suggests
+because its M1 to M5 grid competes with its own signal routing, while the
+top's M8 and M9 mesh has room for more straps.
 
 Each SRAM counts 1.5 mW at full activity, 18 mW a tile and 72 mW for the 48
 macros. The kit's Liberty gives 4.43 mW, from 1.345 pJ on each edge of each of
@@ -1161,3 +1163,41 @@ aggregator's valid bits, queues and forwarding registers) outnumber the flops
 that it assumed, and the aggregator alone is about 32,000 cells. Six lanes
 come nearest, so ``LANES`` is 6. A tile then scans 6 values a cycle, and the
 aggregate rate stays at 2 rows a cycle.
+
+The planned size is therefore corrected to the first synthesis: about 68,000
+cells a tile at ``LANES`` = 6, about 28,000 in the spine, and about 299,000
+for the block. Nothing was added or cut to approach the estimate. The tile's
+flops fall into its units as below (synthesis of the frozen RTL, 9,766 flops
+and 67,775 cells; the spine has 9,788 flops).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - tile unit
+     - flops
+     - share
+   * - ``u_aggregator`` (4 banks, queues, forwarding)
+     - 4,489
+     - 46%
+   * - ``u_scan_path`` (line buffer, unpacker windows, lanes, bit-vector writer)
+     - 3,300
+     - 34%
+   * - ``u_ring_node``
+     - 629
+     - 6%
+   * - ``u_job_control``
+     - 533
+     - 5%
+   * - ``u_request_gen``
+     - 313
+     - 3%
+   * - port registers
+     - 270
+     - 3%
+   * - ``u_write_port``
+     - 232
+     - 2%
+
+The tile has about 6.9 cells a flop, so its count follows the registers that
+the units above must hold.

@@ -18,14 +18,14 @@ on a tile view written from placement is an estimate.
      - route overflow
      - DRC
      - area
-   * - Sizing
+   * - Sizing: cell counts at first synthesis and the choice of LANES
      - synthesis, both levels
      -
      -
      -
      -
      -
-     - tile 11,744 um2 with macros; spine 4,508 um2
+     - tile 11,735 um2 with macros at LANES 6 (12,274 at 8); spine 4,508 um2
    * - Tile placement, run 1
      - tile placement with repair
      - +40.1
@@ -67,25 +67,25 @@ on a tile view written from placement is an estimate.
      -
      - 12 chains, longest 831 flops; shift simulation passes
    * - Tile clock tree and route, run 1
-     - tile clock tree and repair; global route (run 2 without overflow)
-     - +9.7 after the tree; -119.6 at global route
-     - 0; -4,207
-     - +18.7 (SS), +3.8 (FF) after the tree
-     - 86 in run 1, 0 in run 2
+     - tile clock tree and repair; global route, ended with overflow
+     - -95.7 after the tree; +9.7 after repair; not reported at global route
+     - -469.5 after the tree; 0 after repair
+     - +18.7 (SS), +3.8 (FF) after repair
+     - 86
      - not run
-     - 56% utilization after repair
+     - 56% utilization after repair; 2,562 hold buffers (1.9% of cell area); insertion 379 ps at SS
    * - Tile global routing, runs 2 to 4
      - tile global route and its repair
      - -119.6 at global route; -42.4 after repair (run 4)
      - -4,207; -638.8
      - -0.6 (FF, run 4)
-     - 0 from run 3
+     - 2,039 in run 2; 0 in runs 3 and 4
      - not run
      - 3,132 hold buffers (2.4% of cell area)
    * - Tile clock tree and route, runs 5 to 7
      - tile clock tree on the stitched tile; global route
-     - +54.3 after the tree; -124.9 and -202.1 at global route
-     - 0; -4,017 (run 5)
+     - +54.3 after the tree; -124.9 and -202.1 at global route (runs 5 and 6)
+     - 0 after the tree; not reported at global route
      - +5.5 (FF) after the tree; -52.0 and -94.2 (FF) at global route
      - 0
      - not run
@@ -100,20 +100,20 @@ on a tile view written from placement is an estimate.
      - tile pins within 4.9 ps at SS; spine insertion 631.5 ps at SS
    * - Top: routing, run 1
      - top global route, stopped in its overflow rounds
-     -
-     -
-     -
+     - not run
+     - not run
+     - not run
      - not known
      - not run
      -
    * - Top scan chains, run 1
      - spine scan stitching; shift simulation of all 60 chains
-     -
-     -
-     -
-     -
-     -
-     - 12 spine chains (866 or 867 on core_clk, 137 on ring_clk); all 60 chains shift
+     - +98.6 (ideal clocks, scan ports aside)
+     - -28.2 ns, all on the scan ports in functional mode
+     - -7.9 (ideal clocks)
+     - not routed
+     - not run
+     - 12 spine chains (866 or 867 on core_clk, 137 on ring_clk); all 60 chains shift; cell area 101,576 um2
    * - Four-state reset simulation, run 1
      - synthesized netlists of both levels in Icarus
      -
@@ -121,7 +121,7 @@ on a tile view written from placement is an estimate.
      -
      -
      -
-     - 13 of 14 control outputs known after reset; ring_out_first unknown
+     - run 1: 13 of 14 control outputs known after reset, ring_out_first unknown; run 2, after the fix: 14 of 14, passes
    * - Design checks and flat timing, run 1
      - checks and flat timing on development databases
      -
@@ -129,11 +129,11 @@ on a tile view written from placement is an estimate.
      -
      -
      -
-     - self-test: all 11 bad cases fail; no final database yet
+     - design checks 71 passed, 2 failed (no routed wire); self-test: all 11 bad cases fail; no final database yet
    * - Top: clock trees, run 2
      - top H-tree and spine trees on the stitched spine; run 3 with a larger repair limit
      - -46.1 before repair; +37.9 after (run 3)
-     - -159.7; 0 (run 3)
+     - 0 after repair (run 3)
      - -134.7 (SS), -83.8 (FF) before repair; +7.0 (SS), +5.6 (FF) after (run 3)
      - see "Top: routing, run 2"
      - not run
@@ -143,14 +143,14 @@ on a tile view written from placement is an estimate.
      - -124.9 at global route; +21.0 after setup repair
      - -4,017
      - -52.0 (FF) at global route, left to the ECO stage
-     - 0
-     - see the record
+     - 0 at the first global route; run 8's second ended in congestion
+     - not run
      -
    * - Top: routing, run 2
      - top global route after run 3 of the tree, stopped in its overflow rounds
-     -
-     -
-     -
+     - not run
+     - not run
+     - not run
      - not zero after 30 rounds; not known
      - not run
      - 14,646 hold buffers in the spine
@@ -168,7 +168,7 @@ on a tile view written from placement is an estimate.
      - -1,006.6 at global route
      - +9.0 (SS), +8.0 (FF) after the tree; -25.9 (SS), -16.3 (FF) at global route
      - 0 on the 70 um spine (146 at placement on the 60 um spine)
-     - 14,207 at 80% of the first round (stopped)
+     - 14,207 at 80% of round 0 (stopped); a probe 5,139 after round 2 (stopped)
      - die 377.568 x 354.240 um; 3,083 hold buffers (4.80%)
    * - Tile route, runs 11 and 12
      - tile global route; detailed route stopped after 13 rounds (run 12)
@@ -186,14 +186,22 @@ on a tile view written from placement is an estimate.
      - 0
      - 2,169 route markers; 72 DRC markers in 5 rules, on 52 of 256 windows; 177 LVS shorts
      - SIGNOFF FAIL, 18 checks pass; 57.8% utilization, 5.58% hold buffers
+   * - Mutants, round 3: the tile's own draw
+     - function checks on the tile's and the top's RTL
+     -
+     -
+     -
+     -
+     -
+     - tile 28 of 30 and 19 of 20 with the new stalls run (20 of 30 and 13 of 20 before); top 27 of 30 and 18 of 20; 12 runs in 27.9 s
    * - Top: detailed route, final stage and sign-off, run 1
      - detailed route, fill, GDS with the four tiles, flat timing
      - -162.3 (325 endpoints)
      - -10,893
      - -42.6 (SS), -38.5 (FF); -52.4 (FF) flat, stations into tiles
      - 0
-     - 0 after 8 rounds
-     - see the record; spine spread 126.9 ps, 184.3 ps flat across the hierarchy
+     - route: 0 after 8 rounds; deck: not ended
+     - spine insertion 568.8 ps, spread 126.9 ps at SS; 184.3 ps flat across the hierarchy; VSS drop 2.98%
    * - Tile: floorplan with spread pins, run 13
      - floorplan to global route; detailed route stopped after 3 rounds
      - -116.4 at global route (all from scan_en)
@@ -208,7 +216,7 @@ on a tile view written from placement is an estimate.
      - -25,595 at global route (run 15)
      - -41.3 (SS), -61.9 (FF) at global route (run 15)
      - 0 (runs 14 and 15)
-     - 877 after round 12 (run 13), stopped
+     - run 13: 877 after round 11, stopped in round 12; run 15: 42,183 after round 0, stopped
      - run 15: 58% utilization, 7,351 hold buffers (5.30%), spread 134.2 ps at global route
    * - Top: sign-off fixes on the routed top, and run 2 from the floorplan
      - SDC and bump fixes judged on run 1; run 2 from the floorplan to the final database on the tile's global-route views; sign-off groups
@@ -216,7 +224,7 @@ on a tile view written from placement is an estimate.
      - -53.6
      - -25.3 (SS), -10.6 (FF)
      - 0
-     - 0 after 8 rounds; no GDS (the tile is not routed)
+     - 0 after 8 rounds; no GDS (the tile is not routed); run 1's LVS: 9 shorts, all into the tiles
      - tile pins within 3.8 ps; stations within 8.1 ps at FF; spine insertion 615.3 ps, spread 106.2 ps; 3,027 hold buffers (4.68%)
    * - Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO
      - run 16: run 13's global route routed in detail to the end; run 17 from the floorplan with the gap blockages to the final database and views
@@ -227,7 +235,7 @@ on a tile view written from placement is an estimate.
      - run 17: 88 after rounds 0 to 12 in 1 h 32 min; run 16: 778 in 2 h 35 min
      - run 17: 58.3% utilization, 7,351 hold buffers (5.30%), spread 116.8 ps at SS routed (run 16: 90.6 ps)
    * - Tile: sign-off, run 2
-     - the whole sign-off run on tile run 17: SIGNOFF FAIL (drc's stale pending row, record); open routing, LVS, slack, clocks, electrical, IR
+     - the whole sign-off run on tile run 17: SIGNOFF FAIL (drc's stale pending row, record); again with --record: SIGNOFF OPEN on routing, LVS, slack, clocks, electrical, IR
      - +13.9
      - 0
      - -8.8 (SS), -10.3 (FF, 44 endpoints)
@@ -253,24 +261,24 @@ on a tile view written from placement is an estimate.
    * - Top run 3: from the floorplan on the routed tile's views, and DRC
      - top run 3 on tile run 17's routed views, floorplan to GDS in 2 h 10 min; the DRC group alone on its GDS
      - +34.7 after the threshold-voltage ECO (-99.2 routed)
-     - 0 after the ECO
+     - -5,190.1 routed, 0 after the ECO
      - -9.0 (SS), -5.8 (FF) after the ECO
      - 0
      - 0 after rounds 0 to 5 (1 h 19 min); deck: 12 M6.W.3 markers
      - 3,000 hold buffers (4.56%); spine insertion 632.7 ps at SS, hierarchy spread 144.1 ps at SS; stations -8.3 to +0.7 ps at FF, 38.9 to 54.5 ps late at SS
    * - Tile run 19: scan-input hold margin, and make signoff in one go
-     - the tile part of make signoff from a clean clone, about 50 minutes to the final database; sign-off FAIL on a stale pending row, then with --record: SIGNOFF OPEN
+     - the tile part of make signoff from a clean clone, about 50 minutes to the final database; the whole sign-off run: SIGNOFF FAIL (clocks' stale pending row; record); open routing, LVS, slack, electrical, IR; a run with --record started, its verdict not in the record
      - -59.4 routed, +12.1 after the threshold-voltage ECO
-     - 0 after the ECO
-     - sign-off -2.3 (FF, 3 endpoints); the scan inputs pass
+     - -236.4 routed, 0 after the ECO
+     - +16.1 (SS), -11.7 (FF) after the ECO with the flow's scan margin; sign-off -2.3 (FF, 3 endpoints); the scan inputs pass
      - 0
      - 61 after rounds 0 to 12 (29 min); deck: passes; LVS: 16 shorts
      - 6,845 hold buffers (5.00%); spread 97.6 ps at SS routed; IR VDD 0.64%, VSS 0.66%
    * - Top run 4: wide H-tree wires, SLVT padding, and the whole sign-off run
      - the top part of the same make signoff, to GDS, the whole sign-off run (SIGNOFF FAIL on a stale pending row), scan, four-state, flat timing, design checks
      - +28.0 after the ECO (-59.2 routed)
-     - 0 after the ECO
-     - sign-off -4.3 (SS), -19.7 (FF, 27 endpoints)
+     - -318.6 routed, 0 after the ECO
+     - -3.5 (SS), -18.6 (FF) after the ECO; sign-off -4.3 (SS), -19.7 (FF, 27 endpoints)
      - 0
      - 0 after 8 rounds (35 min); deck: judged rules pass
      - 3,449 hold buffers (5.20%); insertion 615.3 ps, spread 158.6 ps at SS; stations 49 to 58 ps late at SS; flat timing fails

@@ -112,7 +112,7 @@ functional SDC now times the ring chain's scan ports (chain 11) on
 crossing entry for the ring chain's scan output matches nothing any more
 and was removed. With every bench run listed for the tile and the new
 ``stalls`` run, bench and mutants pass, 28 of 30 and 19 of 20 ("Mutants,
-round 3").
+round 3: the tile's own draw").
 
 What follows
 ============

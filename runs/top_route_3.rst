@@ -68,8 +68,8 @@ vertical tracks at the spine's mouth as they were; a wider spine adds them.
 The spine is therefore 69.984 um wide from here on (``TOP_SPINE_WIDTH`` in
 ``flow/top.mk``), and the die 377.568 x 354.240 um.
 
-The route stage no longer repairs at global route (see "Tile route, run
-11"): it routes in detail from its first global route when that has no
+The route stage no longer repairs at global route (see "Tile route, runs
+11 and 12"): it routes in detail from its first global route when that has no
 overflow, and the ECO stage (``flow/top/eco.tcl``) repairs on extracted
 parasitics.
 

@@ -623,15 +623,21 @@ set status [catch {
     progress "budgets"
   }
 
-  # clock figures at SS
-  if {$mode eq "func" && $corner eq "SS"} {
+  # clock figures
+  # Skew is the spread of the late arrival over every flop of the clock,
+  # tiles and spine together. The SRAM clock pins come early by design, so
+  # they are reported beside it and left out of it. Insertion and the tap
+  # spread are bound at SS, where they are largest.
+  if {$mode eq "func"} {
     foreach clock $clock_names {
       set arrivals {}
+      set part_arrivals [dict create]
       foreach pin [register_clock_pins $clock] {
         set time [pin_time $pin arrival_max_rise]
-        if {$time ne ""} {
-          lappend arrivals $time
-        }
+        if {$time eq ""} continue
+        lappend arrivals $time
+        set part [lindex [split [get_full_name $pin] /] 0]
+        dict lappend part_arrivals [expr {$part in $tiles ? "tiles" : "spine"}] $time
       }
       if {![llength $arrivals]} {
         cannot "$clock insertion" "no flop has an arrival"
@@ -639,11 +645,34 @@ set status [catch {
       }
       set latest [tcl::mathfunc::max {*}$arrivals]
       set earliest [tcl::mathfunc::min {*}$arrivals]
-      figure "$clock insertion to the latest of [llength $arrivals] flops" $latest at_most 600
+      set label "$clock insertion to the latest of [llength $arrivals] flops"
+      if {$corner eq "SS"} {
+        figure $label $latest at_most 600
+      } else {
+        figure $label $latest
+      }
+      figure "$clock earliest flop arrival" $earliest
       if {$clock eq "core_clk"} {
         figure "$clock skew across the hierarchy" [expr {$latest - $earliest}] at_most 100
       } else {
         figure "$clock flop arrival spread" [expr {$latest - $earliest}]
+      }
+      dict for {part times} $part_arrivals {
+        figure "$clock $part flops ([llength $times]) from" [tcl::mathfunc::min {*}$times]
+        figure "$clock $part flops ([llength $times]) to" [tcl::mathfunc::max {*}$times]
+      }
+
+      set macro_times {}
+      foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+        if {![string match fakeregfile* [get_property [$pin instance] ref_name]]} continue
+        set time [pin_time $pin arrival_max_rise]
+        if {$time ne ""} {
+          lappend macro_times $time
+        }
+      }
+      if {[llength $macro_times]} {
+        figure "$clock SRAM clock pins ([llength $macro_times]) from" [tcl::mathfunc::min {*}$macro_times]
+        figure "$clock SRAM clock pins ([llength $macro_times]) to" [tcl::mathfunc::max {*}$macro_times]
       }
 
       set taps {}
@@ -665,7 +694,12 @@ set status [catch {
         lappend taps $tap
       }
       if {[llength $taps] == [llength $tiles]} {
-        figure "$clock tap spread" [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}] at_most 20
+        set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
+        if {$corner eq "SS"} {
+          figure "$clock tap spread" $spread at_most 20
+        } else {
+          figure "$clock tap spread" $spread
+        }
       }
     }
     progress "clocks"

@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 52000
 
 [limits]
-# 3% per rail, shared: 0.5% inside the tile, 2.5% at the top
-ir_drop_pct = 0.5
+# 3% per rail, shared: 0.75% inside the tile, 2.25% at the top
+ir_drop_pct = 0.75
 
 [routing]
 top_layer = "M5"
@@ -32,3 +32,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 
+
+# outline at RTL freeze: 153.792 x 155.520 um, 53% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+min = 23917
+max = 23918

@@ -6,8 +6,8 @@ kit = "asap7"
 cells = 32000
 
 [limits]
-# 3% per rail, shared: 2.5% at the top, 0.5% inside the tile
-ir_drop_pct = 2.5
+# 3% per rail, shared: 2.25% at the top, 0.75% inside the tile
+ir_drop_pct = 2.25
 
 [routing]
 top_layer = "M7"
@@ -65,6 +65,13 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+
+# outline at RTL freeze: 377.568 x 354.240 um (two tiles, a 69.984 um spine,
+# a 10.8 um channel and a 30.24 um south strip)
+[[goal]]
+figure = "die_area_um2"
+min = 133749
+max = 133750
 
 # throughput, from the workload run of the top's bench
 [[goal]]

@@ -139,7 +139,7 @@ Open
 The figures rest on placement parasitics and on tile views written from the
 tile's clock tree. The tile's latest register reads 600.3 ps at SS through
 its Liberty view, and the tile's own tree is slower after routing (see
-"Tile route, run 11"), so the insertion across the hierarchy is expected
+"Tile route, runs 11 and 12"), so the insertion across the hierarchy is expected
 over 600 ps on the routed views. A global route of run 5 (one thread, two
 extra rounds, as a probe) left 390 congested gcells with an overflow of
 869, all at the spine's south corners (x 145 to 165 um and 200 to 220 um,

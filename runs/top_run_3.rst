@@ -88,7 +88,7 @@ GDS and picture
 ===============
 
 ``scripts/top_gds_merge.py`` placed the four copies of tile run 17's GDS:
-257,588,448 bytes. The picture is ``top_route_7.png``.
+257,588,448 bytes. The picture is ``top_run_3.png``.
 
 DRC
 ===

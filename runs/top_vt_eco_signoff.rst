@@ -1,6 +1,6 @@
-======================================================
+==========================================================
 Top: threshold-voltage ECO and sign-off on the routed tile
-======================================================
+==========================================================
 
 The top of run 2 ("Top: sign-off fixes on the routed top, and run 2 from
 the floorplan") was built on tile run 13's global-route views. Tile run 17

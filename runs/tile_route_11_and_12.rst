@@ -113,10 +113,10 @@ extracted parasitics of the routed tile (``7_route.spef``)::
 Setup came out 38 ps worse than at global route, not better as on smaller
 blocks of this kit; the wires round the crowded corner are longer than
 their guides. The routed tile without its supply grid is
-``tile_route_12.png`` beside this record (ports on the east edge, the
+``tile_run_12.png`` beside this record (ports on the east edge, the
 crowded band at the lower right).
 
-.. image:: tile_route_12.png
+.. image:: tile_run_12.png
    :width: 480
 
 Where the violations sit

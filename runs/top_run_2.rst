@@ -1,6 +1,6 @@
-==================================================================
+===================================================================
 Top: sign-off fixes on the routed top, and run 2 from the floorplan
-==================================================================
+===================================================================
 
 Fixes judged on the routed top of run 1
 =======================================
@@ -207,4 +207,4 @@ pass. Every short runs into a tile: they are the routed tile's own shorts
 pins. The pending row for the top's LVS now holds these figures instead of
 the command's fault; the whole run of the top was not tried again.
 
-The layout picture is ``top_route_5.png``.
+The layout picture is ``top_run_2.png``.

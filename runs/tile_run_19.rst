@@ -116,4 +116,4 @@ SS) is under the 100 ps of the hierarchy's skew, so the row
 ``tile_clock_skew`` goes. The detailed route's markers rose from 44 to 61,
 and LVS shorts from 9 to 16, on the same floorplan.
 
-The layout picture is ``tile_route_19.png``.
+The layout picture is ``tile_run_19.png``.

@@ -80,7 +80,7 @@ clock-tree view misses on its routed view. The tree must be built again on
 the routed tile's views. The tiles' ``core_clk`` pins stay within 1.8 ps of
 each other at SS.
 
-The layout picture is ``top_route_4.png``.
+The layout picture is ``top_run_1.png``.
 
 Sign-off
 ========

@@ -1,6 +1,6 @@
-=======================================================================
+=============================================================================
 Tile runs 16 and 17: detailed route to the end, and the threshold-voltage ECO
-=======================================================================
+=============================================================================
 
 Two tiles were routed in detail side by side, each in a build folder of its
 own, from the committed flow at ``f05d744``:
@@ -209,7 +209,7 @@ views at SS, TT and FF were written from ``final.odb`` with the route
 stage's SPEF, each corner in a session of its own; the LEF is the same
 file, byte for byte, as run 13's global-route LEF that the top of run 2 was
 built on, so that top's routing stands on this tile. The layout picture is
-``tile_route_17.png``.
+``tile_run_17.png``.
 
 Run 16 went through the same final stage and views (from its first ECO
 form), and stays as the comparison.

@@ -78,4 +78,4 @@ the stations 55 to 60 ps early against the tiles' port registers, where the
 views read -5.7 to -0.1 ps. Why flat timing and the views differ by about
 55 ps at the stations was not looked into.
 
-The layout picture is ``top_route_8.png``.
+The layout picture is ``top_run_4.png``.

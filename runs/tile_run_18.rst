@@ -142,4 +142,4 @@ nets' wires too and running again served. The blow-up is therefore in what
 the ECO's edits touch, not in the router reading routed wires; the ECO has
 not been run again since.
 
-The layout picture is ``tile_route_18.png``.
+The layout picture is ``tile_run_18.png``.

@@ -9,7 +9,7 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_route_8.png" width="320" alt="routed top of run 4: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_run_4.png" width="320" alt="routed top of run 4: four tiles around the spine, the keep-out south of center">
 
 The design is not signed off. `make signoff` has run from a clean clone to
 its end (about 3 h 20 min): tile run 19 ("Tile run 19: scan-input hold
