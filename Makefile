@@ -109,6 +109,7 @@ $(STAMP_DIR)/tile-view-source.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMP_DIR)/tile-abstract.sum: flow/tile/abstract.tcl flow/tile/route_layers.tcl $(COMMON_TCL) constraints/nma_tile_func.sdc \
+  scripts/clock_report.tcl scripts/port_registers.tcl \
   $(STAMP_DIR)/tile-view-source.txt FORCE
 	$(stamp)
 
@@ -171,3 +172,4 @@ ci:
 -include flow/top_scan.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+include flow/handoff.mk

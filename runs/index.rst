@@ -282,3 +282,11 @@ on a tile view written from placement is an estimate.
      - 0
      - 0 after 8 rounds (35 min); deck: judged rules pass
      - 3,449 hold buffers (5.20%); insertion 615.3 ps, spread 158.6 ps at SS; stations 49 to 58 ps late at SS; flat timing fails
+   * - Mutants, round 4
+     - function checks on the tile's and the top's RTL
+     -
+     -
+     -
+     -
+     -
+     - tile 29 of 30 and 19 of 20 with the fixed-latency chain ends in stalls (28 of 30 before); top 27 of 30 and 18 of 20, its five survivors argued, one proved; 12 runs in 9.74 s at the tile

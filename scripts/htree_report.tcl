@@ -84,7 +84,7 @@ proc report_htree {file {spread_limit 20.0} {match_limit 10.0}} {
   set failures {}
   foreach clock {core_clk ring_clk} {
     set latency [htree_tile_latency $clock]
-    lappend lines [format "%s: tile latency at the port registers %.1f ps SS, %.1f ps FF (Liberty hold arcs)" \
+    lappend lines [format "%s: tile latency at the port registers %.1f ps SS, %.1f ps FF (the view's port registers, late)" \
       $clock [dict get $latency SS] [dict get $latency FF]]
     lappend lines [format "  %-6s %10s %10s" tile "pin SS" "pin FF"]
     set pin_arrival {}

@@ -1,24 +1,16 @@
 # Clock latency at the tile's port registers, read from its Liberty view
 
-# The tile's inputs go straight to their port registers, so the hold arc of
-# an input reads latency + the register's hold time - the pin-to-register
-# delay. The largest hold arc of the clock, less the port flop's own hold time
-# from the kit, is taken as the latency. Wire between pin and register makes
-# it a few ps short.
+# The tile's view carries the mean late arrival at the registers behind its
+# ports, and the mean of late and early, in a comment written with it. The
+# clock tree paths of the view give the latest register for the insertion.
 proc tile_port_latency {tile_liberty clock corner} {
-  global platform_dir
   set input [open $tile_liberty]
   set text [read $input]
   close $input
-  set pattern [format {related_pin : "%s";\s*timing_type : hold_rising;\s*rise_constraint\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $clock]
-  set holds {}
-  foreach {match value} [regexp -all -inline $pattern $text] {
-    lappend holds $value
+  set pattern [format {port_register_latency %s late ([-0-9.eE]+) mid ([-0-9.eE]+) registers ([0-9]+)} $clock]
+  if {![regexp $pattern $text -> late mid registers]} {
+    error "tile_clock_latency: no port register latency of $clock in $tile_liberty"
   }
-  if {![llength $holds]} {
-    error "tile_clock_latency: no hold arc on $clock in $tile_liberty"
-  }
-  set hold_arc [tcl::mathfunc::max {*}$holds]
 
   set tree_min ""
   set tree_max ""
@@ -28,20 +20,5 @@ proc tile_port_latency {tile_liberty clock corner} {
     regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $clock_text -> tree_min
     regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $clock_text -> tree_max
   }
-
-  # port flop: SDFHx1 (LVT), hold of D at the table's first slews
-  set flop_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-  set input [open $flop_liberty]
-  set text [read $input]
-  close $input
-  set cell [string first "cell (SDFHx1_ASAP7_75t_L)" $text]
-  set pin [string first "pin (D)" $text $cell]
-  set arc [string first "hold_rising" $text $pin]
-  if {$cell < 0 || $pin < 0 || $arc < 0 ||
-      ![regexp -start $arc {values \( \\\s*"([-0-9.eE]+)} $text -> flop_hold]} {
-    error "tile_clock_latency: no hold time of SDFHx1 D in $flop_liberty"
-  }
-
-  return [dict create latency [expr {$hold_arc - $flop_hold}] hold_arc $hold_arc \
-    flop_hold $flop_hold tree_min $tree_min tree_max $tree_max]
+  return [dict create latency $late mid $mid registers $registers tree_min $tree_min tree_max $tree_max]
 }

@@ -1301,6 +1301,7 @@ package nma_test_pkg;
       real rate;
       real target;
       real resumed;
+      bit [31:0] columns [4][$];
 
       // Every tile writes its bit vector to rank 3, which takes a request in
       // about one cycle of thirty, while the columns come from the other
@@ -1393,6 +1394,48 @@ package nma_test_pkg;
         if (rate < 0.9 * target)
           fail($sformatf("tile %0d scanned %0.4f values a cycle at a round trip of %0d cycles",
                          t, rate, round_trip));
+      end
+
+      // Chain ends again, now at a fixed read latency and with one column per
+      // tile that only its keys' low bits move from bank to bank. The four
+      // jobs of a tile then differ in the bank alone, and run within a few
+      // cycles of each other. A queue entry that closes at 26 rows instead of
+      // 30 in a single slot of one bank costs that bank about 2%, hence the
+      // bound of 1%.
+      set_ranks(100, 30, 30, 0);
+      for (int r = 0; r < 4; r++)
+        settings[r].reorder_percent = 0;
+      for (int t = 0; t < 4; t++) begin
+        chain_tail_values(0, 16, 1500);
+        columns[t] = values;
+      end
+      for (int shift = 0; shift < 4; shift++) begin
+        for (int t = 0; t < 4; t++) begin
+          values = columns[t];
+          foreach (values[i])
+            values[i][1:0] = values[i][1:0] ^ 2'((t + shift) % 4);
+          plan[t] = aggregate_job_with_keys(32, t, 32'h01E0_0000, 32, (t + 1) % 4,
+                                            32'h01F0_0000, (t + 2) % 4, 32'h0D20_0000, 0);
+        end
+        run_jobs(4'hF);
+        for (int t = 0; t < 4; t++)
+          bank_rate[t][(t + shift) % 4] = aggregate_rate(t);
+      end
+      for (int r = 0; r < 4; r++)
+        settings[r].reorder_percent = 30;
+
+      for (int t = 0; t < 4; t++) begin
+        slowest = bank_rate[t][0];
+        fastest = bank_rate[t][0];
+        for (int bank = 1; bank < BANKS; bank++) begin
+          slowest = (bank_rate[t][bank] < slowest) ? bank_rate[t][bank] : slowest;
+          fastest = (bank_rate[t][bank] > fastest) ? bank_rate[t][bank] : fastest;
+        end
+        $display("tile %0d aggregated %0.4f, %0.4f, %0.4f and %0.4f rows a cycle in banks 0 to 3 at a fixed latency",
+                 t, bank_rate[t][0], bank_rate[t][1], bank_rate[t][2], bank_rate[t][3]);
+        if (fastest > 1.01 * slowest)
+          fail($sformatf("tile %0d: the same chain ends ran at %0.4f to %0.4f rows a cycle across the banks",
+                         t, slowest, fastest));
       end
     endtask
 

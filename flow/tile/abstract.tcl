@@ -78,4 +78,59 @@ if {$::env(VIEW) eq "lef"} {
   }
   write_timing_model -library_name nma_tile_$corner -cell_name nma_tile \
     $::env(VIEW_OUT)
+
+  # port register latency
+  # The top balances its stations to the tile's clock latency at the
+  # registers behind the tile's ports, so the view carries it in a comment:
+  # the mean late arrival, and the mean of late and early as flat timing
+  # counts it. Taken from the hold arcs instead, it came 58 ps short at FF
+  # and 113 ps at SS on tile run 19, since the inputs' hold buffers lengthen
+  # the arcs' data paths.
+  source [file dirname [info script]]/../../scripts/clock_report.tcl
+  source [file dirname [info script]]/../../scripts/port_registers.tcl
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set block [ord::get_db_block]
+  set comments {}
+  foreach {clock pattern} {core_clk {^(rsp_|rd_|wr_|wack_count|job_done)} ring_clk {^(ring_in_|ring_out_)}} {
+    set register_clock [dict create]
+    foreach pin [register_clock_pins $clock] {
+      dict set register_clock [get_full_name [$pin instance]] $pin
+    }
+    set port_registers {}
+    foreach bterm [$block getBTerms] {
+      if {![regexp $pattern [$bterm getName]]} continue
+      set net_name [[$bterm getNet] getName]
+      if {[$bterm getIoType] eq "INPUT"} {
+        foreach load [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
+          lappend port_registers {*}[nearby_registers $load forward 6]
+        }
+      } else {
+        foreach driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] {
+          lappend port_registers {*}[nearby_registers $driver backward 6]
+        }
+      }
+    }
+    set port_registers [lsort -unique $port_registers]
+    if {![llength $port_registers]} {
+      error "abstract: no $clock port register found"
+    }
+    set late_sum 0.0
+    set early_sum 0.0
+    foreach name $port_registers {
+      set pin [dict get $register_clock $name]
+      set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+      set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+    }
+    set count [llength $port_registers]
+    lappend comments [format "/* port_register_latency %s late %.2f mid %.2f registers %d */" \
+      $clock [expr {$late_sum / $count}] [expr {($late_sum + $early_sum) / 2.0 / $count}] $count]
+  }
+  set input [open $::env(VIEW_OUT)]
+  set text [read $input]
+  close $input
+  set output [open $::env(VIEW_OUT) w]
+  puts $output [join $comments "\n"]
+  puts -nonewline $output $text
+  close $output
 }

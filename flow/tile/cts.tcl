@@ -57,17 +57,7 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM branch
-# Each SRAM gets a BUFx8 beside its clock pins, tapped from a nearby net of
-# the register tree that arrives early enough for the SRAM to be clocked
-# 50 ps ahead of the mean flop. Its 50 ps input hold then needs no buffers.
-# Each further round corrects the choice by the buffer delay measured in the
-# round before.
-set sram_lead 50.0
-set flop_mean [register_mean_arrival core_clk]
-set sram_target [expr {$flop_mean - $sram_lead}]
-puts [format "cts: core_clk flops at %.1f ps (mean, SS), SRAM target %.1f ps" $flop_mean $sram_target]
-
+# tree nets nearby
 proc tree_taps {root_net} {
   # Loads on the nets that buffers of the register tree drive, with their
   # net, arrival and place. The walk stops at flops and clock gates.
@@ -98,6 +88,160 @@ proc tree_taps {root_net} {
 
 set microns [$block getDbUnitsPerMicron]
 set tap_radius [expr {40 * $microns}]
+
+# clock gate balance
+# The tree builder does not balance gated registers against the rest: on
+# tile run 19's tree the 87 gated groups had their means from 279 to 363 ps
+# at SS, each group within 15 ps, and the ungated flops from 313 to 352 ps.
+# Each group of flops behind one clock gate, and each group of ungated flops
+# on one leaf buffer, is moved as a whole: the gate's or buffer's clock input
+# goes to a tree net nearby whose arrival brings the group's mean to the
+# mean of all flops, with the group's own delay measured in the round
+# before. A net takes one moved group a round, so that no net is loaded
+# with many, and a buffer never moves into its own subtree. Leaf buffers
+# behind a gate stay behind it.
+proc flop_groups {} {
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach pin [register_clock_pins core_clk] {
+    set arrivals [pin_arrivals $pin]
+    if {![dict exists $arrivals SS]} continue
+    set leaf ""
+    set gate ""
+    set driver_pin $pin
+    for {set level 0} {$level < 30} {incr level} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $driver_pin] -filter "direction == output"]
+      if {$driver eq ""} break
+      set inst [$driver instance]
+      if {$leaf eq ""} {
+        set leaf [get_full_name $inst]
+      }
+      if {[string match ICG* [get_property $inst ref_name]]} {
+        set gate [get_full_name $inst]
+        break
+      }
+      set driver_pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+    }
+    set key [expr {$gate ne "" ? $gate : $leaf}]
+    if {$key eq ""} continue
+    dict lappend groups $key [dict get $arrivals SS]
+  }
+  return $groups
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+}
+
+proc subtree_nets {net} {
+  set nets [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict set nets $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL" && ![dict exists $nets $output_net]} {
+          lappend pending $output_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set balance_tolerance 3.0
+set all_arrivals {}
+dict for {key arrivals} [flop_groups] {
+  lappend all_arrivals {*}$arrivals
+}
+set balance_target [mean $all_arrivals]
+foreach round {1 2 3 4 5 6} {
+  set groups [flop_groups]
+  set taps [tree_taps $core_clock_net]
+  set order {}
+  dict for {key arrivals} $groups {
+    lappend order [list $key [expr {[mean $arrivals] - $balance_target}]]
+  }
+  set order [lsort -decreasing -command {apply {{a b} {
+    expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0}}}} $order]
+  set claimed [dict create]
+  set moved 0
+  set worst [expr {abs([lindex $order 0 1])}]
+  foreach entry $order {
+    lassign $entry key error
+    if {abs($error) <= $balance_tolerance} break
+    set inst [sta::sta_to_db_inst [get_cells $key]]
+    set is_gate [string match ICG* [[$inst getMaster] getName]]
+    set input_iterm [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
+    set current_net [$input_iterm getNet]
+    set excluded [dict create]
+    if {!$is_gate} {
+      set excluded [subtree_nets [[$inst findITerm Y] getNet]]
+    }
+    set input_arrival [get_property [get_pins $key/[[$input_iterm getMTerm] getName]] arrival_max_rise]
+    set wanted [expr {$input_arrival - $error}]
+    lassign [$inst getLocation] inst_x inst_y
+    set best ""
+    set best_cost [expr {abs($error) - $balance_tolerance}]
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if {$net eq $current_net || [dict exists $claimed $net] || [dict exists $excluded $net]} continue
+      set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
+      if {$distance > $tap_radius} continue
+      set cost [expr {abs($arrival - $wanted) + 0.2 * $distance / $microns}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq ""} continue
+    $input_iterm disconnect
+    $input_iterm connect $best
+    dict set claimed $best 1
+    incr moved
+  }
+  puts [format "cts: balance round %d, target %.1f ps (mean flop, SS), worst group %.1f ps off, %d groups moved" \
+    $round $balance_target $worst $moved]
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
+# Buffers left without a load by the moves are taken out, back up the tree.
+set removed 1
+set removed_count 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set removed 1
+    incr removed_count
+  }
+}
+puts "cts: $removed_count tree buffers without loads removed"
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM branch
+# Each SRAM gets a BUFx8 beside its clock pins, tapped from a nearby net of
+# the register tree that arrives early enough for the SRAM to be clocked
+# 50 ps ahead of the mean flop. Its 50 ps input hold then needs no buffers.
+# Each further round corrects the choice by the buffer delay measured in the
+# round before.
+set sram_lead 50.0
+set flop_mean [register_mean_arrival core_clk]
+set sram_target [expr {$flop_mean - $sram_lead}]
+puts [format "cts: core_clk flops at %.1f ps (mean, SS) after the gate balance, SRAM target %.1f ps" $flop_mean $sram_target]
 set sram_buffers {}
 set buffer_delay [dict create]
 foreach macro $macros {

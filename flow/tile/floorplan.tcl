@@ -214,4 +214,20 @@ place_pin_column ring_clk [expr {$clock_y + 2.4}] [expr {$clock_y + 3.4}]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.08 -halo_width_y 0.54
 
+# The lowest pins of a bank's memories are left by wires that turn round the
+# macro's lower corner, and tile run 19's detailed route kept 31 of its 61
+# markers there at bank 0 (spacing and shorts between the record nets, the
+# macro's pins and the cells' pins below). No cell is placed within 4 um of
+# each pin edge's lower corner, so those turns have free tracks. The
+# blockages come after the taps, so that they cut no row.
+foreach bank {0 1 2 3} {
+  foreach memory [list [dict get $key_memories $bank] [dict get $sum_memories $bank]] {
+    set box [$memory getBBox]
+    set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+    odb::dbBlockage_create $block \
+      [expr {$pin_edge - round(4 * $microns)}] [expr {[$box yMin] - round(2.16 * $microns)}] \
+      [expr {$pin_edge + round(4 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}]
+  }
+}
+
 write_db $::env(TILE_DIR)/$::env(STAGE).odb

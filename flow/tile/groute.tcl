@@ -52,22 +52,30 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
 
-# No repair at global route
-# Each way of routing again after a repair failed on this tile: a fresh
-# route with hold buffers ended in GRT-0232 (run 8), a fresh route allowed to
-# overflow crashed the timer (run 9), and an incremental reroute after setup
-# repair ran for over 50 minutes on one core (run 10). The first route needs
-# 22 rounds to clear its overflow, and the reroutes seem to meet the same
-# crowding. So the next stage routes in detail straight from the first
-# global route, and the ECO stage repairs setup and hold on extracted parasitics
-# and routes only the nets that it changed. Setup here read -124.9 ps in runs
-# 8 to 10, and in run 9 twelve buffers and 29 resized cells were enough to
-# repair it on these parasitics, so the floor is -150 ps. A larger miss is
-# fixed at its cause first, since routing does not close it.
-set setup_floor -150.0
-set setup_slack [sta::worst_slack -corner SS -max]
-if {$setup_slack < $setup_floor} {
-  error "route: timing at global route is too far off to route ([report_slacks stopped])"
-}
+# repair on global-route parasitics
+# Setup, hold and slew are repaired here, so that the routed tile needs only
+# sizing and threshold-voltage changes. The margins are what routing took
+# from the global route's figures on tile run 19: 17.7 ps of setup at SS and
+# 4.4 ps of hold at FF, with 5 ps more for hold, since a tile's hold reads
+# worse in flat timing than alone. Only the nets that the repair changed are
+# routed again. With the clocks deleted around the incremental route, as
+# for the first route, the session crashed (signal 11), so the few clock
+# nets that the legalizer touches are routed as clock nets on M4 and M5.
+source [file dirname [info script]]/../common/test_controls.tcl
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_slacks global_repaired
+report_hold_buffers
+report_design_area
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/route_global_repaired_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_repaired_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_global_repaired_electrical.rpt
 
 write_db $::env(TILE_DIR)/$::env(STAGE).odb
