@@ -152,12 +152,13 @@ ci-tile: $(TILE_DIR)/4_global_place.odb | $(RUNTIME_LIBS)
 clean-tile:
 	rm -rf $(TILE_DIR) $(STAMP_DIR)/tile-*
 
-# CI: the bench, its mutants and coverage, the tile through placement with its views,
+# CI: the bench, its mutants and coverage, the unit proofs, the tile through placement with its views,
 # the early sign-off of both levels, and the tile's floorplan check
 SIGNOFF_OUT := $(BUILD)/signoff
 ci:
 	signoff run signoff/nma_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
 	signoff run signoff/nma_top.toml --only coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ci_coverage
+	tests/unit/run_proofs.sh
 	$(MAKE) ci-tile tile-place tile-abstract synth-top macro-lib
 	signoff run signoff/nma_tile.toml --early $(TILE_DIR)/5_place.odb -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_tile
 	signoff run signoff/nma_top.toml --early $(SYNTH_DIR)/nma_top.v -j $(THREADS) --out $(SIGNOFF_OUT)/ci_early_top

@@ -83,7 +83,7 @@ if {$::env(VIEW) eq "lef"} {
   # The top balances its stations to the tile's clock latency at the
   # registers behind the tile's ports, so the view carries it in a comment:
   # the mean late arrival, and the mean of late and early as flat timing
-  # counts it. Taken from the hold arcs instead, it came 58 ps short at FF
+  # counts it. Taken from the hold arcs instead, it came 59 ps short at FF
   # and 113 ps at SS on tile run 19, since the inputs' hold buffers lengthen
   # the arcs' data paths.
   source [file dirname [info script]]/../../scripts/clock_report.tcl

@@ -217,16 +217,18 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # The lowest pins of a bank's memories are left by wires that turn round the
 # macro's lower corner, and tile run 19's detailed route kept 31 of its 61
 # markers there at bank 0 (spacing and shorts between the record nets, the
-# macro's pins and the cells' pins below). No cell is placed within 4 um of
-# each pin edge's lower corner, so those turns have free tracks. The
-# blockages come after the taps, so that they cut no row.
+# macro's pins and the cells' pins below). Global placement keeps out of
+# 4 um round each pin edge's lower corner, so those turns have free tracks.
+# The blockages are soft, because hard ones hold taps and end caps that the
+# placement check then rejects.
 foreach bank {0 1 2 3} {
   foreach memory [list [dict get $key_memories $bank] [dict get $sum_memories $bank]] {
     set box [$memory getBBox]
     set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
-    odb::dbBlockage_create $block \
+    set corner_blockage [odb::dbBlockage_create $block \
       [expr {$pin_edge - round(4 * $microns)}] [expr {[$box yMin] - round(2.16 * $microns)}] \
-      [expr {$pin_edge + round(4 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}]
+      [expr {$pin_edge + round(4 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}]]
+    $corner_blockage setSoft
   }
 }
 

@@ -358,12 +358,10 @@ estimate_parasitics -placement
 # Each round measures the branches at FF against their target and changes
 # the padding: delay cells for the bulk and small buffers for the rest. A
 # branch that is late with no padding moves to its next, earlier source.
-# The tile's path to its port registers grows 1.46 times from FF to SS,
-# its wires not at all, while a pad cell grows more: at a light load, 1.78
-# times for HB4xp67 and 1.76 for BUFx2 in LVT, 1.65 and 1.67 in SLVT (the
-# kit's tables at the second slew and load). Padded at FF with LVT cells,
-# top run 3's stations were 38.9 to 54.5 ps late at SS, so the pads are
-# SLVT.
+# The tile's latency at its port registers grows 1.50 times from FF to SS,
+# a pad cell more: at a light load, 1.78 times for HB4xp67 and 1.76 for
+# BUFx2 in LVT, 1.65 and 1.67 in SLVT (the kit's tables at the second slew
+# and load). The pads are therefore SLVT.
 set pad_masters [dict create coarse HB4xp67_ASAP7_75t_SL fine BUFx2_ASAP7_75t_SL]
 set pad_guess [dict create coarse 28.0 fine 12.5]
 # The aim at FF moves early by half of what a branch is later at SS than at
