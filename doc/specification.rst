@@ -861,13 +861,18 @@ The spine's loads hang on the tree as taps: the south strip and the
 crossbar on the trunk, the four station branches on the arms, and the ring
 master side at the north. Dummy loads balance the arms so that the four tile
 taps arrive within 20 ps at SS. Each station's branch is padded to the tile's
-insertion delay at its port registers, taken from the tile's Liberty at SS
-and FF and matched within 10 ps at FF. The tile's tree is off the common path
+pin arrival plus the tile's mean clock latency at its port registers (the
+registers within six cells of a core port), which the tile's Liberty view
+carries at each corner, and matched within 10 ps at FF. The tile's tree is off the common path
 of each boundary path, so only this balance keeps the boundary within skew
 and hold (design review R12).
 
 Inside the tile, clock tree synthesis builds the tree from the tile's clock
-pin. The SRAM clocks come from an early branch about 50 ps ahead of the
+pin. The tree builder balances each clock gate's registers only among
+themselves, so the flow then moves whole groups: each clock gate, and each
+leaf buffer of the ungated registers, takes its clock from a nearby net of
+the tree whose arrival brings its group's mean to the mean of all flops at
+SS. The SRAM clocks come from an early branch about 50 ps ahead of the
 flops. That covers the macros' 50 ps input hold without buffers on about 960
 macro inputs a tile, and gives the read data 50 ps more to reach stage 2
 (design review R13).
@@ -886,9 +891,14 @@ the ring master and each tile's ``ring_clk`` pin, to the same skew target. At
    * - arrival spread across the four tile taps
      - at most 20 ps at SS
    * - insertion delay to any flop
-     - at most 600 ps
+     - at most 600 ps, the latest ``core_clk`` arrival at any flop at SS in
+       flat timing
    * - skew across the hierarchy
-     - at most 100 ps
+     - at most 100 ps at SS and FF: the spread of ``core_clk`` arrival over
+       every flop of the four tiles and the spine in flat timing, SRAM clock
+       pins reported beside it and not counted; the tile's own flops take at
+       most 60 ps of it at SS, and the spine's registers the rest, within
+       20 ps either side of the tiles' range
    * - hold on every tile-to-spine and spine-to-tile path
      - met at SS and FF with 5% OCV
    * - hold buffers

@@ -290,3 +290,11 @@ on a tile view written from placement is an estimate.
      -
      -
      - tile 29 of 30 and 19 of 20 with the fixed-latency chain ends in stalls (28 of 30 before); top 27 of 30 and 18 of 20, its five survivors argued, one proved; 12 runs in 9.74 s at the tile
+   * - Tile views: the clock latency at the port registers, against flat timing
+     - tile rebuilt to its final database (the same figures as tile run 19), its port registers read one corner a session
+     -
+     -
+     -
+     -
+     -
+     - port registers 221.1 ps at FF and 331.2 ps at SS (late mean) against the views' 161.6 and 217.8
