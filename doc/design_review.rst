@@ -2,6 +2,9 @@
 Design review
 ==============
 
+Rows from R15 on come from a review of the tile's clock group balance and of
+the target to which the top balances its station branches.
+
 Before the design work, the plan was reviewed from the requirements and the
 plan alone. Each finding below was worked through as a concrete case, and the
 plan was changed where the case failed. Rows R1 to R14 come from that review,
@@ -217,6 +220,126 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
        lanes read 34% and 34% ("Top: routing, run 3, and the spine's
        width"), and top run 4 routed in detail to 0 markers ("Top run 4:
        wide H-tree wires, SLVT padding, and the whole sign-off run").
+   * - R15
+     - The group balance can hang a clock gate or a leaf buffer on a net
+       that another leaf buffer drives. That buffer's group counts only the
+       flops on its own net, so a later move of it carries the hung group
+       along unmeasured, and 33 to 44 moves a round change the loads of
+       shared nets at once. On the first start of the tile run with the
+       balance, the worst group stood 47.0, 55.8, 53.1, 84.6, 100.8 and
+       80.3 ps off the 332.3 ps target before rounds 1 to 6, and nothing was
+       measured after round 6. The flops then spread over 237.9 ps at SS
+       (insertion 521.1 ps) and 138.5 ps at FF, against 90.0 ps at SS on
+       tile run 19's tree. Before repair the tree read -215.8 ps of setup
+       (tns -75,778) and -183.8 ps (SS) and -121.4 ps (FF) of hold.
+     - blocks
+     - A group is every flop below the pin that moves, and gates and leaf
+       buffers are hung only on nets that drive buffers. A net that lost or
+       gained a load in a round is not taken again in that round. The flops
+       are measured after the last round, the round with the narrowest
+       spread is kept, and the stage fails when that spread is wider than
+       the tree builder's.
+     - the clock-tree stage's log, with the spread after each round and
+       each move (group, old and new net, predicted shift), and
+       ``cts_clocks.rpt``: the spread at SS no wider than before the balance
+     - planned
+   * - R16
+     - Group means within 3 ps of the mean of all flops do not bound the
+       spread of the flops, which the clock targets hold to 60 ps at SS for
+       the tile's own flops. Each group keeps its own spread (up to 15 ps on
+       tile run 19's tree), a group with no better net within 40 um stays
+       where it is, and the SRAM branch loads the tree's nets after the
+       balance without being measured against it. A second start of the
+       same run, whose flow takes back a round that widens the spread, kept
+       round 1 only. Its flops spread over 97.3 ps before the balance,
+       86.0 ps after it and 94.0 ps in the stage's clock report, with the
+       SRAM branch built in between.
+     - blocks the skew across the hierarchy
+     - The SRAM branch is built before the balance, so that its buffers are
+       loads the balance measures. The balance works on the latest and
+       earliest groups until the spread stops shrinking, and the stage
+       lists the groups that no net within reach could move. Those groups
+       get pads in front of their gate or buffer, as the top's gates do.
+     - ``cts_clocks.rpt`` after the clock-tree stage, and the routed tile's
+       clock report: the tile's flops within 60 ps at SS
+     - planned
+   * - R17
+     - Pulling a gate's clock pin onto an earlier net takes the same time
+       from the setup of its enable (the gate's clock-gating check), and the
+       balance picks nets by the group's mean alone. The gating checks are
+       the tile's worst setup endpoints. On tile run 19, as rebuilt for "Tile
+       views: the clock latency at the port registers, against flat
+       timing", ``u_aggregator.u_dispatch.u_update_gate`` is the worst
+       endpoint at every stage, with +39.6 ps after the tree's repair (50 ps
+       margin), -41.7 ps at global route and -59.4 ps routed, at SS. Its gate
+       is clocked at 174.4 ps against 364.9 ps at the launching flop, and
+       the ICG's setup time is 94.2 ps.
+     - costs margin, blocks if that gate moves earlier
+     - A gate moves earlier by no more than its enable's setup slack at SS
+       less the tree's 50 ps setup margin. A late gated group that needs
+       more stays late and is listed. The log gives each moved gate with its
+       shift and its enable's slack before and after the move.
+     - the setup reports of the clock-tree stage and of global route: no
+       gating check worse than on tile run 19
+     - planned
+   * - R18
+     - The top now pads each station to the tile's pin arrival plus the
+       mean late arrival at the tile's port registers. The tile's port
+       budgets (15 ps in, -15 ps out) count instead from the register
+       nearest the mean of all its flops, and leave the station 10 ps of
+       mismatch. The port registers are ungated (the spine inputs'
+       registers in ``nma_tile`` and the request and ``job_done`` registers
+       on the plain clock) and move with their leaf buffers in the balance,
+       so their mean can stand off the budgets' reference by whatever the
+       balance leaves. No view, report or check gives that offset. The
+       padding settles the stations within -9 and +5 ps of their target at
+       FF, which leaves about 1 ps of the 10 ps on the inbound side. Hold
+       across the boundary at FF with 5% OCV is met by construction only
+       while the offset stays within that.
+     - costs margin
+     - The view carries the latency of the budgets' reference register
+       beside the port registers' mean at each corner. The top pads its
+       stations to the reference, and its tap report fails when the port
+       registers' mean stands more than 3 ps from it at FF.
+     - the top's tap report (``cts_htree.rpt``) with the offset at SS and FF,
+       and flat timing's hold at FF on the boundary bits, with the top's hold
+       buffers on those paths counted
+     - planned
+   * - R19
+     - A moved gate or buffer gets a new wire of up to 40 um (Manhattan
+       distance to a load of its new net), and nothing keeps that wire clear
+       of the SRAMs. The balance reads placement estimates with the tree on
+       M5 (0.019 kohm/um), while global route takes the tree's nets as
+       signals on M2 to M5 (0.046 kohm/um on M2). A branch of the unpacker's
+       gated tree that spanned a line-buffer macro once routed 130 ps slower
+       than estimated. One gate carries up to 464 flops
+       (``u_job_control.job_clk``), so a single detour moves its whole group,
+       against a balance tolerance of 3 ps. Tile run 19's flops came out
+       28.2 ps later and 7.6 ps wider routed than at the tree (393.0 and
+       97.6 ps against 364.8 and 90.0 ps at SS).
+     - costs margin
+     - A net is taken only if the box between the instance and the load it
+       is measured to clears every macro and its halo. The groups are
+       measured again on global-route parasitics, and a group that moved
+       more than 10 ps from its figure at the tree is reported.
+     - ``route_global_clocks.rpt`` with each moved group's mean at the tree
+       and at global route, and the routed tile's spread
+     - planned
+   * - R20
+     - The SRAMs' 50 ps lead is aimed at the mean of all flops, but the
+       macros' input hold and the read data's setup run to the registers
+       around each SRAM, which the balance moves. Nothing compares each
+       SRAM's clock with its own registers. On the first start of the tile
+       run with the balance, flops were clocked from 283.2 ps at SS while
+       SRAM clocks reached 304.1 ps, so the lead at a given SRAM can be
+       negative.
+     - costs margin
+     - Each SRAM's branch is aimed 50 ps ahead of the mean of the registers
+       within six cells of its pins, found as the port registers are, and
+       the clock report gives that lead for each SRAM at SS and FF.
+     - ``cts_clocks.rpt`` with each SRAM's lead against its own registers,
+       and the hold buffers on SRAM inputs after repair (114 on tile run 19)
+     - planned
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host

@@ -869,10 +869,10 @@ and hold (design review R12).
 
 Inside the tile, clock tree synthesis builds the tree from the tile's clock
 pin. The tree builder balances each clock gate's registers only among
-themselves, so the flow then moves whole groups: each clock gate, and each
-leaf buffer of the ungated registers, takes its clock from a nearby net of
-the tree whose arrival brings its group's mean to the mean of all flops at
-SS. The SRAM clocks come from an early branch about 50 ps ahead of the
+themselves, so the flow then moves whole groups, a clock gate's registers or
+an ungated leaf buffer's, towards the mean of all flops at SS: a late group
+takes its clock from the net ahead of its driving buffer, and an early one
+gets delay buffers in front of its gate or leaf buffer. The SRAM clocks come from an early branch about 50 ps ahead of the
 flops. That covers the macros' 50 ps input hold without buffers on about 960
 macro inputs a tile, and gives the read data 50 ps more to reach stage 2
 (design review R13).

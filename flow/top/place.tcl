@@ -50,22 +50,6 @@ foreach inst [$block getInsts] {
   foreach cell $cells {
     $group addInst [sta::sta_to_db_inst $cell]
   }
-
-  # The tile's core reset leaves the spine from its own last pipeline flop,
-  # which joins the station beside the tile's core_rst_n pin. Placed freely
-  # it sat in the spine's middle, and the tile's 300 ps input budget read
-  # 356.5 ps in flat timing on top run 4.
-  set branch [dict get {sw 0 se 1 nw 2 ne 3} $corner]
-  set reset_flops {}
-  foreach reset_inst [$block getInsts] {
-    if {[string first "u_core_reset.rst_n\[$branch\]" [$reset_inst getName]] == 0} {
-      lappend reset_flops $reset_inst
-    }
-  }
-  if {[llength $reset_flops] != 1} {
-    error "expected one core reset flop for [$inst getName], found [llength $reset_flops]"
-  }
-  $group addInst [lindex $reset_flops 0]
   puts [format "station_%s: %d cells in %.1f %.1f %.1f %.1f" $corner [llength $cells] \
     [ord::dbu_to_microns $left] [ord::dbu_to_microns $band_bottom] \
     [ord::dbu_to_microns $right] [ord::dbu_to_microns $band_top]]
