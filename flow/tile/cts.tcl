@@ -89,17 +89,17 @@ proc tree_taps {root_net} {
 set microns [$block getDbUnitsPerMicron]
 set tap_radius [expr {40 * $microns}]
 
-# clock gate balance
+# clock group balance
 # The tree builder does not balance gated registers against the rest: on
 # tile run 19's tree the 87 gated groups had their means from 279 to 363 ps
-# at SS, each group within 15 ps, and the ungated flops from 313 to 352 ps.
-# Each group of flops behind one clock gate, and each group of ungated flops
-# on one leaf buffer, is moved as a whole: the gate's or buffer's clock input
-# goes to a tree net nearby whose arrival brings the group's mean to the
-# mean of all flops, with the group's own delay measured in the round
-# before. A net takes one moved group a round, so that no net is loaded
-# with many, and a buffer never moves into its own subtree. Leaf buffers
-# behind a gate stay behind it.
+# at SS, each within 15 ps, and the ungated flops from 313 to 352 ps. The
+# flops are grouped by their clock gate, or without one by their leaf
+# buffer, and each group off the mean of all flops by more than the
+# tolerance is moved as a whole: a late one takes its clock from the net
+# ahead of its driving buffer, an early one gets delay buffers in front.
+# Moving groups to other nets of the tree by their estimated arrival did
+# not converge, since the moves loaded those nets more than estimated. A
+# round that widens the spread is taken back.
 proc flop_groups {} {
   sta::worst_slack_cmd max
   set groups [dict create]
@@ -133,81 +133,93 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
-proc subtree_nets {net} {
-  set nets [dict create]
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    dict set nets $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output_net [[$inst findITerm Y] getNet]
-        if {$output_net ne "NULL" && ![dict exists $nets $output_net]} {
-          lappend pending $output_net
-        }
+set delay_master BUFx2_ASAP7_75t_L
+set delay_estimate 18.0
+set balance_tolerance 6.0
+set all_arrivals [concat {*}[dict values [flop_groups]]]
+set balance_target [mean $all_arrivals]
+set best_spread ""
+set last_moves {}
+set last_delays {}
+set delay_index 0
+foreach round {1 2 3 4 5} {
+  set groups [flop_groups]
+  set round_arrivals [concat {*}[dict values $groups]]
+  set spread [expr {[tcl::mathfunc::max {*}$round_arrivals] - [tcl::mathfunc::min {*}$round_arrivals]}]
+  if {$best_spread ne "" && $spread > $best_spread} {
+    foreach move $last_moves {
+      lassign $move iterm old_net
+      $iterm disconnect
+      $iterm connect $old_net
+    }
+    foreach delay $last_delays {
+      lassign $delay iterm old_net buffers
+      $iterm disconnect
+      $iterm connect $old_net
+      foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
       }
     }
+    estimate_parasitics -placement
+    puts [format "cts: balance round %d, spread %.1f ps, wider than %.1f: round %d taken back" $round $spread $best_spread [expr {$round - 1}]]
+    break
   }
-  return $nets
-}
-
-set balance_tolerance 3.0
-set all_arrivals {}
-dict for {key arrivals} [flop_groups] {
-  lappend all_arrivals {*}$arrivals
-}
-set balance_target [mean $all_arrivals]
-foreach round {1 2 3 4 5 6} {
-  set groups [flop_groups]
-  set taps [tree_taps $core_clock_net]
-  set order {}
+  set best_spread $spread
+  if {$round == 5} break
+  set last_moves {}
+  set last_delays {}
+  set late 0
+  set early 0
   dict for {key arrivals} $groups {
-    lappend order [list $key [expr {[mean $arrivals] - $balance_target}]]
-  }
-  set order [lsort -decreasing -command {apply {{a b} {
-    expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0}}}} $order]
-  set claimed [dict create]
-  set moved 0
-  set worst [expr {abs([lindex $order 0 1])}]
-  foreach entry $order {
-    lassign $entry key error
-    if {abs($error) <= $balance_tolerance} break
+    set error [expr {[mean $arrivals] - $balance_target}]
+    if {abs($error) <= $balance_tolerance} continue
     set inst [sta::sta_to_db_inst [get_cells $key]]
     set is_gate [string match ICG* [[$inst getMaster] getName]]
     set input_iterm [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
-    set current_net [$input_iterm getNet]
-    set excluded [dict create]
-    if {!$is_gate} {
-      set excluded [subtree_nets [[$inst findITerm Y] getNet]]
-    }
-    set input_arrival [get_property [get_pins $key/[[$input_iterm getMTerm] getName]] arrival_max_rise]
-    set wanted [expr {$input_arrival - $error}]
-    lassign [$inst getLocation] inst_x inst_y
-    set best ""
-    set best_cost [expr {abs($error) - $balance_tolerance}]
-    foreach tap $taps {
-      lassign $tap net arrival x y
-      if {$net eq $current_net || [dict exists $claimed $net] || [dict exists $excluded $net]} continue
-      set distance [expr {abs($x - $inst_x) + abs($y - $inst_y)}]
-      if {$distance > $tap_radius} continue
-      set cost [expr {abs($arrival - $wanted) + 0.2 * $distance / $microns}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
+    set input_net [$input_iterm getNet]
+    if {$error > 0} {
+      set driver ""
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
       }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set parent_net [[$driver findITerm A] getNet]
+      set step [expr {[get_property [get_pins [get_full_name [get_cells $key]]/[[$input_iterm getMTerm] getName]] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      if {$error < $step / 2.0} continue
+      $input_iterm disconnect
+      $input_iterm connect $parent_net
+      lappend last_moves [list $input_iterm $input_net]
+      incr late
+    } else {
+      set count [expr {int(round(-$error / $delay_estimate))}]
+      if {$count < 1} continue
+      lassign [$inst getLocation] x y
+      set net $input_net
+      set buffers {}
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block [$db findMaster $delay_master] clkdelay_$delay_index]
+        set out [odb::dbNet_create $block clkdelay_$delay_index]
+        incr delay_index
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set net $out
+      }
+      $input_iterm disconnect
+      $input_iterm connect $net
+      lappend last_delays [list $input_iterm $input_net $buffers]
+      incr early
     }
-    if {$best eq ""} continue
-    $input_iterm disconnect
-    $input_iterm connect $best
-    dict set claimed $best 1
-    incr moved
   }
-  puts [format "cts: balance round %d, target %.1f ps (mean flop, SS), worst group %.1f ps off, %d groups moved" \
-    $round $balance_target $worst $moved]
-  if {!$moved} break
+  puts [format "cts: balance round %d, target %.1f ps, spread %.1f ps, %d groups up a level, %d delayed" $round $balance_target $spread $late $early]
+  if {!$late && !$early} break
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
 }
 
