@@ -163,7 +163,8 @@ foreach round {1 2 3 4 5} {
       }
     }
     estimate_parasitics -placement
-    puts [format "cts: balance round %d, spread %.1f ps, wider than %.1f: round %d taken back" $round $spread $best_spread [expr {$round - 1}]]
+    puts [format "cts: balance round %d, spread %.1f ps, wider than %.1f: round %d taken back" \
+      $round $spread $best_spread [expr {$round - 1}]]
     break
   }
   set best_spread $spread
@@ -182,11 +183,14 @@ foreach round {1 2 3 4 5} {
     if {$error > 0} {
       set driver ""
       foreach iterm [$input_net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
       }
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
       set parent_net [[$driver findITerm A] getNet]
-      set step [expr {[get_property [get_pins [get_full_name [get_cells $key]]/[[$input_iterm getMTerm] getName]] arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      set input_pin [get_pins $key/[[$input_iterm getMTerm] getName]]
+      set step [expr {[get_property $input_pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
       if {$error < $step / 2.0} continue
       $input_iterm disconnect
       $input_iterm connect $parent_net
@@ -200,7 +204,7 @@ foreach round {1 2 3 4 5} {
       set buffers {}
       for {set i 0} {$i < $count} {incr i} {
         set buffer [odb::dbInst_create $block [$db findMaster $delay_master] clkdelay_$delay_index]
-        set out [odb::dbNet_create $block clkdelay_$delay_index]
+        set out [odb::dbNet_create $block clkdelay_net_$delay_index]
         incr delay_index
         $out setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -216,7 +220,8 @@ foreach round {1 2 3 4 5} {
       incr early
     }
   }
-  puts [format "cts: balance round %d, target %.1f ps, spread %.1f ps, %d groups up a level, %d delayed" $round $balance_target $spread $late $early]
+  puts [format "cts: balance round %d, target %.1f ps, spread %.1f ps, %d groups up a level, %d delayed" \
+    $round $balance_target $spread $late $early]
   if {!$late && !$early} break
   global_connect
   detailed_placement
