@@ -100,6 +100,9 @@ set tap_radius [expr {40 * $microns}]
 # Moving groups to other nets of the tree by their estimated arrival did
 # not converge, since the moves loaded those nets more than estimated. A
 # round that widens the spread is taken back.
+# Tile run 20 balanced at placement, and routed its flops wider at FF than
+# without the balance (87.8 against 68.7 ps) and 34 ps later, so the balance
+# runs only with TILE_CLOCK_BALANCE = 1.
 proc flop_groups {} {
   sta::worst_slack_cmd max
   set groups [dict create]
@@ -133,99 +136,101 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
-set delay_master BUFx2_ASAP7_75t_L
-set delay_estimate 18.0
-set balance_tolerance 6.0
-set all_arrivals [concat {*}[dict values [flop_groups]]]
-set balance_target [mean $all_arrivals]
-set best_spread ""
-set last_moves {}
-set last_delays {}
-set delay_index 0
-foreach round {1 2 3 4 5} {
-  set groups [flop_groups]
-  set round_arrivals [concat {*}[dict values $groups]]
-  set spread [expr {[tcl::mathfunc::max {*}$round_arrivals] - [tcl::mathfunc::min {*}$round_arrivals]}]
-  if {$best_spread ne "" && $spread > $best_spread} {
-    foreach move $last_moves {
-      lassign $move iterm old_net
-      $iterm disconnect
-      $iterm connect $old_net
-    }
-    foreach delay $last_delays {
-      lassign $delay iterm old_net buffers
-      $iterm disconnect
-      $iterm connect $old_net
-      foreach buffer $buffers {
-        set net [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-      }
-    }
-    estimate_parasitics -placement
-    puts [format "cts: balance round %d, spread %.1f ps, wider than %.1f: round %d taken back" \
-      $round $spread $best_spread [expr {$round - 1}]]
-    break
-  }
-  set best_spread $spread
-  if {$round == 5} break
+if {[info exists ::env(TILE_CLOCK_BALANCE)] && $::env(TILE_CLOCK_BALANCE) eq "1"} {
+  set delay_master BUFx2_ASAP7_75t_L
+  set delay_estimate 18.0
+  set balance_tolerance 6.0
+  set all_arrivals [concat {*}[dict values [flop_groups]]]
+  set balance_target [mean $all_arrivals]
+  set best_spread ""
   set last_moves {}
   set last_delays {}
-  set late 0
-  set early 0
-  dict for {key arrivals} $groups {
-    set error [expr {[mean $arrivals] - $balance_target}]
-    if {abs($error) <= $balance_tolerance} continue
-    set inst [sta::sta_to_db_inst [get_cells $key]]
-    set is_gate [string match ICG* [[$inst getMaster] getName]]
-    set input_iterm [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
-    set input_net [$input_iterm getNet]
-    if {$error > 0} {
-      set driver ""
-      foreach iterm [$input_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+  set delay_index 0
+  foreach round {1 2 3 4 5} {
+    set groups [flop_groups]
+    set round_arrivals [concat {*}[dict values $groups]]
+    set spread [expr {[tcl::mathfunc::max {*}$round_arrivals] - [tcl::mathfunc::min {*}$round_arrivals]}]
+    if {$best_spread ne "" && $spread > $best_spread} {
+      foreach move $last_moves {
+        lassign $move iterm old_net
+        $iterm disconnect
+        $iterm connect $old_net
+      }
+      foreach delay $last_delays {
+        lassign $delay iterm old_net buffers
+        $iterm disconnect
+        $iterm connect $old_net
+        foreach buffer $buffers {
+          set net [[$buffer findITerm Y] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
         }
       }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-      set parent_net [[$driver findITerm A] getNet]
-      set input_pin [get_pins $key/[[$input_iterm getMTerm] getName]]
-      set step [expr {[get_property $input_pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-      if {$error < $step / 2.0} continue
-      $input_iterm disconnect
-      $input_iterm connect $parent_net
-      lappend last_moves [list $input_iterm $input_net]
-      incr late
-    } else {
-      set count [expr {int(round(-$error / $delay_estimate))}]
-      if {$count < 1} continue
-      lassign [$inst getLocation] x y
-      set net $input_net
-      set buffers {}
-      for {set i 0} {$i < $count} {incr i} {
-        set buffer [odb::dbInst_create $block [$db findMaster $delay_master] clkdelay_$delay_index]
-        set out [odb::dbNet_create $block clkdelay_net_$delay_index]
-        incr delay_index
-        $out setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        lappend buffers $buffer
-        set net $out
-      }
-      $input_iterm disconnect
-      $input_iterm connect $net
-      lappend last_delays [list $input_iterm $input_net $buffers]
-      incr early
+      estimate_parasitics -placement
+      puts [format "cts: balance round %d, spread %.1f ps, wider than %.1f: round %d taken back" \
+        $round $spread $best_spread [expr {$round - 1}]]
+      break
     }
+    set best_spread $spread
+    if {$round == 5} break
+    set last_moves {}
+    set last_delays {}
+    set late 0
+    set early 0
+    dict for {key arrivals} $groups {
+      set error [expr {[mean $arrivals] - $balance_target}]
+      if {abs($error) <= $balance_tolerance} continue
+      set inst [sta::sta_to_db_inst [get_cells $key]]
+      set is_gate [string match ICG* [[$inst getMaster] getName]]
+      set input_iterm [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
+      set input_net [$input_iterm getNet]
+      if {$error > 0} {
+        set driver ""
+        foreach iterm [$input_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set parent_net [[$driver findITerm A] getNet]
+        set input_pin [get_pins $key/[[$input_iterm getMTerm] getName]]
+        set step [expr {[get_property $input_pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+        if {$error < $step / 2.0} continue
+        $input_iterm disconnect
+        $input_iterm connect $parent_net
+        lappend last_moves [list $input_iterm $input_net]
+        incr late
+      } else {
+        set count [expr {int(round(-$error / $delay_estimate))}]
+        if {$count < 1} continue
+        lassign [$inst getLocation] x y
+        set net $input_net
+        set buffers {}
+        for {set i 0} {$i < $count} {incr i} {
+          set buffer [odb::dbInst_create $block [$db findMaster $delay_master] clkdelay_$delay_index]
+          set out [odb::dbNet_create $block clkdelay_net_$delay_index]
+          incr delay_index
+          $out setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $out
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          lappend buffers $buffer
+          set net $out
+        }
+        $input_iterm disconnect
+        $input_iterm connect $net
+        lappend last_delays [list $input_iterm $input_net $buffers]
+        incr early
+      }
+    }
+    puts [format "cts: balance round %d, target %.1f ps, spread %.1f ps, %d groups up a level, %d delayed" \
+      $round $balance_target $spread $late $early]
+    if {!$late && !$early} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
   }
-  puts [format "cts: balance round %d, target %.1f ps, spread %.1f ps, %d groups up a level, %d delayed" \
-    $round $balance_target $spread $late $early]
-  if {!$late && !$early} break
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
 }
 
 # Buffers left without a load by the moves are taken out, back up the tree.
