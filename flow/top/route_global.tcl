@@ -123,32 +123,13 @@ source [file dirname [info script]]/scan_ports.tcl
 estimate_parasitics -global_routing
 report_slacks global
 
-# repair on global-route parasitics
-# Hold and slew are repaired here, so that the routed top needs only sizing
-# and threshold-voltage changes, and only the nets that the repair changed
-# are routed again. Top run 4 read setup 91 ps worse once routed than here,
-# and that is left to the threshold-voltage ECO, whose swaps move no wire.
-# Hold moved by less than 10 ps from here to the routed top, so it gets
-# 10 ps of margin. The other clock nets are signals while the router runs,
-# as in the first route.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-detailed_placement
-foreach net $other_clock_nets {
-  $net setSigType SIGNAL
-}
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
-foreach net $other_clock_nets {
-  $net setSigType CLOCK
-}
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-report_slacks global_repaired
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_global_electrical.rpt
-
+# No repair at global route
+# On the tile, every way of routing again after a repair failed (a fresh
+# route with hold buffers ended in GRT-0232, an incremental one ran for over
+# 50 minutes), and the top's own second route did not clear its overflow in
+# 30 rounds. So the top routes in detail from its first global route, and
+# the ECO stage repairs what is left on extracted parasitics and routes only
+# the nets that it changes.
 write_guides $::env(TOP_GUIDES)
 
 estimate_parasitics -global_routing
