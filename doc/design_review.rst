@@ -242,7 +242,14 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - the clock-tree stage's log, with the spread after each round and
        each move (group, old and new net, predicted shift), and
        ``cts_clocks.rpt``: the spread at SS no wider than before the balance
-     - planned
+     - partly covered: the balance now moves a late group one level up the
+       tree or puts delay buffers in front of an early one, and takes back
+       a round that widens the spread (97.3 to 80.0 ps at SS on tile run
+       20). Routed, tile run 20 spread over 94.7 ps at SS and 87.8 ps at FF
+       with it, tile run 21 over 131.8 and 101.1 ps without it ("Tile run
+       20: clock group balance, repair at global route, and bank corner
+       blockages"; "Tile run 21: the same flow without the clock group
+       balance")
    * - R16
      - Group means within 3 ps of the mean of all flops do not bound the
        spread of the flops, which the clock targets hold to 60 ps at SS for
@@ -262,7 +269,9 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
        get pads in front of their gate or buffer, as the top's gates do.
      - ``cts_clocks.rpt`` after the clock-tree stage, and the routed tile's
        clock report: the tile's flops within 60 ps at SS
-     - planned
+     - open: tile run 20 routed its flops over 94.7 ps at SS with the
+       balance, tile run 21 over 131.8 ps without it ("Tile run 21: the
+       same flow without the clock group balance")
    * - R17
      - Pulling a gate's clock pin onto an earlier net takes the same time
        from the setup of its enable (the gate's clock-gating check), and the

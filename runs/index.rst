@@ -298,3 +298,27 @@ on a tile view written from placement is an estimate.
      -
      -
      - port registers 221.1 ps at FF and 331.2 ps at SS (late mean) against the views' 161.6 and 217.8
+   * - Tile run 20: clock group balance, repair at global route, and bank corner blockages
+     - tile to its views and the sign-off command's whole run (SIGNOFF FAIL: its netlist named the delay buffers' nets after the buffers)
+     - +17.4 after the ECO (-10.9 routed, +0.8 at global route after repair)
+     - 0 after the ECO (-189.5 routed)
+     - +20.7 (SS), -1.8 (FF) after the ECO; sign-off -1.8 (FF, 2 endpoints)
+     - 0
+     - 159 after rounds 0 to 12 (33 min), none at the bank corners; deck: passes; LVS: 36 shorts
+     - 7,861 hold buffers (5.64%), 59% utilization; spread 94.7 ps at SS, 87.8 ps at FF routed
+   * - Top run 5: stations balanced to the port registers' latency, in flat timing
+     - top to GDS on the rebuilt tile of run 19 with the new views, and flat timing; no sign-off run
+     - -7.4 after the ECO (-28.8 routed)
+     - -11.4 after the ECO (-252.9 routed)
+     - +6.0 (SS), -8.7 (FF) after the ECO; flat -50.6 (SS), -37.2 (FF)
+     - 0
+     - 0; deck not run
+     - 4,124 hold buffers (6.15%); stations within 0.7 ps of the views at FF in flat timing; insertion 722.3 ps, skew 230.8 ps at SS, 117.8 ps at FF
+   * - Tile run 21: the same flow without the clock group balance
+     - tile to its views from run 20's placement, without the balance
+     - +16.4 after the ECO (-31.7 routed)
+     - 0 after the ECO (-417.0 routed)
+     - +18.3 (SS), -4.6 (FF) after the ECO
+     - 0
+     - 225 after rounds 0 to 12, 198 in the port band's corner
+     - 7,712 hold buffers (5.54%); spread 131.8 ps at SS, 101.1 ps at FF routed

@@ -84,14 +84,16 @@ upper edge (y 60 to 70 um). But the route ends with 159 markers,
 holds the core inputs' hold buffers, which the repair at global route added
 (7,861 hold buffers against 6,845).
 
-The clock group balance did not hold up after routing. The spread at SS
-went from 97.6 to 94.7 ps, but at FF from 68.7 to 87.8 ps, and the latest
-flop came 34 ps later (427.0 ps). The delay buffers and the moved groups'
-longer wires were estimated at placement on M5, and routed on M2 to M5.
-The review of the balance (R15 to R20) reads the same risk.
+The clock group balance's effect is read against tile run 21, built right
+after from the same floorplan and flow with the balance left out ("Tile run
+21: the same flow without the clock group balance"). Routed, run 20's flops
+spread over 94.7 ps at SS and 87.8 ps at FF, run 21's over 131.8 and 101.1
+ps, with the latest flop at 427.0 and 431.1 ps. Against run 19 both are
+wider and later: the soft blockages changed the placement, and run 21's
+tree read 105.7 ps at SS before routing where run 19's read 90.0 ps.
 
 The layout picture is ``tile_run_20.png``.
 
-Not checked here: why the balance's estimate and the routed tree differ
-group by group, and whether the port band's markers come from the hold
+Not checked here: why the routed spread is so much wider than the tree
+stage's estimate, and whether the port band's markers come from the hold
 buffers' placement or from the pins' access.

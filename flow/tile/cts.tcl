@@ -100,9 +100,9 @@ set tap_radius [expr {40 * $microns}]
 # Moving groups to other nets of the tree by their estimated arrival did
 # not converge, since the moves loaded those nets more than estimated. A
 # round that widens the spread is taken back.
-# Tile run 20 balanced at placement, and routed its flops wider at FF than
-# without the balance (87.8 against 68.7 ps) and 34 ps later, so the balance
-# runs only with TILE_CLOCK_BALANCE = 1.
+# On the same floorplan and flow, tile run 20 routed its flops over 94.7 ps
+# at SS and 87.8 ps at FF with the balance, and tile run 21 over 131.8 and
+# 101.1 ps without it. TILE_CLOCK_BALANCE = 0 leaves it out.
 proc flop_groups {} {
   sta::worst_slack_cmd max
   set groups [dict create]
@@ -136,7 +136,7 @@ proc mean {values} {
   return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
-if {[info exists ::env(TILE_CLOCK_BALANCE)] && $::env(TILE_CLOCK_BALANCE) eq "1"} {
+if {![info exists ::env(TILE_CLOCK_BALANCE)] || $::env(TILE_CLOCK_BALANCE) ne "0"} {
   set delay_master BUFx2_ASAP7_75t_L
   set delay_estimate 18.0
   set balance_tolerance 6.0
