@@ -178,8 +178,88 @@ and the chip's logic behind a rank output may use 500 ps before the next
 edge. The minimum of 0 means that inputs may change right after the edge
 and that the chip needs no hold time on the block's outputs.
 
-Flat timing across both levels checks these budgets, and its figures for
-each run will be tabulated in this section.
+Flat timing across both levels checks these budgets.
+
+Tile port budgets
+-----------------
+
+Each tile port group has the budget below outside the tile, counted from
+the mean clock arrival at the tile's own registers: the largest delay at SS
+and the least at FF. Beside it stands the worst figure over the four tiles
+in flat timing of top run 5, in functional mode ("Top run 5: stations
+balanced to the port registers' latency, in flat timing"). Flat timing
+measures the budgets in functional mode only, so shift mode, which keeps
+the same delays against its 10 ns clocks, has no figure here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 20 22 22
+
+   * - ports
+     - direction
+     - budget, SS / FF (ps)
+     - flat timing at SS (ps)
+     - flat timing at FF (ps)
+   * - ``rsp_*``
+     - input
+     - 500 / 15
+     - 312.0
+     - 35.6
+   * - ``rd_*``
+     - input
+     - 500 / 15
+     - 239.2
+     - 39.9
+   * - ``wr_*``
+     - input
+     - 500 / 15
+     - 243.7
+     - 38.2
+   * - ``wack_count*``
+     - input
+     - 500 / 15
+     - 251.1
+     - 36.1
+   * - ``core_rst_n``
+     - input
+     - 300 / 15
+     - 397.4 (over)
+     - 85.8
+   * - ``ring_*``
+     - input
+     - 2,000 / 15
+     - 319.1
+     - 35.5
+   * - ``ring_rst_n``
+     - input
+     - 1,000 / 15
+     - 347.4
+     - 46.9
+   * - ``rd_*``
+     - output
+     - 500 / -15
+     - 77.5
+     - -42.5 (under)
+   * - ``wr_*``
+     - output
+     - 500 / -15
+     - 165.9
+     - -46.1 (under)
+   * - ``job_done``
+     - output
+     - 500 / -15
+     - 58.7
+     - -25.4 (under)
+   * - ``ring_*``
+     - output
+     - 2,000 / -15
+     - 833.1
+     - -4.2
+
+An input's figure is its arrival at the first pins inside the tile, and an
+output's is the time that the outside leaves it. The reset misses because
+one merged flop drives all four tiles' ``core_rst_n``. Why the outputs'
+least delays miss at FF has not been looked into.
 
 Outline and pins
 ================

@@ -1,6 +1,6 @@
-==================================================================================
+===================================================================================
 Tile run 20: clock group balance, repair at global route, and bank corner blockages
-==================================================================================
+===================================================================================
 
 Tile run 20 is the tile built from its floorplan at ``cb38864`` (cores 0 to
 7, eight threads), after the rebuild of tile run 19 recorded in "Tile views:

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Tile run 21: the same flow without the clock group balance
-=========================================================
+==========================================================
 
 Tile run 21 is tile run 20's flow with the clock group balance left out
 (``1ba93ab``), from the clock-tree stage on run 20's placement, cores 0 to

@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 Tile views: the clock latency at the port registers, against flat timing
-=====================================================================
+========================================================================
 
 Top run 4 balanced its station branches to within 6 ps of the tiles' port
 registers at FF through the tile's views, while flat timing on the same

@@ -1,6 +1,6 @@
-=======================================================================
+===========================================================================
 Top run 5: stations balanced to the port registers' latency, in flat timing
-=======================================================================
+===========================================================================
 
 Top run 5 is the top built from its floorplan at ``cb38864`` (the global
 route stage at ``23216fc``), six threads on cores 8 to 13, on the tile
