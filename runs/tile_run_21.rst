@@ -7,9 +7,8 @@ Tile run 21 is tile run 20's flow with the clock group balance left out
 7, eight threads: tree at 22:31, detailed route 22:50 to 23:19, final
 database at 23:24. Its views were written by hand in four sessions, one a
 corner, after a later edit of the tree stage would have made the view
-target build the tile again. Its sign-off run is recorded in "Tile: sign-off
-of run 21" if it ended before this session's close; otherwise it was not
-run.
+target build the tile again. The sign-off command's whole run with
+``--record`` followed (``-j 8``, 16 minutes).
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +50,42 @@ not to. Both runs route far wider than their tree stage read (run 21:
 
 The port band's south-east corner holds most markers in both runs, and
 more here. The layout picture is ``tile_run_21.png``.
+
+Sign-off
+========
+
+::
+
+   SIGNOFF FAIL nma_tile (not signed off): 22 passed; failed: clocks; open:
+   routing, ir, lvs, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - tile run 21
+   * - clocks
+     - fails: port-register skew 67.3 ps at SS against 62.5
+       (``u_aggregator.u_dispatch.update_valid[1]`` at 403 ps, mean 335.7
+       ps), 62.6 ps at TT, and 128.8 ps of clock slew at TT on two pins
+       (``u_aggregator.g_bank[3].u_bank.unplaced_rows[3]``); no pending row
+       stood for it, and one is added
+   * - slack
+     - hold -4.6 ps at FF, 5 of 20,109 endpoints
+   * - electrical
+     - 25 slew pins at SS, 32 at TT, 38 at FF (worst 331.8 ps at SS)
+   * - lvs
+     - 35 shorts, at the port band's corner
+   * - ir
+     - VDD 1.003% against 0.75%, at a clock buffer of ``u_update_gate``
+   * - routing
+     - 4 of 25 rules pass
+   * - drc, equiv, gatesim, parasitics, power
+     - pass
+   * - record
+     - 20 figures written to ``runs/signoff.csv``
+
+Against tile run 20, the balance's absence shows in the clocks group, and
+the supply drop rose from 0.644% on run 19 to 1.003%; why the drop rose was
+not looked into.
+

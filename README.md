@@ -66,7 +66,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - Top clocks at SS (three attempts missed): with the stations balanced at FF to the tile's true latency, the spine's padded branches come 30 to 39 ps late at SS at the stations and later still at the south strip; insertion is 722.3 ps against 600 and skew 230.8 ps at SS and 117.8 ps at FF against 100 (best: 615.3 and 127.9 ps on top run 4). Cell padding grows 1.6 to 1.7 times from FF to SS against the tile path's 1.50, and the tree stage does not model the H-tree's 160 nm wires. The tile's own flops spread over 94.7 ps at SS.
 - Hold at the top is not repaired after routing. The repair at global route, which serves the tile, made the top worse on run 5 (setup -284.7 ps, slews up to 999 ps on the rank request buses after the incremental reroute of 1,430 hold buffers) and was taken out again.
 - The tile's detailed route ends with 159 markers on run 20, 115 of them in the port band's south-east corner among the new hold buffers, and LVS finds 36 shorts there (run 19: 61 markers, 16 shorts).
-- Tile run 20's netlist named its delay buffers' nets after the buffers, so Yosys refused it and the sign-off command's netlist checks failed on it; the flow now names them apart, and the group balance is off by default.
+- Tile run 20's netlist named its delay buffers' nets after the buffers, so Yosys refused it and the sign-off command's netlist checks failed on it; the flow now names them apart.
 - The top's core reset leaves the spine from one flop for all four tiles, because synthesis merges the reset pipeline's equal branch flops. The tiles' 300 ps `core_rst_n` budget read 356.5 ps in flat timing on top run 4.
 - Seven mutants survive, each with a written argument; one of them is proved ("Mutants, round 4").
 - The hand-off's top half and release 1.0 have not been built.
