@@ -11,7 +11,7 @@ job registers.
 
 <img src="runs/top_run_5.png" width="320" alt="routed top of run 5: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. The newest runs are tile run 20 and 21 and top run 5, staged by hand, not through `make signoff`. Top run 5 sits on the rebuilt tile of run 19 with the new views, and its stations now agree with flat timing within 0.7 ps at FF, but its clocks miss insertion and skew at SS by far. The sign-off command's last whole run of the tile (run 20) reads SIGNOFF FAIL, from a netlist naming fault since fixed; the top has no sign-off run since run 4. The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The newest runs are tile run 20 and 21 and top run 5, staged by hand, not through `make signoff`. Top run 5 sits on the rebuilt tile of run 19 with the new views, and its stations now agree with flat timing within 0.7 ps at FF, but its clocks miss insertion and skew at SS by far. The sign-off command's last whole runs of the tile read SIGNOFF FAIL: run 20 from a netlist naming fault since fixed, run 21 on its clocks; the top has no sign-off run since run 4. The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -32,10 +32,10 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | tile flops' clock spread | at most 60 ps of the 100 ps at SS | 94.7 ps at SS, 87.8 ps at FF (run 20, with the group balance); 131.8 and 101.1 ps without it (run 21) | "Tile run 20: ..." (`cb38864`); "Tile run 21: ..." (`1ba93ab`) |
 | SRAM clocks ahead of the flops | about 50 ps | 56.4 ps at SS, 34.1 ps at FF (run 20) | "Tile run 20: ..." (`cb38864`) |
 | tile setup and hold, routed | met at SS and FF | run 20: setup +17.4 ps, hold -1.8 ps at FF (2 endpoints) after the threshold-voltage ECO, with repair at global route; run 19: hold -2.3 ps | "Tile run 20: ..." (`cb38864`) |
-| tile slew, capacitance, fanout | no miss | run 20: passes at sign-off (run 19: 39 slew pins at SS) | "Tile run 20: ..." (`cb38864`) |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | run 20: 159 markers, 115 in the port band's south-east corner, none at the banks' corners; DRC passes; 36 LVS shorts. Run 19: 61 markers, 16 shorts | "Tile run 20: ..." (`cb38864`) |
+| tile slew, capacitance, fanout | no miss | run 20: passes at sign-off; run 21: 25 slew pins at SS (worst 331.8 ps); run 19: 39 | "Tile run 20: ..." (`cb38864`); "Tile run 21: ..." (`1ba93ab`) |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | run 20: 159 markers, 115 in the port band's south-east corner, none at the banks' corners; DRC passes; 36 LVS shorts. Run 21: 225 markers, 35 shorts, DRC passes. Run 19: 61 markers, 16 shorts | "Tile run 20: ..." (`cb38864`); "Tile run 21: ..." (`1ba93ab`) |
 | tile hold buffers | under 8% of cell area | 5.64% (7,861), run 20 | same |
-| IR drop, tile | at most 0.75% a rail | VDD 0.644%, VSS 0.657% (run 19); not measured on run 20 | "Tile run 19: ..." (`f3c85fd`) |
+| IR drop, tile | at most 0.75% a rail | run 21: VDD 1.003% (over); run 19: VDD 0.644%, VSS 0.657%; not measured on run 20 | "Tile run 21: ..." (`1ba93ab`); "Tile run 19: ..." (`f3c85fd`) |
 | IR drop, top | at most 2.25% a rail | VDD 1.89%, VSS 2.11% (top run 2, with tile run 17) | "Top: threshold-voltage ECO and sign-off on the routed tile" |
 | tap spread of the tile clock pins | at most 20 ps at SS | 3.9 ps at SS, 4.0 ps at FF | flat timing of "Top run 5: ..." (`cb38864`) |
 | stations against the tiles' port registers | within 10 ps at FF | -5.2 to -0.1 ps at FF, within 0.7 ps of the views; 29.5 to 38.9 ps late at SS | flat timing of "Top run 5: ..." (`cb38864`) |
@@ -68,6 +68,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - The tile's detailed route ends with 159 markers on run 20, 115 of them in the port band's south-east corner among the new hold buffers, and LVS finds 36 shorts there (run 19: 61 markers, 16 shorts).
 - Tile run 20's netlist named its delay buffers' nets after the buffers, so Yosys refused it and the sign-off command's netlist checks failed on it; the flow now names them apart.
 - The top's core reset leaves the spine from one flop for all four tiles, because synthesis merges the reset pipeline's equal branch flops. The tiles' 300 ps `core_rst_n` budget read 356.5 ps in flat timing on top run 4.
+- Tile run 21, the tile now in the build folder, reads SIGNOFF FAIL: without the group balance its port registers spread 67.3 ps at SS against 62.5 and two clock pins have 128.8 ps of slew at TT, and its supply drop is 1.003% against 0.75% ("Tile run 21: the same flow without the clock group balance").
 - Seven mutants survive, each with a written argument; one of them is proved ("Mutants, round 4").
 - The hand-off's top half and release 1.0 have not been built.
 
