@@ -2,6 +2,8 @@
 # command at each level, and the project's own checks
 
 SIGNOFF_THREADS ?= 8
+# extra flags for the sign-off command, such as --record
+SIGNOFF_FLAGS ?=
 # The tile's sign-off runs beside the top's stages, on the tile's cores
 SIGNOFF_TILE_CPUS ?= $(TILE_BACK_CPUS)
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
@@ -34,7 +36,7 @@ define signoff_step
 endef
 
 define signoff_run
-	$(call signoff_step,signoff $(1),$(2)signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) \
+	$(call signoff_step,signoff $(1),$(2)signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$(1) \
 	  | tee $(SIGNOFF_OUT)/$(1).log; tail -1 $(SIGNOFF_OUT)/$(1).log | grep -q '^SIGNOFF PASS')
 	@tail -1 $(SIGNOFF_OUT)/$(1).log >> $(SIGNOFF_SUMMARY)
 endef
@@ -44,14 +46,31 @@ signoff:
 	@rm -f $(SIGNOFF_SUMMARY)
 	$(call signoff_step,tile to GDS and views,$(MAKE) tile-views tile-final-picture macro-lib)
 	$(MAKE) -j 2 signoff-tile signoff-top-build
-	$(call signoff_run,nma_top)
-	$(call signoff_step,tile scan shift,$(MAKE) tile-scan-sim-final)
-	$(call signoff_step,top scan shift,$(MAKE) top-scan-sim-final)
-	$(call signoff_step,four-state reset,$(MAKE) four-state-sim)
-	$(call signoff_step,flat timing,$(MAKE) flat-timing)
-	$(call signoff_step,design checks,$(MAKE) checks)
+	$(MAKE) -j 6 signoff-top signoff-tile-scan signoff-top-scan signoff-four-state \
+	  signoff-flat signoff-checks
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q 'FAIL' $(SIGNOFF_SUMMARY)
+
+# The top's sign-off and the project's own checks only read the layouts,
+# so they run side by side. The top's scan simulation alone takes about
+# half an hour on one core.
+signoff-top:
+	$(call signoff_run,nma_top)
+
+signoff-tile-scan:
+	$(call signoff_step,tile scan shift,$(MAKE) tile-scan-sim-final)
+
+signoff-top-scan:
+	$(call signoff_step,top scan shift,$(MAKE) top-scan-sim-final)
+
+signoff-four-state:
+	$(call signoff_step,four-state reset,$(MAKE) four-state-sim)
+
+signoff-flat:
+	$(call signoff_step,flat timing,$(MAKE) flat-timing)
+
+signoff-checks:
+	$(call signoff_step,design checks,$(MAKE) checks)
 
 # The tile's sign-off needs only the tile's views, and the top's stages need
 # the same views, so the two run side by side: the tile's run took 45
@@ -62,4 +81,23 @@ signoff-tile:
 signoff-top-build:
 	$(call signoff_step,top to GDS,$(MAKE) top-final top-final-picture check-bump-sources)
 
-.PHONY: bump-sources check-bump-sources tile-views signoff signoff-tile signoff-top-build
+# release
+# The release bars on the layouts that make signoff built, both levels side
+# by side. Each verdict goes into its own summary line.
+RELEASE_SUMMARY := $(SIGNOFF_OUT)/release.txt
+RELEASE_THREADS ?= 7
+
+signoff-release:
+	@rm -f $(RELEASE_SUMMARY)
+	$(MAKE) -j 2 release-nma_tile release-nma_top
+	@cat $(RELEASE_SUMMARY)
+	@! grep -v -q '^nma_[a-z]*: SIGNOFF PASS' $(RELEASE_SUMMARY)
+
+release-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/$*.toml --release -j $(RELEASE_THREADS) --out $(SIGNOFF_OUT)/release_$* \
+	  > $(SIGNOFF_OUT)/release_$*.log 2>&1
+	@echo "$*: $$(tail -1 $(SIGNOFF_OUT)/release_$*.log)" >> $(RELEASE_SUMMARY)
+
+.PHONY: bump-sources check-bump-sources tile-views signoff signoff-tile signoff-top-build signoff-release \
+  signoff-top signoff-tile-scan signoff-top-scan signoff-four-state signoff-flat signoff-checks

@@ -24,6 +24,22 @@ if {$top ne "nma_tile"} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $top
 
+# reset branches
+# The reset pipeline repeats its last flop for each branch, so that each
+# branch's flop can sit beside the partition that it resets. Yosys merges
+# equal flops, which left one flop driving all four tiles' core_rst_n from
+# the spine's middle. The pipeline's flops are split into single bits, named
+# after them, and kept, so that the merge leaves them apart.
+if {$top eq "nma_top"} {
+  set pipe_flops {t:$dff a:src=*nma_reset_pipe.sv* %i}
+  select -assert-count 4 {*}$pipe_flops
+  techmap {*}$pipe_flops
+  splitnets w:u_core_reset.rst_n w:u_ring_reset.rst_n
+  yosys rename -wire t:\$_DFF_P_ a:src=*nma_reset_pipe.sv* %i
+  setattr -set keep 1 t:\$_DFF_P_ a:src=*nma_reset_pipe.sv* %i
+  select -assert-count 12 t:\$_DFF_P_ a:keep %i
+}
+
 # generic synthesis
 # The kit's adder map (FAx1, HAxp5) and the internal ABC pass are skipped:
 # both gave slow carry chains at 800 MHz. A parallel-prefix carry is used instead.
