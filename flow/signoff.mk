@@ -23,8 +23,8 @@ tile-views: tile-final
 	$(MAKE) tile-abstract
 
 # The tile's sign-off reads the macro's Liberty copy, which the top's
-# stages would otherwise be the first to build: from a clean checkout the
-# tile's run found no such file (run of make signoff on tile run 18).
+# stages would otherwise be the first to build, so the first step builds
+# it along with the tile.
 # Each step's result goes into the summary, and a failed step stops only
 # the steps that need it. The target fails at the end if any step failed.
 define signoff_step
@@ -54,8 +54,7 @@ signoff:
 	@! grep -q 'FAIL' $(SIGNOFF_SUMMARY)
 
 # The tile's sign-off needs only the tile's views, and the top's stages need
-# the same views, so the two run side by side: the tile's run took 45
-# minutes at eight threads (tile run 18), ahead of the top's two hours.
+# the same views, so the two run side by side on separate cores.
 signoff-tile:
 	$(call signoff_run,nma_tile,taskset -c $(SIGNOFF_TILE_CPUS) )
 

@@ -30,10 +30,10 @@ $(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl script
 
 # The database that goes to the final stage
 # The routing ECO's detailed route routes the whole tile again, at the cost
-# of the route stage itself ("Tile route, runs 11 and 12", ECO run 1), so it
-# stays out of the default flow: TILE_ECO = 1 puts it between routing and
-# fill. TILE_ECO = vt, the default, puts the threshold-voltage ECO there,
-# which changes no wire; TILE_ECO = 0 takes the routed database as it is.
+# of the route stage itself, so it stays out of the default flow. TILE_ECO = 1
+# puts it between routing and fill. TILE_ECO = vt, the default, puts the
+# threshold-voltage ECO there, which changes no wire. TILE_ECO = 0 takes the
+# routed database as it is.
 TILE_ECO ?= vt
 TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),8_eco,$(if $(filter vt,$(TILE_ECO)),8_vt,7_route))
 

@@ -15,12 +15,9 @@ MACRO_LIB := $(BUILD)/macro/fakeregfile_128x64.lib
 MACRO_POWER_MW := 1.5
 
 # floorplan
-# The spine is 70 um wide (69.984 on the 0.432 um grid). At 60 um the
-# global route overflowed at the spine's south corners, on all three
-# vertical layers, where the response buses run north to the south
-# stations and the rank buses enter the spine: 146 overflowed edges at
-# placement and 869 with the trees and hold buffers. At 70 um the trial
-# route at placement has none ("Top: routing, run 3").
+# The spine is 70 um wide (69.984 on the 0.432 um grid). A narrower spine
+# overflows the vertical layers at its south corners, where the response
+# buses run north to the south stations and the rank buses enter it.
 TOP_SPINE_WIDTH := 70
 TOP_CHANNEL := 10.8
 TOP_STRIP := 30.24

@@ -36,8 +36,8 @@ $(TOP_SCAN_DIR)/chains.txt: $(TOP_SCAN_DIR)/3_scan.odb
 	test -s $@
 
 # shift simulation through all 60 chains
-# Verilator had not finished elaborating the four tiles after 18 minutes on
-# one core, so the top runs in Icarus (about half an hour).
+# The top runs in Icarus, because Verilator takes far longer to elaborate
+# the four tiles.
 $(TOP_SCAN_DIR)/sim/result.txt: $(STAMP_DIR)/top-scan-sim.sum $(TOP_SCAN_DIR)/3_scan.odb $(TOP_SCAN_DIR)/chains.txt \
   $(TOP_SCAN_TILE_NETLIST) $(TOP_SCAN_TILE_CHAINS) | $(RUNTIME_LIBS)
 	$(TOP_SCAN_TASKSET) python3 scripts/scan_shift_sim.py --level top --simulator icarus \

@@ -8,9 +8,6 @@
 #
 #   ODB=build/tile/6_cts.odb PITCH=2.7 WIDTH=0.216 LIB_DIR=build/lib \
 #     openroad -no_init -no_splash -exit scripts/tile_grid_drop.tcl
-#
-# "Tile: detailed route of run 13, and run 14's global route" holds the
-# figures that it gave for run 13.
 
 set flow_dir [file dirname [info script]]/../flow
 source $flow_dir/common/openroad.tcl

@@ -3,9 +3,8 @@
 # The kit's LVT, RVT and SLVT flavours of a cell share its outline and
 # pins, so a swap leaves every wire as it is and changes only the cell's
 # timing (and the implant layers in the GDS). This is the ECO that needs no
-# routing: the routing ECO's detailed route takes the whole routed level as
-# new work ("Tile route, runs 11 and 12"; "Top: sign-off fixes on the
-# routed top, and run 2 from the floorplan").
+# routing, whereas the routing ECO's detailed route takes the whole routed
+# level as new work.
 #
 # Setup: cells on failing setup paths go one flavour faster (RVT to LVT,
 # LVT to SLVT). Hold: cells on failing hold paths go one flavour slower
@@ -89,7 +88,7 @@ proc vt_swap_round {path_delay step target setup_margin} {
 
 # Hold swaps that put a setup path under the floor go back. Each hold swap
 # was checked against the setup slack through its cell, but several on one
-# path add up (tile run 16: setup from +10.1 to -12.3 ps).
+# path add up.
 proc vt_revert {swaps floor} {
   set swapped [dict create]
   foreach swap $swaps {
@@ -121,10 +120,9 @@ proc vt_worst {path_delay {corner ""}} {
   return [expr {[get_property [lindex $ends 0] slack]}]
 }
 
-# Slacks after the swaps, in report_slacks' form. The timer's worst_slack
-# read -1201.2 ps of setup after the swaps of top run 2 (tns -16,402.6),
-# where its paths and a new session on the written database read +16.7 ps:
-# it is read from the paths here.
+# Slacks after the swaps, in report_slacks' form. After swaps the timer's
+# worst_slack can read far worse than its own paths or a new session on
+# the written database, so it is read from the paths here.
 proc vt_report {label} {
   set line [format "slack: %s setup SS %.1f, hold SS %.1f, hold FF %.1f" $label \
     [vt_worst max SS] [vt_worst min SS] [vt_worst min FF]]

@@ -6,9 +6,8 @@
 # moves scan_en and test_mode only between shift and capture, both at the
 # 100 MHz shift clock, so each must reach every load, of either clock,
 # within one shift period. Bound by one core_clk period instead, repair
-# strung about twenty BUFx16f one after another from the scan_en pin to the
-# aggregator's queues (tile run 13: -116.4 ps at global route, every miss
-# from scan_en), where slew and load repair builds a tree.
+# strings a chain of large buffers from the scan_en pin to the aggregator's
+# queues, where slew and load repair builds a tree.
 set test_controls [get_ports {scan_en test_mode}]
 unset_case_analysis $test_controls
 set_input_delay -clock core_clk 300 $test_controls

@@ -8,12 +8,11 @@ if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 
   # The bloated blockage on each layer is the box round that layer's shapes,
-  # so it moved with each routing of the tile (fill reaches the edge), and
-  # the top built on an earlier abstract no longer matched the routed tile's
-  # ("Top: detailed route, final stage and sign-off, run 1"). Each blockage
-  # is written as the whole outline instead: the top may not use M1 to M5
-  # over a tile in any case, and the abstract then changes only with the
-  # tile's outline, pins and layers.
+  # so it moves with each routing of the tile (fill reaches the edge) and a
+  # top built on an earlier abstract stops matching. Each blockage is written
+  # as the whole outline instead. The top may not use M1 to M5 over a tile in
+  # any case, and the abstract then changes only with the tile's outline,
+  # pins and layers.
   set die [ord::get_die_area]
   set outline [format "RECT  %.3f %.3f %.3f %.3f ;" {*}$die]
   set input [open $::env(VIEW_OUT)]
@@ -50,8 +49,7 @@ if {$::env(VIEW) eq "lef"} {
   # again as its stage made it, before any clock is defined (the router
   # would take the tree's nets as clock nets), and the wires are estimated
   # from it. The clock-tree stage's views put the tile's port registers
-  # about 50 ps earlier than the routed tile's did ("Top: detailed route,
-  # final stage and sign-off, run 1"), and the top balances its stations to
+  # earlier than the routed tile does, and the top balances its stations to
   # them.
   set has_spef [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
   set from_global_route [expr {!$has_spef && [string match *7_groute.odb $::env(VIEW_DB)]}]
@@ -62,7 +60,7 @@ if {$::env(VIEW) eq "lef"} {
   }
 
   # Clocks are propagated once the database has its tree. On ideal clocks
-  # the view's clock-tree path counted the falling edge (659 ps at FF).
+  # the view's clock-tree path counts the falling edge.
   set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
   read_sdc $::env(SDC)
 
@@ -83,9 +81,8 @@ if {$::env(VIEW) eq "lef"} {
   # The top balances its stations to the tile's clock latency at the
   # registers behind the tile's ports, so the view carries it in a comment:
   # the mean late arrival, and the mean of late and early as flat timing
-  # counts it. Taken from the hold arcs instead, it came 59 ps short at FF
-  # and 113 ps at SS on tile run 19, since the inputs' hold buffers lengthen
-  # the arcs' data paths.
+  # counts it. The hold arcs would give it short, since the inputs' hold
+  # buffers lengthen the arcs' data paths.
   source [file dirname [info script]]/../../scripts/clock_report.tcl
   source [file dirname [info script]]/../../scripts/port_registers.tcl
   sta::worst_slack_cmd max

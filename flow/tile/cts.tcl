@@ -43,9 +43,8 @@ foreach macro $macros {
 # trees
 # The root nets would get a non-default rule, which stops repair_timing
 # later (ODB-0445), so none is applied. Horizontal wires cannot cross a macro
-# below M5, and a branch of the unpacker's gated tree that spanned a
-# line-buffer macro routed 130 ps slower than estimated, so the builder
-# places its branches around the macros.
+# below M5, so a branch that spans a macro routes much slower than estimated,
+# and the builder places its branches around the macros.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
@@ -90,9 +89,8 @@ set microns [$block getDbUnitsPerMicron]
 set tap_radius [expr {40 * $microns}]
 
 # clock group balance
-# The tree builder does not balance gated registers against the rest: on
-# tile run 19's tree the 87 gated groups had their means from 279 to 363 ps
-# at SS, each within 15 ps, and the ungated flops from 313 to 352 ps. The
+# The tree builder does not balance gated registers against the rest, so
+# each gated group is tight but the groups spread well apart. The
 # flops are grouped by their clock gate, or without one by their leaf
 # buffer, and each group off the mean of all flops by more than the
 # tolerance is moved as a whole: a late one takes its clock from the net
@@ -100,9 +98,7 @@ set tap_radius [expr {40 * $microns}]
 # Moving groups to other nets of the tree by their estimated arrival did
 # not converge, since the moves loaded those nets more than estimated. A
 # round that widens the spread is taken back.
-# On the same floorplan and flow, tile run 20 routed its flops over 94.7 ps
-# at SS and 87.8 ps at FF with the balance, and tile run 21 over 131.8 and
-# 101.1 ps without it. TILE_CLOCK_BALANCE = 0 leaves it out.
+# TILE_CLOCK_BALANCE = 0 leaves it out.
 proc flop_groups {} {
   sta::worst_slack_cmd max
   set groups [dict create]
@@ -338,17 +334,15 @@ report_clock_figures $report_dir/cts_clocks.rpt
 report_slacks tree
 
 # timing repair
-# Setup is repaired first, then hold, which sees FF. Global routing took up
-# to 130 ps of setup and 16 ps of hold from a tree repaired without margins,
-# so most of that is taken here. A hold margin of 20 ps cost 10,000 buffers,
-# which crowded the core band's corner until global routing overflowed, so
-# hold gets 10 ps and the rest is repaired at global route.
+# Setup is repaired first, then hold, which sees FF. Global routing loses
+# setup and hold on a tree repaired without margins, so the margins take
+# most of that here. A larger hold margin adds enough buffers to crowd the
+# core band's corner until global routing overflows, so hold gets 10 ps
+# and the rest is repaired at global route.
 # Slew and load are repaired first, since the scan chains and scan_en's
-# net are built after the placement's repair: the routed tile of tile
-# sign-off run 1 had 268 pins over the slew limit at SS, 35 of them scan
-# enables and 13 scan inputs. Routed tile run 17 still had 139 pins over
-# the limit at SS (worst 444 ps, 39% over it), on nets that the route takes
-# round the macros, so the slew margin is 20%.
+# net are built after the placement's repair. The slew margin is 20%
+# because nets that the route takes round the macros come out slower than
+# their estimate.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

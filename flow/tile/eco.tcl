@@ -39,9 +39,8 @@ global_route -start_incremental
 # buffers HB1xp67 to HB4xp67, which the platform's *xp* pattern bars:
 # HB4xp67 gives about 45 ps at FF for 1.4 times a BUFx2's area, which gives
 # about 12. Setup repair runs before they are freed.
-# Slew and load first: the routed wires of long nets gave slews up to
-# twice the limit where placement's estimate had none (top run 2: 1,394
-# pins over 320 ps at SS, 110 loads on one BUFx10).
+# Slew and load first, because the routed wires of long nets can exceed
+# the slew limit where placement's estimate showed none.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 100
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
@@ -58,9 +57,9 @@ eco_destroy_wires $touched
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 set drc_report $report_dir/eco_drc.rpt
-# The changed nets route in the first round; at most four rounds, as the
-# route stage stops with markers left that more rounds lower by only a few
-# percent each (tile run 12: 2,870 to 2,530 in its tenth round).
+# The changed nets route in the first round. At most four rounds are run,
+# because the route stage stops with markers left that more rounds lower by
+# only a few percent each.
 detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
   -droute_end_iter 4 -verbose 1
 puts "eco: [eco_marker_count $drc_report] DRC markers after detailed routing"

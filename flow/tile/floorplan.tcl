@@ -119,11 +119,9 @@ foreach bank {0 1 2 3} {
 # Two columns of two macros with their pins facing each other across the
 # unpacker. The east column backs onto the port strip. A gap between the
 # lower and upper macro of each column lets the response bus run west from
-# the middle of the port band. On tile run 17 the 12.8 um gap carried 442
-# nets past the middle of the east column (225 on M4, of its 267 tracks
-# there, and 217 on M2), and 73 of the detailed route's last 88 markers lay
-# at the gap's west mouth, by the macro corners, where the bus turns among
-# the macros' pins. At 19.44 um the gap has half as many tracks again.
+# the middle of the port band. It is 19.44 um wide, since a narrower gap
+# crowds its west mouth with routing markers, by the macro corners, where
+# the bus turns among the macros' pins.
 set port_strip $strip
 set fill_gap 19.44
 set east_column [snap [expr {$core_right - $port_strip - $macro_width}] $site_width $core_left]
@@ -138,11 +136,9 @@ foreach inst $line_buffer place [list \
 }
 
 # The gap between each column's macros carries the response bus west from
-# the port band. Run 13's detailed route left most of its last markers at
-# the gaps' mouths by the macros' pin edges (x 90 to 100 and 120 to 130 um,
-# y 30 to 50 um), where the placer had filled the gaps with logic ("Tile:
-# detailed route of run 13, and run 14's global route"). A soft blockage
-# keeps global placement out of each gap.
+# the port band. A soft blockage keeps global placement out of each gap,
+# because logic placed there leaves routing markers at the gaps' mouths by
+# the macros' pin edges.
 foreach x [list $west_column $east_column] {
   set blockage [odb::dbBlockage_create $block \
     [expr {round($x * $microns)}] [expr {round(($lower_y + $macro_height) * $microns)}] \
@@ -156,10 +152,9 @@ foreach x [list $west_column $east_column] {
 # (responses into the line buffer first), the clocks are in the middle and
 # the ring and test pins in the north part. Buses keep their bit order.
 # Pins stand at least three tracks apart, so that two M4 tracks pass between
-# neighbours, and the core band reaches up to the clocks: at two tracks'
-# pitch its 492 pins took the lowest 47 um of the edge, and 88% of the
-# detailed route's violations lay within 35 um of that corner ("Tile route,
-# runs 11 and 12").
+# neighbours, and the core band reaches up to the clocks. Packed at two
+# tracks' pitch, the band crowds the corner of the edge and the detailed
+# route's violations gather there.
 set pin_depth 0.192
 set pin_width 0.024
 set track_pitch 0.048
@@ -215,10 +210,10 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.08 -halo_width_y 0.54
 
 # The lowest pins of a bank's memories are left by wires that turn round the
-# macro's lower corner, and tile run 19's detailed route kept 31 of its 61
-# markers there at bank 0 (spacing and shorts between the record nets, the
-# macro's pins and the cells' pins below). Global placement keeps out of
-# 4 um round each pin edge's lower corner, so those turns have free tracks.
+# macro's lower corner, where the detailed route otherwise leaves spacing
+# and short markers against the macro's pins and the cells' pins below.
+# Global placement keeps out of 4 um round each pin edge's lower corner, so
+# those turns have free tracks.
 # The blockages are soft, because hard ones hold taps and end caps that the
 # placement check then rejects.
 foreach bank {0 1 2 3} {

@@ -16,9 +16,8 @@ source [file dirname [info script]]/route_layers.tcl
 
 # global route
 # The tree's nets are routed as signals. The router takes its clock nets from
-# the timer's clocks, so the clocks are deleted while it runs. As clock nets,
-# on M4 and M5 or on M2 to M5, the latest flop came out 34 and 92 ps later
-# than as signals (runs 6 and 7), with the spread growing by as much.
+# the timer's clocks, so the clocks are deleted while it runs. Routed as
+# clock nets, the tree makes the latest flop later and the spread wider.
 set ::clock_tree_built 1
 set ::tile_flow_dir [file dirname [info script]]
 proc route_globally {congestion_report iterations} {
@@ -54,13 +53,13 @@ report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $repor
 
 # repair on global-route parasitics
 # Setup, hold and slew are repaired here, so that the routed tile needs only
-# sizing and threshold-voltage changes. The margins are what routing took
-# from the global route's figures on tile run 19: 17.7 ps of setup at SS and
-# 4.4 ps of hold at FF, with 5 ps more for hold, since a tile's hold reads
-# worse in flat timing than alone. Only the nets that the repair changed are
-# routed again. With the clocks deleted around the incremental route, as
-# for the first route, the session crashed (signal 11), so the few clock
-# nets that the legalizer touches are routed as clock nets on M4 and M5.
+# sizing and threshold-voltage changes. The margins (20 ps of setup, 10 ps
+# of hold) cover what detailed routing takes from the global route's slack,
+# and hold has 5 ps more, since a tile's hold reads worse in flat timing
+# than alone. Only the nets that the repair changed are routed again.
+# Deleting the clocks around the incremental route, as for the first route,
+# crashes the session (signal 11), so the few clock nets that the legalizer
+# touches are routed as clock nets on M4 and M5.
 source [file dirname [info script]]/../common/test_controls.tcl
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10

@@ -17,17 +17,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-# The routed tile of "Tile: final stage and sign-off, run 1", with 0.12 um
-# straps every 5.4 um, dropped 0.74% (VDD) and 0.55% (VSS) against 0.5%.
-# OpenROAD's own analysis on run 13's clock-tree database put the gain in the
-# strap pitch, not its width (0.98% for this grid, 0.66% at 2.7 um). Run 15
-# built 0.216 um straps every 2.7 um, but their via stacks from M2 to M5 on
-# every rail took 13% of M3's capacity at global route, and the detailed
-# route's first round counted 42,183 markers against run 13's 32,455, most
-# of the growth on M3, V3 and M4, which the stacks cross (that run also had
-# the gaps' soft blockages and the new scan_en bound): "Tile: detailed route
-# of run 13, and run 14's global route". Routing is the tile's blocker, so
-# the grid is back at 5.4 um, and the drop stays open.
+# The M5 straps are 0.12 um every 5.4 um. Their IR drop is over the 0.5%
+# budget, and that stays open. A tighter pitch lowers the drop more than
+# wider straps do, but its via stacks from M2 to M5 on every rail take M3
+# capacity and add routing markers on M3, V3 and M4. Routing is the tile's
+# blocker, so the pitch stays at 5.4 um.
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

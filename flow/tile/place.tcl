@@ -17,8 +17,7 @@ repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 
 # port buffers
-# Sign-off wants a buffer between each switching port and the logic; without
-# them 42 inputs met their registers directly (tile sign-off, run 1).
+# Sign-off wants a buffer between each switching port and the logic.
 buffer_ports -inputs -outputs
 
 # electrical repair

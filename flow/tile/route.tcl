@@ -20,9 +20,9 @@ source [file dirname [info script]]/scan_ports.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # detailed route
-# Run 11 at 64 rounds fell from 35,296 violations after the first round to
-# 4,495 after the fourth and then by about 5% a round (3,183 after the
-# eighth, at 5 to 7 minutes a round), so it could not end within a session.
+# The violations fall steeply over the first few rounds and then by only a
+# few percent a round, at several minutes each, so the router's own limit
+# cannot be reached within a session.
 # The stage stops after TILE_ROUTE_ROUNDS rounds (12 unless told) and
 # writes the markers every second round, so that where they sit can be read
 # while it runs.

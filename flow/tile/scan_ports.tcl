@@ -9,11 +9,10 @@ set_false_path -setup -to [get_ports scan_out]
 
 # Hold margin on the scan inputs, for the flow's repair only
 # Each chain's head flop is clocked later than the mean arrival that the
-# ports' hold budgets count from, and routing took the rest: routed tile
-# run 18 missed hold by 14.5 ps at FF from scan_in[1] and by 11.2 ps from
-# scan_in[4], with 10 ps of margin at the tree's repair. The flow repairs
-# these paths against a least input delay 30 ps below the SDC's 15 ps;
-# sign-off reads the SDC's.
+# ports' hold budgets count from, and routing takes the rest, so paths from
+# inputs such as scan_in[1] and scan_in[4] can miss hold at FF after the
+# tree's 10 ps margin. The flow repairs these paths against a least input
+# delay 30 ps below the SDC's 15 ps; sign-off reads the SDC's.
 set scan_hold_inputs {
   core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
             scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}

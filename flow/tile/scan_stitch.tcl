@@ -128,11 +128,11 @@ proc reaches_scan_enable {net} {
 
 # port buffers
 # Placement buffered the ports that had logic, and the scan ports had none
-# then. Each scan port gets its own buffer here: on tile run 17 four of them
-# met their flops with no buffer between (tile sign-off, run 2). The buffer
-# on a scan input stands by its port; the one on a scan output by the
-# chain's last flop, whose output also feeds the logic. RVT buffers, since
-# the scan input paths are short and hold-critical.
+# then. Each scan port gets its own buffer here, since sign-off wants one
+# between every port and its flops. The buffer on a scan input stands by its
+# port; the one on a scan output by the chain's last flop, whose output also
+# feeds the logic. RVT buffers, since the scan input paths are short and
+# hold-critical.
 set db [ord::get_db]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set port_buffers {}

@@ -2,9 +2,8 @@
 #
 # Sourced by the ECO stage once the routed top's parasitics and SDC are
 # read. The clock-tree stage pads each spine branch on placement estimates,
-# where the H-tree's M6 and M7 wires read slower than routed: at global
-# route the tile pins came 60 ps earlier at SS (284.1 to 289.0 ps against
-# 223.0 to 224.5) and 55 ps at FF, and branches fed near the root were then
+# where the H-tree's M6 and M7 wires read slower than routed. Once routed,
+# the tile pins arrive earlier, and branches fed near the root are then
 # late against the tiles' port registers. Here each branch's registers are
 # measured at FF against the target (the tiles' mean pin arrival plus their
 # latency at the port registers), and a late branch loses pads from the tap

@@ -589,11 +589,11 @@ for {set round 1} {$round <= 10} {incr round} {
 
 # clock gate trim
 # The tree builder does not balance the trees behind different clock gates
-# against each other. In runs 2 and 3 the gated registers of one branch
-# spread by about 90 ps, which set the insertion (628 ps) and most of the
-# rank inputs' hold misses. With each gated branch padded to its latest gate,
-# every earlier gate now gets pads of its own in front of its clock pin,
-# placed beside it, until its registers are within 5 ps of the target at FF.
+# against each other, so the gated registers of one branch spread widely,
+# which raises the insertion and causes most of the rank inputs' hold misses.
+# With each gated branch padded to its latest gate, every earlier gate gets
+# pads of its own in front of its clock pin, placed beside it, until its
+# registers are within 5 ps of the target at FF.
 set trims [dict create]
 set trim_count 0
 proc set_trim {gate_name coarse fine} {
@@ -718,13 +718,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 # then hold at FF. The rank inputs' hold counts from the registers' mean
 # arrival with no common clock path, so every rank register later than the
 # mean needs buffers, more than the default share of 10% allows (RSZ-0060).
-# At 30% the repair stopped at 11,297 buffers with 7,450 endpoints to go, so
-# the limit is 60% until the tree itself is mended.
+# A smaller share still stops the repair short, so the limit is 60% until
+# the tree itself is mended.
 #
-# Slew and load are repaired first: the routed top of "Top: detailed route,
-# final stage and sign-off, run 1" had 4,011 pins over the slew limit at SS
-# and its worst setup path came from an AO21x1 driving 31 fF, since nothing
-# had repaired the spine's long nets after placement.
+# Slew and load are repaired first, since nothing else repairs the spine's
+# long nets after placement.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 # Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the

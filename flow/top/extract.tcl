@@ -1,11 +1,9 @@
 # nma_top: SPEF of the routed database, for the threshold-voltage ECO
 #
 # Extraction drops the router's patches from the database in memory, so it
-# runs in a session of its own that writes no database: the ECO of top run
-# 2 that extracted and then wrote its database lost them, and the routing
-# check found thousands of corner-spacing and minimum-area violations on a
-# top that had routed clean ("Top: threshold-voltage ECO and sign-off on
-# the routed tile").
+# runs in a session of its own that writes no database. A database written
+# after extraction has lost them, and the routing check then finds
+# corner-spacing and minimum-area violations on a top that routed clean.
 
 source [file dirname [info script]]/../common/platform.tcl
 

@@ -23,12 +23,12 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # mesh
-# M8 and M9 follow the bumps, 16 um pads at 50 um per rail. At one pair of
-# 1.6 um straps every 12.5 um, VSS dropped 2.62% against 2.5%, even with
-# every pad over two straps of its rail ("Top: detailed route, final stage
-# and sign-off, run 1"). M9 is thin on this kit and the layers allow no
-# strap over 2 um, so the pairs now come every 6.25 um: each rail has twice
-# the metal, and each pad covers two or three straps of its own rail.
+# M8 and M9 follow the bumps, 16 um pads at 50 um per rail. One pair of
+# 1.6 um straps every 12.5 um leaves VSS over its 2.5% drop, even with every
+# pad over two straps of its rail. M9 is thin on this kit and the layers
+# allow no strap over 2 um, so the pairs come every 6.25 um. Each rail then
+# has twice the metal, and each pad covers two or three straps of its own
+# rail.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.5 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.5 -pitch 6.25 -offset 3.0
 

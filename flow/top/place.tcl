@@ -62,15 +62,13 @@ source [file dirname [info script]]/pins.tcl
 # timing-driven placement
 # The density target is well above the spine's average use, so the rank
 # registers can gather at their pins. The routability mode is left off because
-# it ran over 20 minutes here and cannot move the buses that the floorplan
-# sends past the keep-out.
+# it is slow here and cannot move the buses that the floorplan sends past the
+# keep-out.
 global_placement -timing_driven -density 0.60
 
 # port buffers
-# Sign-off wants a buffer between each switching port and the logic; on the
-# routed top of run 2, 38 ports (ring_in_data among them) met logic
-# directly ("Top: sign-off fixes on the routed top, and run 2 from the
-# floorplan"). The tile's place stage does the same.
+# Sign-off wants a buffer between each switching port and the logic. The
+# tile's place stage does the same.
 buffer_ports -inputs -outputs
 
 # repair

@@ -3,8 +3,8 @@
 # The tree's buffers drive nets named after themselves. Verilog readers
 # (Yosys among them) refuse a net and a cell of one name in a module, and
 # the SPEF reader takes such a net's inner nodes (name:index) for the cell's
-# pins, which it then does not find (STA-1652 on the H-tree's nets in the
-# top's ECO, whose clock wires then lost their parasitics). Each such net
+# pins, which it then does not find (STA-1652), and the net's wires lose
+# their parasitics. Each such net
 # takes the suffix _net, and more underscores while that name is taken.
 proc rename_nets_apart_from_cells {block} {
   set renamed 0

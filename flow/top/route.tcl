@@ -11,9 +11,8 @@ set_routing_layers -signal M2-$::env(TOP_MAX_LAYER) -clock M6-M7
 
 # detailed route
 # At most 20 rounds (TOP_ROUTE_ROUNDS, for a shorter probe), with the
-# markers written every second round: the tile's detailed route at 64 rounds
-# settled near 3,200 violations and could not end within a session (tile
-# run 11).
+# markers written every second round. As in the tile, the router's own limit
+# settles with violations left and cannot end within a session.
 set rounds [expr {[info exists ::env(TOP_ROUTE_ROUNDS)] ? $::env(TOP_ROUTE_ROUNDS) : 20}]
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 2 \

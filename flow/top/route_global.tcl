@@ -50,12 +50,11 @@ foreach inst [$block getInsts] {
 # twice the spacing on M6 and M7: 160 nm, the next width after the least in
 # the layers' width table (32, 160, 288, 416 and 544 nm in the kit's
 # technology LEF). The deck's M6.W.3 and M7.W.3 bar a width that is an even
-# multiple of the least, and top run 3's double width gave 12 M6.W.3
-# markers at sign-off. The router takes one layer range for every clock net
-# that drives no register, so during global routing only these nets are
-# left as clock nets and given M6 to M7. Every other clock net routes as a
-# signal on M2 to M7, since the tile pins and the cells' pins are on M4 and
-# M1.
+# multiple of the least, so double width fails sign-off. The router takes
+# one layer range for every clock net that drives no register, so during
+# global routing only these nets are left as clock nets and given M6 to M7.
+# Every other clock net routes as a signal on M2 to M7, since the tile pins
+# and the cells' pins are on M4 and M1.
 set ndr_widths {}
 set ndr_spacings {}
 foreach layer_name {M6 M7} {
@@ -124,12 +123,11 @@ estimate_parasitics -global_routing
 report_slacks global
 
 # No repair at global route
-# On the tile, every way of routing again after a repair failed (a fresh
-# route with hold buffers ended in GRT-0232, an incremental one ran for over
-# 50 minutes), and the top's own second route did not clear its overflow in
-# 30 rounds. So the top routes in detail from its first global route, and
-# the ECO stage repairs what is left on extracted parasitics and routes only
-# the nets that it changes.
+# Routing again after a repair does not work here. A fresh route with hold
+# buffers ends in GRT-0232, an incremental one runs far too long, and a
+# second route leaves overflow. So the top routes in detail from its first
+# global route, and the ECO stage repairs what is left on extracted
+# parasitics and routes only the nets that it changes.
 write_guides $::env(TOP_GUIDES)
 
 estimate_parasitics -global_routing
@@ -167,9 +165,8 @@ if {[catch {
 }
 
 # Detailed routing starts only with no overflow and timing near enough for
-# the ECO stage: setup on global-route parasitics read 20 to 45 ps worse
-# than extracted on this kit, and on the tile a repair at global route took
-# -124.9 ps to +21.0 ps with 12 buffers and 29 resized cells (tile run 9),
+# the ECO stage. Setup on global-route parasitics reads 20 to 45 ps worse
+# than extracted on this kit, and a small repair can win back over 100 ps,
 # so the floors are -150 ps for setup and -60 ps for hold.
 set setup_floor -150.0
 set hold_floor -60.0

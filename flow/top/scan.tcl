@@ -151,9 +151,9 @@ proc clock_root {net} {
 # The clock tree gives each clock gate a branch of its own, and the
 # ungated registers a branch for each station and for the spine south and
 # north of the keep-out's middle. Neighbours on a chain in two branches have
-# little common clock path, and in the top's clock-tree runs 2 and 3 their
-# shift paths needed over half of all hold buffers. So each chain runs
-# through one branch's flops before it moves to the next.
+# little common clock path, so their shift paths take a large share of the
+# hold buffers. Each chain runs through one branch's flops before it moves
+# to the next.
 set keepout_middle ""
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
@@ -359,8 +359,7 @@ for {set chain 48} {$chain < 60} {incr chain} {
 # test control trees and legalisation
 # The functional constraints hold scan_en and test_mode at 0, and
 # repair_design leaves a constant net alone, so the case is lifted while it
-# buffers them (test_mode had a slew of 709 ps unbuffered). The scan flops
-# are a quarter wider than the plain ones.
+# buffers them. The scan flops are a quarter wider than the plain ones.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
