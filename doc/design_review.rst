@@ -3,7 +3,10 @@ Design review
 ==============
 
 Rows from R15 on come from a review of the tile's clock group balance and of
-the target to which the top balances its station branches.
+the target to which the top balances its station branches. Rows from R21 on
+come from a review of a draft early branch for the tile's input port
+registers, which was not adopted: the hold buffers that it would take off the
+inputs would move to the line buffer's write pins (R23).
 
 Before the design work, the plan was reviewed from the requirements and the
 plan alone. Each finding below was worked through as a concrete case, and the
@@ -349,6 +352,186 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - ``cts_clocks.rpt`` with each SRAM's lead against its own registers,
        and the hold buffers on SRAM inputs after repair (114 on tile run 19)
      - planned
+   * - R21
+     - The branch names each register by its timer name (``get_full_name``),
+       which carries no escapes, and looks it up in the database by that
+       name (``findInst``). The database keeps the netlist's escapes
+       (``rsp_data_q\[12\]$_DFF_P_``), so 266 of the 269 registers
+       (``rsp_data_q``, ``rsp_slot_q`` and ``wack_count_q``) come back as
+       NULL and the stage stops in the binning loop on ``NULL getLocation``.
+       Two other cases stop with a message that does not name the cause. If
+       no register qualifies, the stage stops on ``min`` of an empty list
+       after the rounds. A cluster with no tree net within 40 um stops the
+       stage after its flops have been taken off their leaves.
+     - blocks
+     - Each register is mapped with ``sta::sta_to_db_inst`` from the clock
+       pin already held in ``register_clock``, and a register that maps to
+       nothing stops the stage with its name. An empty set stops the stage
+       with its own message, since this netlist has 269 such registers.
+       Every cluster's tap is found before any flop is moved.
+     - the clock-tree stage's log with the number of registers moved (269)
+       and of clusters, and one start on a made-up register name, seen to
+       stop with that name
+     - planned: the draft was not adopted and has not run
+   * - R22
+     - A lead of 10 ps at SS leaves about 6 ps at FF, and the inputs' hold
+       is repaired at FF. The input delay's reference register and the port
+       register share no clock path in the check (no reconvergence credit in
+       the hold report of ``rsp_data[211]`` on tile run 19 as rebuilt for
+       "Tile views: the clock latency at the port registers, against flat
+       timing"). The hold slack at FF is then about d + L - 27 ps, where d
+       is the data path and L the register's lead on the mean. The 27 ps are
+       14 ps of derate on each side, 10 ps of uncertainty and 4.4 ps of hold
+       time, less the 15 ps input delay. At L = -39 ps an input needs 66 ps
+       of path, or 76 ps with the repair's 10 ps margin, which is the input
+       buffer and four hold buffers, as measured. At L = 6 ps it needs 31 ps
+       with the margin, against the 15.5 ps of the pin and its input
+       buffer, so one or two hold buffers stay on each of the 269 inputs.
+       At SS the slack is about L - 8.5 ps and is met at L = 10 ps. A register left on its old leaf
+       (gated, or also feeding an output) would keep its four buffers, but
+       on tile run 19's tree all 269 were ungated and none lay within six
+       cells of an output. That tree read the 269 registers only 12.3 ps
+       after the mean at FF (9.5 ps at SS), against the 39 ps measured
+       routed, so most of the lateness arises after the stage that sets the
+       lead.
+     - costs margin
+     - The lead is aimed and reported at FF. About 22 ps at FF (37 ps at SS,
+       at the 0.60 ratio of the SRAM lead on tile run 20) takes every hold
+       buffer off the inputs, but R23 limits it. The input registers' lead
+       is read again at global route and on the routed tile.
+     - the hold buffer report after the tree and after global route, with
+       the buffers on core inputs counted (837 in the port band's corner
+       before the change), and the routed clock report with the input
+       registers' lead at SS and FF
+     - planned: the draft was not adopted and has not run
+   * - R23
+     - The moved registers drive the line buffer's write pins directly: 288
+       macro inputs (64 data bits, 7 address bits and the enable on each of
+       the four macros), with 50 ps of hold. On tile run 20 the SRAM clocks
+       stood 56.4 ps ahead of the mean at SS and 34.1 ps at FF. With about
+       5 ps of derate on each side beyond the shared clock path, the hold
+       slack at FF is about cq + d - L - 36 ps, where cq is the register's
+       clock to output and d its wire. At L = -39 ps this is met for every
+       path. At L = 6 ps a path needs 42 ps, or 52 ps with the repair
+       margin, against 25 to 45 ps of clock to output, so many of the 288
+       pins get a hold buffer. These buffers are placed at the line buffer's
+       pin edges and in the 19.44 um gap between its macros, where
+       "Tile: sign-off, run 2" found 88 violations and 32 shorts. At the
+       22 ps that R22 asks for, nearly every write pin needs one. Each
+       picosecond of lead moves a picosecond of hold from the core inputs to
+       the write pins. At SS (80 to 110 ps of clock to output) the write
+       pins keep over 40 ps. The paths to the flops at the mean (the slots'
+       filled bits, the credit and acknowledge counters) pass through at
+       least one gate and keep about cq + d - L - 29 ps at FF, so only a
+       direct link could need a buffer. Setup on every path out of the
+       moved registers gains the move, and the inputs' setup loses L out of
+       the 715 ps inside budget.
+     - costs margin
+     - The lead is chosen with both ends in view. The stage reports the
+       hold buffers on the line buffer's write pins beside those on the
+       core inputs, and the lead is the one with the fewer buffers in total
+       and none in the line-buffer gap. R20's fix aims each SRAM at its own
+       registers, which would pull the line-buffer SRAMs along with these
+       registers, so the two are settled together.
+     - the hold buffer report split into core inputs and SRAM write pins,
+       after the tree and at global route
+     - planned: the draft was not adopted and has not run
+   * - R24
+     - The branch runs after the group balance and before the SRAM branch.
+       Taking up to 16 flops (about 10 fF of clock pins) off a leaf makes
+       the leaf's other flops earlier, in a group that the balance has just
+       put within 6 ps of the target. The leaves left empty are removed only
+       after the branch's three rounds, so the rounds read a tree that
+       changes afterwards. Each new buffer adds 0.82 fF to the tree net it
+       takes, and 26 buffers are built on tile run 19's placement (269
+       registers in 17 bins). Nothing measures the other groups again, as
+       R16 found for the SRAM branch. The rounds correct each buffer by its
+       delay in the round before, but nothing checks where a cluster lands,
+       and each cluster is measured at its first flop only.
+     - costs margin
+     - The branch is built before the balance, and the empty leaves are
+       removed before the balance starts, so that the balance measures the
+       new buffers and the leaves they left. After the last round the
+       earliest and latest flop of each cluster are read, and the stage
+       fails when a cluster lands more than 10 ps from its target at SS.
+     - the clock-tree stage's log with each cluster's tap, target and
+       arrival at SS and FF in each round, and ``cts_clocks.rpt`` with the
+       spread no wider than before the branch
+     - planned: the draft was not adopted and has not run
+   * - R25
+     - The views give the top one latency for the 490 port registers, 269
+       input and 221 output registers. On tile run 19's tree the inputs
+       stood 12.3 ps and the outputs 4.6 ps after the mean at FF. The change
+       moves the inputs only, to about 6 ps ahead of the mean, so the two
+       groups stand about 11 ps apart at the tree. With the 39 ps measured
+       routed, the views' figure falls by about 269 / 490 x 45 = 25 ps at
+       FF. A top padded to the new figure puts each station between the two
+       groups. That helps hold on both sides, but the figure no longer says
+       where either group is, and R18's planned 3 ps check on the mean would
+       pass on that tree with neither group within 3 ps of the station. A
+       top left on the earlier views keeps its output hold (-17.8 to
+       -46.1 ps against -15 ps at FF in top run 5) and gains hold at its inputs.
+     - costs margin
+     - The views carry the latency of the input and of the output registers
+       apart, late and mid. The top's tap report checks each station at FF
+       against the window from the input registers' mean less 10 ps to the
+       output registers' mean plus 10 ps (the budgets' mismatch), and at SS
+       against the setup budgets. R18's fix is changed to match.
+     - the views' latency comments, the top's ``cts_htree.rpt`` with both
+       groups, and flat timing's boundary hold at FF
+     - planned: the draft was not adopted and has not run
+   * - R26
+     - The moved clusters stay well within the sign-off command's
+       port-register skew (62.5 ps from the mean at every corner). At 10 ps
+       ahead of the mean at SS, and even 25 ps off their target, they are
+       at most 35 ps from it. Moving 269 of 9,137 flops about 65 ps earlier
+       at SS lowers the mean by about 2 ps, which puts tile run 21's worst
+       register (``u_aggregator.u_dispatch.update_valid[1]``, 67.3 ps after
+       the mean) about 2 ps further out.
+     - minor
+     - none in the branch
+     - the sign-off command's clocks group on the next tile run
+     - no action: the registers over the limit are late aggregator groups,
+       which R16 covers, and the branch moves them by about 2 ps
+   * - R27
+     - A cluster may take any tree net within 40 um (Manhattan distance),
+       and nothing keeps that wire off the macros. On tile run 19's
+       placement the 269 registers lie at x 135.1 to 151.5 um, in the port
+       band's strip east of the east line-buffer column (x about 125.5 to
+       133.8 um), so no bin straddles a macro there. The unpacker's strip
+       west of the column is 10 to 30 um away, however, and a net there that
+       wins on arrival reaches the buffer over the macro (M1 to M4 blocked)
+       or through the 19.44 um gap that carries the response bus. R19
+       records a branch across a line-buffer macro that routed 130 ps slower
+       than estimated. Also, 140 of the registers lie in the port band's
+       south-east corner (x 140 to 160 um, y 0 to 20 um), so 10 of the 26
+       buffers and their nets go where tile runs 20 and 21 left 115 and 198
+       markers.
+     - costs margin
+     - A tap is taken only if the box between it and the buffer clears
+       every macro and its halo, as in R19's fix. The bins are laid in the
+       strip rather than on the die's grid, and the port leaf nets' arrival
+       at global route is compared with the tree stage's.
+     - the clock-tree stage's log with each cluster's tap and distance,
+       ``route_global_clocks.rpt``, and the detailed route's markers in the
+       port band's corner
+     - planned: the draft was not adopted and has not run
+   * - R28
+     - The chains are ordered by leaf after the branch, so each cluster's
+       registers follow each other, and each chain that passes a cluster
+       gains one link from it into a leaf at the mean. In shift mode at FF
+       such a link launches about 6 ps early with little shared clock path
+       (about 20 ps of derate on a link between branches, as the chain
+       reorder found). It needs about 31 to 41 ps of clock to output and
+       wire, against 25 to 45 ps, so one hold buffer at most. Links into a
+       cluster gain hold, and the core inputs' D pins are not timed in shift
+       mode.
+     - minor
+     - none
+     - the hold buffer report after the tree, and the shift simulation on
+       the new chain order
+     - no action: one link per cluster and chain, a few dozen on tile run
+       19's placement, each with one buffer at most
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host
