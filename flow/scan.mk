@@ -22,10 +22,17 @@ $(SCAN_DIR)/sim/result.txt: $(STAMP_DIR)/scan-sim.sum $(SCAN_DIR)/5_scan.odb $(S
 	python3 scripts/scan_shift_sim.py --odb $(SCAN_DIR)/5_scan.odb --chains $(SCAN_DIR)/chains.txt \
 	  --lib-dir $(LIB_DIR) --out $(SCAN_DIR)/sim --threads $(SCAN_THREADS)
 
-# The same chains on the final database, through the hold buffers and
-# resized cells that the back end put into them.
-$(SCAN_DIR)/sim_final/result.txt: $(STAMP_DIR)/scan-sim.sum $(TILE_DIR)/final.odb $(SCAN_DIR)/chains.txt | $(RUNTIME_LIBS)
-	python3 scripts/scan_shift_sim.py --odb $(TILE_DIR)/final.odb --chains $(SCAN_DIR)/chains.txt \
+# The tree stage orders each chain again by leaf net and writes the order
+# that the final database holds.
+TILE_CHAINS := $(TILE_DIR)/chains.txt
+
+$(TILE_CHAINS): $(TILE_DIR)/6_cts.odb
+	test -s $@
+
+# The final chains, through the hold buffers and resized cells that the
+# back end put into them.
+$(SCAN_DIR)/sim_final/result.txt: $(STAMP_DIR)/scan-sim.sum $(TILE_DIR)/final.odb $(TILE_CHAINS) | $(RUNTIME_LIBS)
+	python3 scripts/scan_shift_sim.py --odb $(TILE_DIR)/final.odb --chains $(TILE_CHAINS) \
 	  --lib-dir $(LIB_DIR) --out $(SCAN_DIR)/sim_final --threads $(SCAN_THREADS)
 
 tile-scan-stitch: $(SCAN_DIR)/5_scan.odb

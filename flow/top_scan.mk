@@ -54,10 +54,10 @@ $(FOUR_STATE_DIR)/result.txt: $(STAMP_DIR)/four-state.sum $(SYNTH_DIR)/nma_top.v
 top-scan-stitch: $(TOP_SCAN_DIR)/3_scan.odb
 # The same chains on both levels' final databases
 $(TOP_SCAN_DIR)/sim_final/result.txt: $(STAMP_DIR)/top-scan-sim.sum $(TOP_DIR)/final.odb $(TOP_SCAN_DIR)/chains.txt \
-  $(TILE_DIR)/final.odb $(TOP_SCAN_TILE_CHAINS) | $(RUNTIME_LIBS)
+  $(TILE_DIR)/final.odb $(TILE_CHAINS) | $(RUNTIME_LIBS)
 	$(TOP_SCAN_TASKSET) python3 scripts/scan_shift_sim.py --level top --simulator icarus \
 	  --odb $(TOP_DIR)/final.odb --chains $(TOP_SCAN_DIR)/chains.txt \
-	  --tile-netlist $(TILE_DIR)/final.odb --tile-chains $(TOP_SCAN_TILE_CHAINS) \
+	  --tile-netlist $(TILE_DIR)/final.odb --tile-chains $(TILE_CHAINS) \
 	  --lib-dir $(LIB_DIR) --out $(TOP_SCAN_DIR)/sim_final --threads $(TOP_SCAN_THREADS)
 
 top-scan-sim: $(TOP_SCAN_DIR)/sim/result.txt

@@ -321,6 +321,70 @@ foreach round {1 2 3} {
   }
 }
 
+# scan chains by leaf
+# Stitched by place, a chain links flops on different branches of the tree,
+# often a gated flop and a free one side by side. Such a link keeps little
+# common clock path, so the derates take about 20 ps of its hold at FF, and
+# repair filled most links with buffers. Each chain is ordered again so that
+# the flops of one leaf net follow each other, with the leaves in the order
+# in which the placed chain first reached them. The new order is written
+# beside the database for the shift simulations.
+set chain_flops [dict create]
+set chain_domain [dict create]
+set chain_list [open $::env(TILE_DIR)/scan/chains.txt]
+foreach line [split [read $chain_list] "\n"] {
+  if {![regexp {^(\d+) (\d+) (\S+) (.*)$} $line -> chain position domain flop]} continue
+  dict lappend chain_flops $chain $flop
+  dict set chain_domain $chain $domain
+}
+close $chain_list
+set chain_list [open $::env(TILE_DIR)/chains.txt w]
+puts $chain_list "# chain position clock flop"
+set reordered_links 0
+dict for {chain flops} $chain_flops {
+  set leaves [dict create]
+  foreach flop $flops {
+    set inst [$block findInst $flop]
+    if {$inst eq "NULL"} {
+      error "cts: chain $chain flop $flop is not in the database"
+    }
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ordered [concat {*}[dict values $leaves]]
+  if {[llength $ordered] != [llength $flops]} {
+    error "cts: chain $chain lost flops in the new order"
+  }
+  set first [$block findInst [lindex $flops 0]]
+  set chain_input [[$first findITerm SI] getNet]
+  set out_buffer [$block findInst scan_out_${chain}_buffer]
+  if {$out_buffer eq "NULL"} {
+    error "cts: chain $chain has no scan_out buffer"
+  }
+  set previous_net $chain_input
+  set position 0
+  foreach inst $ordered {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne $previous_net} {
+      $scan_input disconnect
+      $scan_input connect $previous_net
+      incr reordered_links
+    }
+    set previous_net [[$inst findITerm QN] getNet]
+    puts $chain_list "$chain $position [dict get $chain_domain $chain] [$inst getName]"
+    incr position
+  }
+  set out_input [$out_buffer findITerm A]
+  if {[$out_input getNet] ne $previous_net} {
+    $out_input disconnect
+    $out_input connect $previous_net
+    $out_buffer setLocation {*}[[lindex $ordered end] getLocation]
+  }
+  puts [format "cts: chain %2d  %4d flops on %3d leaf nets" $chain [llength $ordered] [dict size $leaves]]
+}
+close $chain_list
+puts "cts: $reordered_links scan links changed"
+detailed_placement
+
 # constraints on the built tree
 # The port budgets count from the flops' mean arrival, so the SDC is read
 # again now that the tree is there.
