@@ -481,8 +481,12 @@ set status [catch {
 
   # port budgets, setup at SS and hold at FF
   # Clocks and the test controls, which case analysis holds, have no budget.
-  # tile_id is tied at the top, and the scan ports are held in functional mode.
-  if {$mode eq "func"} {
+  # tile_id is tied at the top, and the scan ports are held in functional
+  # mode. In shift mode scan_en holds every scan mux on SI, so an input that
+  # reaches only D pins has no timed path there.
+  if {$mode in {func shift}} {
+    set unbudgeted [expr {$mode eq "func" ? {^(core_clk|ring_clk|scan_en|test_mode|tile_id|scan_)} \
+      : {^(core_clk|ring_clk|scan_en|test_mode|tile_id)}}]
     set budgets [read_port_budgets $tile_toml $mode]
     if {![llength $budgets]} {
       error "no \[\[timing.port\]\] entry in $tile_toml"
@@ -503,10 +507,11 @@ set status [catch {
 
       array unset worst_seen
       array unset timed
+      array unset direction_of
       array unset untimed
       foreach port $ports($tile) {
         lassign $port name direction loads drivers
-        if {[regexp {^(core_clk|ring_clk|scan_en|test_mode|tile_id|scan_)} $name]} continue
+        if {[regexp $unbudgeted $name]} continue
         set entry ""
         foreach candidate $budgets {
           if {[string match [dict get $candidate name] [regsub {\[.*} $name ""]]} {
@@ -521,7 +526,8 @@ set status [catch {
         }
         lassign [dict get $entry $key] budget_min budget_max
         set limit [expr {$side eq "max" ? $budget_max : $budget_min}]
-        set clock [expr {[string match ring_* $name] ? "ring_clk" : "core_clk"}]
+        # Chain 11 shifts on ring_clk, as the tile's SDC times it.
+        set clock [expr {[regexp {^(ring_|scan_(in|out)\[11\])} $name] ? "ring_clk" : "core_clk"}]
         set period [get_property [get_clocks $clock] period]
 
         # An input is measured by its arrival at the first pins inside, so the
@@ -554,6 +560,7 @@ set status [catch {
         }
 
         set slot "[dict get $entry name] $direction $side"
+        set direction_of($slot) $direction
         if {![llength $seen]} {
           lappend untimed($slot) $name
           continue
@@ -577,6 +584,8 @@ set status [catch {
         set names $untimed($slot)
         if {[info exists timed($slot)]} {
           line "$tile $slot budget: [llength $names] constant ports without a path, such as [lindex $names 0]"
+        } elseif {$mode eq "shift" && $direction_of($slot) eq "input"} {
+          line "$tile $slot budget: none of its [llength $names] ports has a timed path in shift mode"
         } else {
           cannot "$tile $slot budget" "none of its [llength $names] ports has a timed path"
         }
