@@ -322,3 +322,11 @@ on a tile view written from placement is an estimate.
      - 0
      - 225 after rounds 0 to 12, 198 in the port band's corner
      - 7,712 hold buffers (5.54%); spread 131.8 ps at SS, 101.1 ps at FF routed
+   * - Tile run 23: scan chains ordered by leaf net
+     - tile to its final database from run 20's placement, with the chains ordered by leaf net after the tree
+     - +17.2 after the ECO (-21.5 routed, -41.3 at global route after repair)
+     - 0 after the ECO (-117.6 routed)
+     - +8.5 (SS), +3.8 (FF) after the ECO
+     - 0
+     - 61 after rounds 0 to 12, 1 in the port band's corner (run 22, as run 20: 159)
+     - 3,607 hold buffers (2.67%, against 7,861), 57% utilization; spread 89.6 ps at SS, 80.9 ps at FF routed
