@@ -330,3 +330,12 @@ on a tile view written from placement is an estimate.
      - 0
      - 61 after rounds 0 to 12, 1 in the port band's corner (run 22, as run 20: 159)
      - 3,607 hold buffers (2.67%, against 7,861), 57% utilization; spread 89.6 ps at SS, 80.9 ps at FF routed
+   * - make signoff at 00e5df2: tile run 22 and top run 6
+     - both levels from a clean clone through the sign-off command and the own checks (tile SIGNOFF FAIL on two stale pending rows; top SIGNOFF FAIL on DRC in the tiles' GDS)
+     - tile +16.6, top +41.2 after the ECOs; flat -11.0 (SS)
+     - 0
+     - tile -1.8 (FF); top -16.2 (SS), -15.8 (FF) at sign-off; flat -60.3 (SS), -28.1 (FF)
+     - 0
+     - tile 159; top 0 markers, deck: 20 in the tiles' port band corners; tile LVS: 36 shorts
+     - tile 7,861 hold buffers (5.64%), top 3,945 (5.83%); insertion 690.6 ps, skew 169.3 ps (SS), 96.1 ps (FF)
+
