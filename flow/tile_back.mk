@@ -29,11 +29,10 @@ $(STAMP_DIR)/tile-final.sum: flow/tile/final.tcl flow/common/platform.tcl script
 	$(stamp)
 
 # The database that goes to the final stage
-# The routing ECO's detailed route routes the whole tile again, at the cost
-# of the route stage itself, so it stays out of the default flow. TILE_ECO = 1
-# puts it between routing and fill. TILE_ECO = vt, the default, puts the
-# threshold-voltage ECO there, which changes no wire. TILE_ECO = 0 takes the
-# routed database as it is.
+# The routing ECO stays out of the default flow until a run shows that it
+# routes only its own nets. TILE_ECO = 1 puts it after the threshold-voltage
+# ECO. TILE_ECO = vt, the default, ends with the threshold-voltage ECO, which
+# changes no wire. TILE_ECO = 0 takes the routed database as it is.
 TILE_ECO ?= vt
 TILE_ROUTED = $(TILE_DIR)/$(if $(filter 1,$(TILE_ECO)),8_eco,$(if $(filter vt,$(TILE_ECO)),8_vt,7_route))
 
@@ -55,10 +54,13 @@ $(TILE_DIR)/7_route.odb: $(STAMP_DIR)/tile-route.sum $(TILE_DIR)/7_groute.odb | 
 	$(TILE_BACK_ENV) STAGE=7_route $(if $(TILE_ROUTE_ROUNDS),TILE_ROUTE_ROUNDS=$(TILE_ROUTE_ROUNDS)) \
 	  $(TILE_BACK_OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE_DIR)/7_route.log
 
-# The ECO repairs hold, and what setup is left, on the routed tile's
-# extracted parasitics, and routes the changed nets.
-$(TILE_DIR)/8_eco.odb: $(STAMP_DIR)/tile-eco.sum $(TILE_DIR)/7_route.odb | $(RUNTIME_LIBS)
+# The routing ECO repairs the hold that the threshold-voltage ECO left, on
+# extracted parasitics, and routes only the nets that it touched. The check
+# compares every other net's wires before and after.
+$(TILE_DIR)/8_eco.odb: $(STAMP_DIR)/tile-eco.sum $(TILE_DIR)/8_vt.odb | $(RUNTIME_LIBS)
 	$(TILE_BACK_ENV) STAGE=8_eco $(TILE_BACK_OPENROAD) flow/tile/eco.tcl 2>&1 | tee $(TILE_DIR)/8_eco.log
+	python3 scripts/eco_route_check.py --before $(TILE_DIR)/8_eco_before.def --after $(TILE_DIR)/8_eco_after.def \
+	  --touched $(TILE_DIR)/reports/eco_touched_nets.txt | tee $(TILE_DIR)/reports/eco_route_check.rpt
 
 # The threshold-voltage ECO swaps flavours on failing paths and writes the
 # database with the route stage's SPEF, which still holds.
