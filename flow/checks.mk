@@ -113,6 +113,11 @@ checks-selftest: | $(RUNTIME_LIBS) $(MACRO_LIB)
 	  FLAT_OUT=$(SELFTEST_DIR)/flat_tight_budget $(FLAT_STA) scripts/flat_timing.tcl,rsp_\* input max budget.* FAIL)
 	$(call expect_failure,flat_missing_parasitics,$(SELFTEST_FLAT_ENV) TOP_SPEF=$(SELFTEST_DIR)/missing.spef \
 	  FLAT_OUT=$(SELFTEST_DIR)/flat_missing_parasitics $(FLAT_STA) scripts/flat_timing.tcl,top parasitics cannot be computed)
+	$(call expect_failure,eco_moved_wire,python3 scripts/eco_route_check.py \
+	  --before tests/cases/eco_route_check/before.def --after tests/cases/eco_route_check/after_moved_wire.def \
+	  --touched tests/cases/eco_route_check/touched.txt,^eco_route_check: FAIL)
+	python3 scripts/eco_route_check.py --before tests/cases/eco_route_check/before.def \
+	  --after tests/cases/eco_route_check/after_good.def --touched tests/cases/eco_route_check/touched.txt
 	@echo "checks-selftest: every bad case fails"
 
 .PHONY: flat-timing checks checks-selftest
