@@ -186,80 +186,25 @@ Tile port budgets
 Each tile port group has the budget below outside the tile, counted from
 the mean clock arrival at the tile's own registers: the largest delay at SS
 and the least at FF. Beside it stands the worst figure over the four tiles
-in flat timing of top run 5, in functional mode ("Top run 5: stations
-balanced to the port registers' latency, in flat timing"). Flat timing
-measures the budgets in functional mode only, so shift mode, which keeps
-the same delays against its 10 ns clocks, has no figure here.
+in flat timing of release 1.0 (top run 7 on tile run 24), in functional and
+in shift mode ("Release 1.0: make signoff at 63d3a22"). An input's figure is
+its arrival at the first pins inside the tile, and an output's is the time
+that the outside leaves it. In shift mode ``scan_en`` holds every scan mux on
+SI, so an input that reaches only D pins has no timed path there, and the
+scan ports are timed in shift mode only.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 12 20 22 22
+.. include:: tile_port_budgets.rst
 
-   * - ports
-     - direction
-     - budget, SS / FF (ps)
-     - flat timing at SS (ps)
-     - flat timing at FF (ps)
-   * - ``rsp_*``
-     - input
-     - 500 / 15
-     - 312.0
-     - 35.6
-   * - ``rd_*``
-     - input
-     - 500 / 15
-     - 239.2
-     - 39.9
-   * - ``wr_*``
-     - input
-     - 500 / 15
-     - 243.7
-     - 38.2
-   * - ``wack_count*``
-     - input
-     - 500 / 15
-     - 251.1
-     - 36.1
-   * - ``core_rst_n``
-     - input
-     - 300 / 15
-     - 397.4 (over)
-     - 85.8
-   * - ``ring_*``
-     - input
-     - 2,000 / 15
-     - 319.1
-     - 35.5
-   * - ``ring_rst_n``
-     - input
-     - 1,000 / 15
-     - 347.4
-     - 46.9
-   * - ``rd_*``
-     - output
-     - 500 / -15
-     - 77.5
-     - -42.5 (under)
-   * - ``wr_*``
-     - output
-     - 500 / -15
-     - 165.9
-     - -46.1 (under)
-   * - ``job_done``
-     - output
-     - 500 / -15
-     - 58.7
-     - -25.4 (under)
-   * - ``ring_*``
-     - output
-     - 2,000 / -15
-     - 833.1
-     - -4.2
+Three kinds of miss remain. The reset input of three tiles misses its 300 ps
+at SS, up to 434.6 ps at ``u_tile_sw``, although each tile now has a branch
+flop of its own; the same flow read 265.1 to 330.0 ps on top run 6, and the
+cause of the spread has not been looked into. At FF a few response inputs
+arrive up to 3.1 ps inside their 15 ps least delay, and some write-request
+outputs leave up to 8.5 ps early. The scan links between the spine and the
+tiles take up to 2,266.0 ps at SS against the scan ports' 2,000 ps budgets.
+The 10 ns shift clock leaves them a wide margin, but the budgets are
+missed.
 
-An input's figure is its arrival at the first pins inside the tile, and an
-output's is the time that the outside leaves it. The reset misses because
-one merged flop drives all four tiles' ``core_rst_n``. Why the outputs'
-least delays miss at FF has not been looked into.
 
 Outline and pins
 ================

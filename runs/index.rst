@@ -338,4 +338,12 @@ on a tile view written from placement is an estimate.
      - 0
      - tile 159; top 0 markers, deck: 20 in the tiles' port band corners; tile LVS: 36 shorts
      - tile 7,861 hold buffers (5.64%), top 3,945 (5.83%); insertion 690.6 ps, skew 169.3 ps (SS), 96.1 ps (FF)
+   * - Release 1.0: make signoff at 63d3a22
+     - both levels from a clean clone through the sign-off command, the release bars and the own checks, then the hand-off (tile SIGNOFF OPEN, top SIGNOFF FAIL on one routing marker; both FAIL under the release bars)
+     - tile +17.2, top +30.6 at sign-off; flat -5.9 (SS)
+     - 0
+     - tile +4.2 at sign-off; top -4.6 (FF, 7 endpoints); flat -26.0 (SS), -15.0 (FF)
+     - 0
+     - tile 61, LVS 14 shorts, deck passes; top 1 marker, deck and LVS pass
+     - tile 3,607 hold buffers (2.67%), top 3,830 (5.69%); insertion 670.8 ps, skew 157.7 ps (SS), 85.3 ps (FF); IR tile 0.969%, top 2.112%
 

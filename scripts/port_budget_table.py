@@ -96,7 +96,11 @@ def main():
         budget = " / ".join("-" if limit is None else f"{limit:,.0f}" for limit in (ss, ff))
         lines += [f"   * - ``{entry}``", f"     - {direction}", f"     - {budget}"]
         for mode, corner in SESSIONS:
-            lines.append(f"     - {cell(sessions[(mode, corner)].get((entry, direction)))}")
+            result = sessions[(mode, corner)].get((entry, direction))
+            if result is None and mode == "func" and entry.startswith("scan_"):
+                lines.append("     - held in functional mode")
+            else:
+                lines.append(f"     - {cell(result)}")
     args.out.write_text("\n".join(lines) + "\n")
     return 0
 
