@@ -79,7 +79,7 @@ The list of open sign-off items, each with its figure, is `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; the clone was moved on to `37330c8` before the sign-off steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits after the release change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table; none of them changes a file that `make signoff` builds by default.
+Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; while it ran, the clone was moved on to `37330c8` in three steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits after the release change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table; none of them changes a file that `make signoff` builds by default.
 
 | level | sign-off command | release bars |
 |---|---|---|
