@@ -382,9 +382,12 @@ same chain:
      - chains 0 to 10 ``core_clk``, chain 11 ``ring_clk``
 
 The longest tile chain holds 831 flops ("Tile scan chains, run 1"), and the
-spine's chains hold 866 or 867 flops on ``core_clk`` and 137 on
-``ring_clk`` ("Top scan chains, run 1"). All 60 chains shifted in simulation
-on the final databases of top run 4.
+spine's chains hold 866 or 867 flops on ``core_clk`` and 141 on
+``ring_clk``. All 60 chains shifted in simulation on the final databases of
+release 1.0 ("Release 1.0: make signoff at 63d3a22"). The tile's clock-tree
+stage orders each tile chain by leaf net, so the order of the flops in a
+chain is the one that the stage writes (``build/tile/chains.txt``), not the
+placement's.
 
 Estimates
 =========

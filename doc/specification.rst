@@ -661,7 +661,10 @@ chains of at most 1,000 flops hold its core domain with room to spare. The
 spine's core domain has about 9,700 flops in its rank skid buffers, FIFOs,
 crossbar output registers and stations, under 900 a chain over eleven chains.
 The tile declares its twelve scan ports in the RTL, and the chains are
-stitched after placement.
+stitched after placement. Once the tile's clock tree is built, each chain
+is ordered again so that the flops on one leaf net follow each other, since
+a link between two branches of the tree keeps little common clock path and
+needs hold buffers in shift mode. The chains keep their flops and lengths.
 
 SRAM
 ====
