@@ -209,10 +209,10 @@ place_pin_column ring_clk [expr {$clock_y + 2.4}] [expr {$clock_y + 3.4}]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.08 -halo_width_y 0.54
 
-# The lowest pins of a bank's memories are left by wires that turn round the
-# macro's lower corner, where the detailed route otherwise leaves spacing
-# and short markers against the macro's pins and the cells' pins below.
-# Global placement keeps out of 4 um round each pin edge's lower corner, so
+# The end pins of a bank's memories are left by wires that turn round the
+# macro's corners, where the detailed route otherwise leaves spacing and
+# short markers against the macro's pins and the cells' pins beyond.
+# Global placement keeps out of 4 um round both corners of each pin edge, so
 # those turns have free tracks.
 # The blockages are soft, because hard ones hold taps and end caps that the
 # placement check then rejects.
@@ -220,10 +220,13 @@ foreach bank {0 1 2 3} {
   foreach memory [list [dict get $key_memories $bank] [dict get $sum_memories $bank]] {
     set box [$memory getBBox]
     set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
-    set corner_blockage [odb::dbBlockage_create $block \
-      [expr {$pin_edge - round(4 * $microns)}] [expr {[$box yMin] - round(2.16 * $microns)}] \
-      [expr {$pin_edge + round(4 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}]]
-    $corner_blockage setSoft
+    foreach {low high} [list \
+        [expr {[$box yMin] - round(2.16 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}] \
+        [expr {[$box yMax] - round(3.24 * $microns)}] [expr {[$box yMax] + round(2.16 * $microns)}]] {
+      set corner_blockage [odb::dbBlockage_create $block \
+        [expr {$pin_edge - round(4 * $microns)}] $low [expr {$pin_edge + round(4 * $microns)}] $high]
+      $corner_blockage setSoft
+    }
   }
 }
 

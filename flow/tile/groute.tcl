@@ -65,6 +65,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+
+# Setup repair swaps loads to faster flavours and sizes, whose pins weigh
+# more, so a wide net that met its slew before can miss it after. Slew and
+# load are repaired once more.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose
