@@ -407,6 +407,8 @@ report_slacks tree
 # net are built after the placement's repair. The slew margin is 20%
 # because nets that the route takes round the macros come out slower than
 # their estimate.
+# fanout limit as in place.tcl
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20

@@ -209,24 +209,28 @@ place_pin_column ring_clk [expr {$clock_y + 2.4}] [expr {$clock_y + 3.4}]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x 1.08 -halo_width_y 0.54
 
-# The end pins of a bank's memories are left by wires that turn round the
-# macro's corners, where the detailed route otherwise leaves spacing and
-# short markers against the macro's pins and the cells' pins beyond.
-# Global placement keeps out of 4 um round both corners of each pin edge, so
-# those turns have free tracks.
+# The end pins of each memory are left by wires that turn round the macro's
+# corners, where the detailed route otherwise leaves spacing and short
+# markers against the macro's pins and the cells' pins beyond. Global
+# placement keeps out of 4 um round both corners of each pin edge, so those
+# turns have free tracks. The line buffer's macros get the same, since its
+# upper macros' lower pin corners, at the gaps' west mouths, drew markers
+# of their own.
 # The blockages are soft, because hard ones hold taps and end caps that the
 # placement check then rejects.
+set memories $line_buffer
 foreach bank {0 1 2 3} {
-  foreach memory [list [dict get $key_memories $bank] [dict get $sum_memories $bank]] {
-    set box [$memory getBBox]
-    set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
-    foreach {low high} [list \
-        [expr {[$box yMin] - round(2.16 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}] \
-        [expr {[$box yMax] - round(3.24 * $microns)}] [expr {[$box yMax] + round(2.16 * $microns)}]] {
-      set corner_blockage [odb::dbBlockage_create $block \
-        [expr {$pin_edge - round(4 * $microns)}] $low [expr {$pin_edge + round(4 * $microns)}] $high]
-      $corner_blockage setSoft
-    }
+  lappend memories [dict get $key_memories $bank] [dict get $sum_memories $bank]
+}
+foreach memory $memories {
+  set box [$memory getBBox]
+  set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+  foreach {low high} [list \
+      [expr {[$box yMin] - round(2.16 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}] \
+      [expr {[$box yMax] - round(3.24 * $microns)}] [expr {[$box yMax] + round(2.16 * $microns)}]] {
+    set corner_blockage [odb::dbBlockage_create $block \
+      [expr {$pin_edge - round(4 * $microns)}] $low [expr {$pin_edge + round(4 * $microns)}] $high]
+    $corner_blockage setSoft
   }
 }
 

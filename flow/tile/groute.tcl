@@ -62,6 +62,8 @@ report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $repor
 # touches are routed as clock nets on M4 and M5.
 source [file dirname [info script]]/../common/test_controls.tcl
 global_route -start_incremental
+# fanout limit as in place.tcl
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5

@@ -28,9 +28,14 @@ add_pdn_connect -grid tile -layers {M2 M5}
 
 # macros
 # The SRAM's supply pins are M4 stripes across its width, so the M5 straps
-# above reach them with V4 vias alone.
+# above reach them with V4 vias alone. The core grid keeps 1 um clear of
+# the pin edges, but only 0.3 um of the top and bottom edges, so that the
+# first row's rail beside a macro (0.83 to 0.95 um off it) gets its own
+# via stacks: with 1 um all round, that rail was fed along its length from
+# beyond the macro's ends, and tile run 24's worst drop (0.969%) sat on it
+# above and below bank 3's and bank 1's memories.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0 MY MX R180} -halo {1.0 1.0 1.0 1.0}
+  -orient {R0 MY MX R180} -halo {1.0 0.3 1.0 0.3}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

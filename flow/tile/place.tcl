@@ -21,6 +21,13 @@ repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 
 # electrical repair
+# A net to over 64 loads spreads over enough rows that the slew at its far
+# pins rides on the wire's resistance, which the estimates read short: the
+# 121-load net of tile run 24 met its slew at global route and read
+# 406.7 ps at SS once extracted. Wider nets are split by the repair here,
+# after the tree and at global route. The limit is the flow's own: the
+# Liberty and the sign-off constraints set none.
+set_max_fanout 64 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
