@@ -98,6 +98,24 @@ set tap_radius [expr {40 * $microns}]
 # Moving groups to other nets of the tree by their estimated arrival did
 # not converge, since the moves loaded those nets more than estimated. A
 # round that widens the spread is taken back.
+# A late group is not moved to a driver with a macro between the two: below
+# M5 no horizontal wire crosses an SRAM, so the route goes round it where
+# the estimate runs straight. Moves across both banks of a row once hung 35
+# leaf buffers on one net of the tree's second level, whose wire to the
+# west end read 152 ps at FF at global route.
+proc macro_between {inst_a inst_b} {
+  global macros
+  lassign [$inst_a getLocation] ax ay
+  lassign [$inst_b getLocation] bx by
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$box xMax] > min($ax, $bx) && [$box xMin] < max($ax, $bx)
+        && [$box yMax] > min($ay, $by) && [$box yMin] < max($ay, $by)} {
+      return 1
+    }
+  }
+  return 0
+}
 # TILE_CLOCK_BALANCE = 0 leaves it out.
 proc flop_groups {} {
   sta::worst_slack_cmd max
@@ -189,6 +207,13 @@ if {![info exists ::env(TILE_CLOCK_BALANCE)] || $::env(TILE_CLOCK_BALANCE) ne "0
         }
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
         set parent_net [[$driver findITerm A] getNet]
+        set parent_driver ""
+        foreach iterm [$parent_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set parent_driver [$iterm getInst]
+          }
+        }
+        if {$parent_driver ne "" && [macro_between $inst $parent_driver]} continue
         set input_pin [get_pins $key/[[$input_iterm getMTerm] getName]]
         set step [expr {[get_property $input_pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
         if {$error < $step / 2.0} continue

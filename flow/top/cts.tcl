@@ -261,9 +261,14 @@ lassign [build_h ring_clk [expr {$center_x + [dbu 3]}] $ring_center_y [dbu 5] $n
 # Each branch has a tap buffer at the middle of its loads, fed from one of
 # a list of tree nets, latest first. Padding buffers between the source and
 # the tap bring its registers to the tiles' pin arrival plus the tiles'
-# latency at their port registers. Stations hang on the arms, the rest of
-# core_clk on the trunk (south of the keep-out) or the bar (north of it),
-# and ring_clk's spine loads on its trunk.
+# latency at their port registers. Stations hang on the arms and the rest
+# of core_clk on the bar, north and south of the keep-out alike, and
+# ring_clk's spine loads on its trunk (those south of the keep-out on its
+# bar). The later the source, the fewer pads: delay cells grow more from FF
+# to SS than the tile's wire-heavy path, and the south branch, fed from the
+# trunk's first net with 8 pads, came 61.2 ps later at SS than at FF
+# against its target, where the north one, fed from the bar, came 20.7 ps
+# (top run 7's tree stage).
 set branches [dict create]
 proc add_branch {name clock iterms sources} {
   global branches tap_buffer
@@ -285,12 +290,49 @@ proc add_branch {name clock iterms sources} {
 proc dict_or_empty {dictionary key} {
   return [expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : {}}]
 }
+# The core reset's branch flop for each tile joins that tile's station
+# branch, whose registers beside the tile are balanced to the tile's port
+# registers. On a spine branch, its padding came out 67 ps later at SS than
+# the stations' (top run 7), and the tile's core_rst_n budget of 300 ps
+# read up to 434.6 ps in flat timing. The flop is found from the tile's
+# core_rst_n pin, back through buffers and inverters.
+proc reset_branch_flop {tile_inst} {
+  set net [[$tile_inst findITerm core_rst_n] getNet]
+  for {set step 0} {$step < 8} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {^u_core_reset\.rst_n} [$driver getName]]} {
+      return [$driver getName]
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  error "cts: no core reset branch flop found behind [$tile_inst getName]/core_rst_n"
+}
+set reset_station [dict create]
+dict for {corner inst} $tiles {
+  dict set reset_station [reset_branch_flop $inst] $corner
+}
 set groups [dict create]
 set keepout_middle [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
 foreach iterm $core_sinks {
   set inst [$iterm getInst]
   if {[regexp {^u_station_(\w+)\.} [$inst getName] -> corner]} {
     set group station_$corner
+  } elseif {[dict exists $reset_station [$inst getName]]} {
+    set group station_[dict get $reset_station [$inst getName]]
+  } elseif {[string match u_irq.* [$inst getName]]} {
+    set group irq
   } elseif {[lindex [$inst getLocation] 1] < $keepout_middle} {
     set group spine_south
   } else {
@@ -309,14 +351,37 @@ foreach corner {sw se nw ne} {
       [list [dict get $core_arms $side] $core_bar [lindex $core_trunk_nets end]]
   }
 }
+# The interrupt unit's registers sit at the spine's north end, far from
+# the rest of the north branch, where the tree builder hung them two
+# levels higher than the others: irq_q, a port register, came 68.7 ps
+# before the port registers' mean at SS (top run 7), over the 62.5 ps port
+# skew. They get a branch of their own, balanced like the others.
+foreach kind {"" _gates} {
+  add_branch core_clk_irq$kind core_clk [dict_or_empty $groups irq$kind] \
+    [list $core_bar [lindex $core_trunk_nets end]]
+}
 foreach kind {"" _gates} {
   add_branch core_clk_spine_south$kind core_clk [dict_or_empty $groups spine_south$kind] \
-    [list [lindex $core_trunk_nets 0]]
+    [list $core_bar [lindex $core_trunk_nets end] [lindex $core_trunk_nets 0]]
   add_branch core_clk_spine_north$kind core_clk [dict_or_empty $groups spine_north$kind] \
     [list $core_bar [lindex $core_trunk_nets end]]
 }
+# The ring's registers sit by the ring pin in the north, but the ring
+# reset's branch flops for the south tiles sit by those tiles' ring pins,
+# about 140 um away. On one branch, the tree builder hung them on leaf nets
+# from the north (122 um on top run 7), whose slew failed the 60 ps clock
+# limit at 12 pins. Registers south of the keep-out get a branch of their
+# own, fed from the H's bar.
 set ring_trunk_nets [dict get $trunk_nets ring_clk]
-add_branch ring_clk_spine ring_clk $ring_sinks [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
+set ring_groups [dict create north {} south {}]
+foreach iterm $ring_sinks {
+  set side [expr {[lindex [[$iterm getInst] getLocation] 1] < $keepout_middle ? "south" : "north"}]
+  dict lappend ring_groups $side $iterm
+}
+add_branch ring_clk_spine ring_clk [dict get $ring_groups north] \
+  [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
+add_branch ring_clk_spine_south ring_clk [dict get $ring_groups south] \
+  [list $ring_bar [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
 
 global_connect
 detailed_placement
@@ -538,13 +603,18 @@ for {set round 1} {$round <= 10} {incr round} {
       $round $name $mean $target $miss $ss_miss $aim [dict get $branch source] $coarse $fine]
 
     # delay of one pad of a kind, from the last change of that kind alone
+    # A figure outside half to twice the guess is taken for the noise of the
+    # tree's legalization and dropped: one fine pad less once moved a gated
+    # branch by 1.5 ps, and with that figure the next round asked for 15
+    # fine pads, and the branch swung by 105 to 140 ps from round to round.
     if {[dict exists $last_round $name]} {
       lassign [dict get $last_round $name] last_mean last_coarse last_fine
       foreach kind {coarse fine} count [list $coarse $fine] last_count [list $last_coarse $last_fine] \
         other [list $fine $coarse] last_other [list $last_fine $last_coarse] {
         if {$count != $last_count && $other == $last_other} {
           set measured [expr {($mean - $last_mean) / ($count - $last_count)}]
-          if {$measured > 1.0} {
+          set guess [dict get $pad_guess $kind]
+          if {$measured > 0.5 * $guess && $measured < 2.0 * $guess} {
             dict set pad_delay $name $kind $measured
           }
         }

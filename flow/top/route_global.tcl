@@ -122,12 +122,43 @@ source [file dirname [info script]]/scan_ports.tcl
 estimate_parasitics -global_routing
 report_slacks global
 
-# No repair at global route
-# Routing again after a repair does not work here. A fresh route with hold
-# buffers ends in GRT-0232, an incremental one runs far too long, and a
-# second route leaves overflow. So the top routes in detail from its first
-# global route, and the ECO stage repairs what is left on extracted
-# parasitics and routes only the nets that it changes.
+# repair on global-route parasitics
+# Setup, hold, slew and load are repaired here, before the detailed route,
+# so that the routed top needs only threshold-voltage changes. Only the nets
+# that the repair changes are routed again (incremental global route). The
+# clock nets other than the H-tree's route as signals, as in the first
+# route, since the clock layers are M6 and M7 alone; they are clock nets
+# again for the repair, whose parasitics treat them as such.
+# Margins from top run 7 (release 1.0), global route against extracted
+# after the detailed route: setup read 12.3 ps at global route and -5.8 ps
+# extracted (18 ps lost), so setup gets 20 ps; hold read -24.6 ps at global
+# route and -14.2 ps extracted at FF (10 ps gained), and flat timing reads
+# hold inside a tile 4 to 6 ps worse, so hold gets 5 ps.
+# The fanout limit is the tile's (64, see the tile's placement stage): the
+# two widest nets of top run 7 (105 and 74 loads in the south strip) held
+# 126 of its 365 slew misses at SS.
+global_route -start_incremental
+set_max_fanout 64 [current_design]
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
+# the kit's hold buffers, freed as at the tree stage
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+report_slacks global_repair
+detailed_placement
+foreach net $other_clock_nets {
+  $net setSigType SIGNAL
+}
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+foreach net $other_clock_nets {
+  $net setSigType CLOCK
+}
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_slacks global_repaired
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_global_repaired_electrical.rpt
+
 write_guides $::env(TOP_GUIDES)
 
 estimate_parasitics -global_routing
