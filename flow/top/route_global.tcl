@@ -144,6 +144,10 @@ repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 # the kit's hold buffers, freed as at the tree stage
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# The fanout repair splits a wide net under BUFx2 buffers of 64 loads each,
+# whose slew read 460 ps at SS after it, and setup repair swaps loads to
+# faster, heavier cells: slew and load are repaired once more.
+repair_design -slew_margin 20 -cap_margin 10
 report_slacks global_repair
 detailed_placement
 foreach net $other_clock_nets {
