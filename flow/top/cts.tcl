@@ -261,14 +261,15 @@ lassign [build_h ring_clk [expr {$center_x + [dbu 3]}] $ring_center_y [dbu 5] $n
 # Each branch has a tap buffer at the middle of its loads, fed from one of
 # a list of tree nets, latest first. Padding buffers between the source and
 # the tap bring its registers to the tiles' pin arrival plus the tiles'
-# latency at their port registers. Stations hang on the arms and the rest
-# of core_clk on the bar, north and south of the keep-out alike, and
-# ring_clk's spine loads on its trunk (those south of the keep-out on its
-# bar). The later the source, the fewer pads: delay cells grow more from FF
-# to SS than the tile's wire-heavy path, and the south branch, fed from the
-# trunk's first net with 8 pads, came 61.2 ps later at SS than at FF
-# against its target, where the north one, fed from the bar, came 20.7 ps
-# (top run 7's tree stage).
+# latency at their port registers. Stations hang on the arms, the rest of
+# core_clk on the trunk's last net (south of the keep-out) or the bar (north
+# of it), and ring_clk's spine loads on its trunk. The later the source, the
+# fewer pads: delay cells grow more from FF to SS than the tile's wire-heavy
+# path, and the south branch, fed from the trunk's first net with 8 pads,
+# came 61.2 ps later at SS than at FF against its target, where the north
+# one, fed from the bar, came 20.7 ps (top run 7's tree stage). The south
+# branches stay off the bar, which drives both arms and so every tile tap,
+# and whose way south runs through the keep-out.
 set branches [dict create]
 proc add_branch {name clock iterms sources} {
   global branches tap_buffer
@@ -362,7 +363,7 @@ foreach kind {"" _gates} {
 }
 foreach kind {"" _gates} {
   add_branch core_clk_spine_south$kind core_clk [dict_or_empty $groups spine_south$kind] \
-    [list $core_bar [lindex $core_trunk_nets end] [lindex $core_trunk_nets 0]]
+    [list [lindex $core_trunk_nets end] [lindex $core_trunk_nets 0]]
   add_branch core_clk_spine_north$kind core_clk [dict_or_empty $groups spine_north$kind] \
     [list $core_bar [lindex $core_trunk_nets end]]
 }
@@ -371,7 +372,8 @@ foreach kind {"" _gates} {
 # about 140 um away. On one branch, the tree builder hung them on leaf nets
 # from the north (122 um on top run 7), whose slew failed the 60 ps clock
 # limit at 12 pins. Registers south of the keep-out get a branch of their
-# own, fed from the H's bar.
+# own, fed from the trunk's last net ahead of the ring H, since a leg from
+# the H's bar would load its west half alone.
 set ring_trunk_nets [dict get $trunk_nets ring_clk]
 set ring_groups [dict create north {} south {}]
 foreach iterm $ring_sinks {
@@ -381,7 +383,7 @@ foreach iterm $ring_sinks {
 add_branch ring_clk_spine ring_clk [dict get $ring_groups north] \
   [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
 add_branch ring_clk_spine_south ring_clk [dict get $ring_groups south] \
-  [list $ring_bar [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
+  [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
 
 global_connect
 detailed_placement
@@ -603,10 +605,10 @@ for {set round 1} {$round <= 10} {incr round} {
       $round $name $mean $target $miss $ss_miss $aim [dict get $branch source] $coarse $fine]
 
     # delay of one pad of a kind, from the last change of that kind alone
-    # A figure outside half to twice the guess is taken for the noise of the
-    # tree's legalization and dropped: one fine pad less once moved a gated
-    # branch by 1.5 ps, and with that figure the next round asked for 15
-    # fine pads, and the branch swung by 105 to 140 ps from round to round.
+    # A figure outside half to twice the guess is dropped. One fine pad less
+    # once moved a gated branch by 1.5 ps, and with that figure the next
+    # round asked for 15 fine pads, and the branch swung by 105 to 140 ps
+    # from round to round.
     if {[dict exists $last_round $name]} {
       lassign [dict get $last_round $name] last_mean last_coarse last_fine
       foreach kind {coarse fine} count [list $coarse $fine] last_count [list $last_coarse $last_fine] \
@@ -648,6 +650,12 @@ for {set round 1} {$round <= 10} {incr round} {
     set new_fine [expr {max(0, round(($wanted - $coarse * $coarse_delay) / $fine_delay))}]
     if {$coarse == [dict get $branch coarse] && $new_fine == $fine} {
       set new_fine [expr {max(0, $fine + ($miss > 0 ? -1 : 1))}]
+    }
+    # A chain of coarse pads ends in a fine one, so that the tap sees the
+    # same driver at every count. A coarse pad driving the tap is about
+    # 9 ps slower at FF than one inside the chain.
+    if {$coarse > 0} {
+      set new_fine [expr {max(1, $new_fine)}]
     }
     set fine $new_fine
     set_padding $name $coarse $fine
