@@ -231,6 +231,13 @@ foreach point $core_trunk {
 }
 lassign [build_h core_clk $center_x $center_y [dbu 2] $net] core_bar core_arms
 
+# The spine's branches are fed by a buffer of their own beside the center
+# buffer, so that the bar drives the arms and so the tile taps alone. With
+# the spine south, its gates and the interrupt branch on the bar, its load
+# went from 28.0 to 58.1 fF and the tile pins 9.4 ps later at SS.
+set spine_source [tree_buffer csrc_core_clk_spine $trunk_buffer $center_x \
+  [expr {$center_y - [dbu 2]}] [lindex [dict get $trunk_nets core_clk] end]]
+
 # ring_clk
 # The ring pin is on the north edge, so its trunk runs south to the H in
 # two steps and needs no jog.
@@ -262,14 +269,12 @@ lassign [build_h ring_clk [expr {$center_x + [dbu 3]}] $ring_center_y [dbu 5] $n
 # a list of tree nets, latest first. Padding buffers between the source and
 # the tap bring its registers to the tiles' pin arrival plus the tiles'
 # latency at their port registers. Stations hang on the arms, the rest of
-# core_clk on the trunk's last net (south of the keep-out) or the bar (north
-# of it), and ring_clk's spine loads on its trunk. The later the source, the
-# fewer pads: delay cells grow more from FF to SS than the tile's wire-heavy
-# path, and the south branch, fed from the trunk's first net with 8 pads,
-# came 61.2 ps later at SS than at FF against its target, where the north
-# one, fed from the bar, came 20.7 ps (top run 7's tree stage). The south
-# branches stay off the bar, which drives both arms and so every tile tap,
-# and whose way south runs through the keep-out.
+# core_clk on the spine's own source beside the center buffer, and
+# ring_clk's spine loads on its trunk. The later the source, the fewer pads:
+# delay cells grow more from FF to SS than the tile's wire-heavy path, and
+# the south branch, fed from the trunk's first net with 8 pads, came
+# 61.2 ps later at SS than at FF against its target, where the north one,
+# fed from the bar, came 20.7 ps (top run 7's tree stage).
 set branches [dict create]
 proc add_branch {name clock iterms sources} {
   global branches tap_buffer
@@ -359,13 +364,13 @@ foreach corner {sw se nw ne} {
 # skew. They get a branch of their own, balanced like the others.
 foreach kind {"" _gates} {
   add_branch core_clk_irq$kind core_clk [dict_or_empty $groups irq$kind] \
-    [list $core_bar [lindex $core_trunk_nets end]]
+    [list $spine_source [lindex $core_trunk_nets end]]
 }
 foreach kind {"" _gates} {
   add_branch core_clk_spine_south$kind core_clk [dict_or_empty $groups spine_south$kind] \
-    [list [lindex $core_trunk_nets end] [lindex $core_trunk_nets 0]]
+    [list $spine_source [lindex $core_trunk_nets end] [lindex $core_trunk_nets 0]]
   add_branch core_clk_spine_north$kind core_clk [dict_or_empty $groups spine_north$kind] \
-    [list $core_bar [lindex $core_trunk_nets end]]
+    [list $spine_source [lindex $core_trunk_nets end]]
 }
 # The ring's registers sit by the ring pin in the north, but the ring
 # reset's branch flops for the south tiles sit by those tiles' ring pins,
