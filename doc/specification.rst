@@ -860,10 +860,15 @@ y = 77.8 um, mirrored for the north tiles). Each branch from the center to a
 tap is 35.0 + 83.1 = 118.1 um long. The trunk runs 191.2 um from the pin at
 x = 188.8 um to the center, and the keep-out lies on its line.
 
-The spine's loads hang on the tree as taps: the south strip and the
-crossbar on the trunk, the four station branches on the arms, and the ring
-master side at the north. Dummy loads balance the arms so that the four tile
-taps arrive within 20 ps at SS. Each station's branch is padded to the tile's
+The spine's loads hang on the tree as taps. The four station branches hang on
+the arms, and each also carries the core reset's branch flop for its tile, so
+that ``core_rst_n`` leaves the spine with the tile's own port-register timing.
+The south strip, the crossbar and the interrupt unit hang on a source buffer
+of their own beside the center buffer, so that the bar drives only the arms
+and the tile taps. On ``ring_clk`` the ring master side hangs on the trunk at
+the north, and the ring reset's branch flops for the south tiles on a branch
+of their own from the same trunk net. Dummy loads balance the arms so that
+the four tile taps arrive within 20 ps at SS. Each station's branch is padded to the tile's
 pin arrival plus the tile's mean clock latency at its port registers (the
 registers within six cells of a core port), which the tile's Liberty view
 carries at each corner, and matched within 10 ps at FF. The tile's tree is off the common path
@@ -875,7 +880,9 @@ pin. The tree builder balances each clock gate's registers only among
 themselves, so the flow then moves whole groups, a clock gate's registers or
 an ungated leaf buffer's, towards the mean of all flops at SS: a late group
 takes its clock from the net ahead of its driving buffer, and an early one
-gets delay buffers in front of its gate or leaf buffer. The SRAM clocks come from an early branch about 50 ps ahead of the
+gets delay buffers in front of its gate or leaf buffer. A late group keeps
+its net when a macro lies between it and the earlier buffer, because no
+horizontal wire below M5 crosses an SRAM and the route would go round it. The SRAM clocks come from an early branch about 50 ps ahead of the
 flops. That covers the macros' 50 ps input hold without buffers on about 960
 macro inputs a tile, and gives the read data 50 ps more to reach stage 2
 (design review R13).
@@ -911,7 +918,10 @@ Power plan
 ==========
 
 The tile grid has M1 rails along the rows and M2 and M5 straps over the whole
-tile, macros included. Its M5 straps are its supply pins. The top adds M5 in
+tile, macros included. Its M5 straps are its supply pins. The core grid keeps
+1 um clear of the macros' pin edges but only 0.3 um of their top and bottom
+edges, so that the first row beside a macro gets via stacks to M5 on its own
+rail instead of being fed along the rail from beyond the macro's ends. The top adds M5 in
 the spine, M6 and M7 straps that reach the tiles' M5 pins, and an M8 and M9
 mesh fed at the chip's bumps. The bumps are modelled as 16 um pads at 50 um
 per rail, about 7 x 7 of each rail over the die, with the source points

@@ -347,3 +347,19 @@ on a tile view written from placement is an estimate.
      - tile 61, LVS 14 shorts, deck passes; top 1 marker, deck and LVS pass
      - tile 3,607 hold buffers (2.67%), top 3,830 (5.69%); insertion 670.8 ps, skew 157.7 ps (SS), 85.3 ps (FF); IR tile 0.969%, top 2.112%
 
+   * - Top tree and global-route repair, rebuilt on top run 7
+     - the top's tree stage and global route again on top run 7's databases, with repair at global route and new spine branches
+     - +48.9 after the tree's repair (run 7: +21.1); +55.6 at global route after repair
+     - 0
+     - -1.5 (FF) at global route after repair (run 7: -24.6)
+     - 0
+     - not routed
+     - spine insertion 645.7 ps and spread 57.5 ps at SS at the tree stage (run 7: 679.1, 82.3); 3,608 hold buffers
+   * - Tile runs 25 to 27: corners, fanout, grid and balance
+     - run 25 to detailed route, run 26 to sign-off and the routing ECO, run 27 to global route
+     - run 26 +5.1 at sign-off (+5.2 after the routing ECO)
+     - 0
+     - run 26 -8.2 (FF) at sign-off, +2.9 after the routing ECO
+     - 0
+     - run 25 1,139; run 26 93 (72 after the ECO), LVS 19 shorts, deck passes
+     - run 26: IR 0.500% (VDD), 0.688% (VSS); 3,968 hold buffers (2.91%); port skew 71.0 ps at SS
