@@ -62,6 +62,13 @@ if {[llength $failures]} {
 }
 puts "final: placement, routing, antennas and supplies checked"
 
+# Placement blockages steered global placement only. Left in, they would go
+# into the DEF and the GDS, where those below the lower line buffer macros
+# reach past the tile's outline.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # outputs
 set base $::env(TILE_DIR)/final
 write_db $base.odb

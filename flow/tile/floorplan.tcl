@@ -222,12 +222,13 @@ set memories $line_buffer
 foreach bank {0 1 2 3} {
   lappend memories [dict get $key_memories $bank] [dict get $sum_memories $bank]
 }
+set core_box [$block getCoreArea]
 foreach memory $memories {
   set box [$memory getBBox]
   set pin_edge [expr {[$memory getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
   foreach {low high} [list \
-      [expr {[$box yMin] - round(2.16 * $microns)}] [expr {[$box yMin] + round(3.24 * $microns)}] \
-      [expr {[$box yMax] - round(3.24 * $microns)}] [expr {[$box yMax] + round(2.16 * $microns)}]] {
+      [expr {max([$core_box yMin], [$box yMin] - round(2.16 * $microns))}] [expr {[$box yMin] + round(3.24 * $microns)}] \
+      [expr {[$box yMax] - round(3.24 * $microns)}] [expr {min([$core_box yMax], [$box yMax] + round(2.16 * $microns))}]] {
     set corner_blockage [odb::dbBlockage_create $block \
       [expr {$pin_edge - round(4 * $microns)}] $low [expr {$pin_edge + round(4 * $microns)}] $high]
     $corner_blockage setSoft
