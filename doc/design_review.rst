@@ -6,7 +6,12 @@ Rows from R15 on come from a review of the tile's clock group balance and of
 the target to which the top balances its station branches. Rows from R21 on
 come from a review of a draft early branch for the tile's input port
 registers, which was not adopted: the hold buffers that it would take off the
-inputs would move to the line buffer's write pins (R23).
+inputs would move to the line buffer's write pins (R23). Rows from R29 on come
+from a review of the spine's branch changes at the top (each tile's core
+reset flop on its station branch, branches of their own for the interrupt
+unit and the south ring flops, the spine south branch moved off the trunk's
+first net) and of the rule that keeps the tile's clock group moves off the
+macros.
 
 Before the design work, the plan was reviewed from the requirements and the
 plan alone. Each finding below was worked through as a concrete case, and the
@@ -532,6 +537,80 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
        the new chain order
      - no action: one link per cluster and chain, a few dozen on tile run
        19's placement, each with one buffer at most
+   * - R29
+     - The change hangs three more branch legs on the H's bar, the net of
+       the center buffer that also drives both arms and so every tile tap.
+       They are the spine south branch and its gates, whose first pads sit
+       at about x 187.1 um and y 78.6 and 81.8 um, and the interrupt branch
+       at about (169, 268) um. On the rebuild of top run 7 (tree stage, SS,
+       placement estimate) the center buffer drives 58.1 fF instead of
+       28.0 fF, with an output slew of 58.6 ps instead of 32.9 ps and a
+       delay of 44.0 ps instead of 32.7 ps. The tile pins move from 280.2 to
+       289.6 ps (mean) and every branch target with them, so the tiles'
+       latest register goes from 634.4 to 643.0 ps and the padded spine
+       branches follow, against the 600 ps insertion limit. Routed, top run
+       7's tiles reached 584.8 ps, and the same shift would leave them about
+       6.6 ps under the limit. The two
+       south legs also cross the keep-out, since any route from the center
+       buffer at x 188.2 um down to pads at x 187.1 um passes through it
+       (x 178.8 to 198.8 um, y 137.1 to 157.1 um, M1 to M7). Taken round it
+       on M6 and M7, their route is at least 16.6 um longer than the 113 um
+       that the padding loop estimates.
+     - costs margin
+     - The spine branches that the change puts on the bar get a source
+       buffer of their own (BUFx16f) beside the center buffer, driven from
+       the trunk's last net, so that the tile taps keep the released load.
+       Its output comes at about the bar's time, so the branches keep their
+       few pads and their small SS to FF difference.
+     - the tree stage's tile pins, rebuilt on top run 7 with the spine's
+       own source (271.3 to 274.2 ps at SS, against 280.2 ps on run 7)
+     - covered at the tree stage ("Top tree and global-route repair,
+       rebuilt on top run 7"); the routed figures are in "Top run 8"
+   * - R30
+     - The south ring branch leaves the ring H's bar about 21 um west of the
+       ring center, since its two flops stand at x 162.4 and 177.4 um. Its
+       74 um leg (about 13 fF) therefore loads the west half of the bar
+       only, which at the estimate's M5 wire (0.0193 kohm/um) is about
+       5.5 ps on the west arm. On the rebuild the west ring pins come 8.7 ps
+       after the east ones at SS before any dummy load, against 2.3 ps on
+       top run 7. The tile tap balance adds one dummy load (about 0.35 ps)
+       to each east tap a round and stops at its sixth round still adding,
+       with 12 dummies placed and the ring pins 7.2 ps apart (2.9 ps on top
+       run 7). This stays within the 20 ps of the requirements, and the ring
+       ports' 2.0 ns budgets do not feel it.
+     - minor
+     - The south ring branch is fed first from the ring trunk's last net,
+       ahead of the ring center buffer, which loads every tile's path alike.
+       The extra pad that this takes costs nothing at 4 ns.
+     - the tree stage's ring pins, rebuilt on top run 7 (256.1 to 259.1 ps
+       at SS, 3.0 ps apart)
+     - covered at the tree stage ("Top tree and global-route repair,
+       rebuilt on top run 7")
+   * - R31
+     - The padding always ends in its fine pads, so a branch whose fine
+       count reaches 0 has a coarse pad (HB4xp67) driving its tap, which is
+       slower than an inner one (69.5 against 54 ps at SS on top run 7's
+       spine south branch). Each step of the fine count to or from 0 is then
+       about 9 ps off at FF. On the rebuild, removing the last fine pad of
+       the NW station gates moved them by 1.5 ps, and removing two at the
+       SW, SE and NE station gates by 5.6 ps a pad, against about 10 ps for
+       a fine pad elsewhere. The new bound drops these figures, but the
+       next step across 0 is still predicted with the full pad delay. When
+       fine pads came back in front of the taps, the SW, SE and NE station
+       gates went from +3.8 to +5.5 ps against their target to -15.7 to
+       -24.5 ps (round 4), and the NW gates from +2.5 to -16.5 ps (round 5),
+       about 9 ps of each swing coming from the tap's driver. These four
+       branches settled only at rounds 5 and 6. The change's comment takes
+       the figures for noise of the tree's legalization.
+     - minor
+     - Every padded chain ends in a fine pad (at least one fine pad while
+       there are coarse ones), so that the tap sees the same driver at every
+       count.
+     - the stage's padding log, with no fine count at 0 behind coarse pads
+       and each kept pad figure within 2 ps of the mean for its kind
+     - open: on top run 8 the rule held the spine south gates at 2 + 1 pads
+       for eight rounds while the loop asked to drop the last fine pad, and
+       the last round left them 15.5 ps early at FF before the gate trim
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host

@@ -363,3 +363,11 @@ on a tile view written from placement is an estimate.
      - 0
      - run 25 1,139; run 26 93 (72 after the ECO), LVS 19 shorts, deck passes
      - run 26: IR 0.500% (VDD), 0.688% (VSS); 3,968 hold buffers (2.91%); port skew 71.0 ps at SS
+   * - Top run 8: repair at global route and the new branches
+     - top to GDS on tile run 26's views, sign-off and the own checks by hand (SIGNOFF FAIL on the tile's DRC markers and two stale pending rows)
+     - +33.2 at sign-off (+70.3 at global route after repair); flat +5.1 (SS)
+     - 0
+     - -1.8 (FF, 1 endpoint) at sign-off; flat -10.5 (SS), -19.6 (FF); ring -21.3 (SS)
+     - 0
+     - 0 markers; deck: 6 at the tiles' port band corner; LVS passes
+     - 3,734 hold buffers (5.43%); insertion 667.0 ps, skew 139.4 ps (SS), 93.9 ps (FF); IR 0.349%; 175 slew pins

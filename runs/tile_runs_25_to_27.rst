@@ -131,9 +131,14 @@ The upper corner blockages cleared bank 0's sum memory corner, and the
 grid's via stacks took the drop under its share. The balance rule of run 26
 was too strict. It kept the 152 ps wire out but blocked almost every move,
 so bank 2's ``entry_valid`` group stayed late at the port registers and the
-unpacker's two line groups stayed 77 ps apart at FF. The corner's extra hold
-buffers follow from the same tree, and run 27's looser rule gave the corner
-no relief (445 hold buffers), so it was stopped.
+unpacker's two line groups stayed 77 ps apart at FF. Of the hold buffers in the
+south-east corner, 328 sit between the ``rsp_data`` pins and their port
+buffers on run 26, against 283 on run 24 (103 and 105 on other D pins, 16
+and 11 on scan links). These inputs' hold counts from the tile's mean clock
+arrival, so a later ``rsp_data_q`` group needs more buffers at the pins. That
+group's arrival on the two runs was not compared. Run 27's looser rule gave the
+corner no relief (445 hold buffers), so it was stopped. The picture of run
+26's routed tile is beside this record.
 
 Routing ECO on run 26
 =====================

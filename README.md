@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_7.png" width="320" alt="routed top of release 1.0 (top run 7): four tiles around the spine, the keep-out south of center">
+<img src="runs/top_run_8.png" width="320" alt="routed top of top run 8: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. Release 1.0 is commit `63d3a22`, built by one `make signoff` from a clean clone, whose tile is tile run 24 and whose top is top run 7 ("Release 1.0: make signoff at 63d3a22"). The tile's sign-off command reads SIGNOFF OPEN, with routing, LVS, slew and supply drop open, and the top's reads SIGNOFF FAIL, on one routing marker in the spine, with hold at FF, slew and clocks open. Under the release bars both levels read SIGNOFF FAIL. The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The current flow built tile run 26 and top run 8 (merged at `064feef`), stage by stage rather than as one clean-clone `make signoff`. The tile's sign-off reads SIGNOFF FAIL on hold at FF (-8.2 ps, met after the routing ECO), port-register skew and a stale pending row for the supply drop (which is met), with routing, LVS and one slew pin open. The top's reads SIGNOFF FAIL on six DRC markers that come from the tile's own port band corner, with hold (-1.8 ps at one endpoint), slew and levels open ("Tile runs 25 to 27: ...", "Top run 8: ..."). Release 1.0 is commit `63d3a22`, built by one `make signoff` from a clean clone, whose tile is tile run 24 and whose top is top run 7 ("Release 1.0: make signoff at 63d3a22"). The tile's sign-off command reads SIGNOFF OPEN, with routing, LVS, slew and supply drop open, and the top's reads SIGNOFF FAIL, on one routing marker in the spine, with hold at FF, slew and clocks open. Under the release bars both levels read SIGNOFF FAIL. The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -29,57 +29,63 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
 | SLVT share | at most 25% of cells | tile 0.9%, top 1.5% | design checks of "Release 1.0: ..." (`63d3a22`) |
-| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 89.6 ps at SS, 80.9 ps at FF | tile run 24 in "Release 1.0: ..." (`63d3a22`) |
-| SRAM clocks ahead of the flops | about 50 ps | 47.2 ps at SS, 29.5 ps at FF | same |
-| tile setup and hold, routed | met at SS and FF | met at sign-off: setup +17.2 ps, hold +4.2 ps | same |
-| tile slew, capacitance, fanout | no miss | 85 slew pins at SS (worst 406.7 ps, the loads of one net) | same |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 61 markers (44 at bank 0's sum memory corner); DRC passes; 14 LVS shorts | same |
-| tile hold buffers | under 8% of cell area | 2.67% (3,607) | same |
-| IR drop, tile | at most 0.75% a rail | VDD 0.969% (over) | same |
-| IR drop, top | at most 2.25% a rail | 2.112% (passes) | top run 7 in "Release 1.0: ..." (`63d3a22`) |
-| tap spread of the tile clock pins | at most 20 ps at SS | 3.2 ps at SS and FF | flat timing of "Release 1.0: ..." (`63d3a22`) |
-| stations against the tiles' port registers | within 10 ps at FF | -7.5 to +1.0 ps at FF; 23.9 to 39.5 ps late at SS | same |
-| insertion delay | at most 600 ps to any flop at SS | 670.8 ps at SS (best 615.3 ps, top run 4) | same |
-| skew across the hierarchy | at most 100 ps at SS and FF | 157.7 ps at SS, 85.3 ps at FF (FF passes) | same |
-| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station -7.7 ps at SS (`u_tile_nw`) | same |
-| top setup and hold, routed | met at SS and FF | sign-off: setup +30.6 ps, hold met at SS, -4.6 ps at FF (7 endpoints); flat timing: setup -5.9 ps, hold -26.0 ps (SS), -15.0 ps (FF) | "Release 1.0: ..." (`63d3a22`) |
-| top slew | no miss | 365 pins over the limit at SS (worst 466.2 ps) | same |
-| top hold buffers | under 8% of cell area | 5.69% (3,830 buffers) | same |
+| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 102.8 ps at SS, 86.5 ps at FF at global route | tile run 26 in "Tile runs 25 to 27: ..." (`6e03b85`) |
+| SRAM clocks ahead of the flops | about 50 ps | 55.2 ps at SS, 35.5 ps at FF at global route | same |
+| tile setup and hold, routed | met at SS and FF | sign-off: setup +5.1 ps, hold -8.2 ps at FF (23 endpoints); after the routing ECO (`TILE_ECO=1`) met, hold +2.9 ps at FF | same |
+| tile port-register skew | at most 62.5 ps | 71.0 ps at SS (9 of 1,625 registers) | same |
+| tile slew, capacitance, fanout | no miss | 1 slew pin at SS (340.6 ps) | same |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 93 markers (65 in the port band's south-east corner), 72 after the routing ECO; DRC passes; 19 LVS shorts | same |
+| tile hold buffers | under 8% of cell area | 2.91% (3,968) | same |
+| IR drop, tile | at most 0.75% a rail | VDD 0.500%, VSS 0.688% (passes) | same |
+| IR drop, top | at most 2.25% a rail | 0.349% (passes) | "Top run 8: ..." (`d2d75d9`) |
+| tap spread of the tile clock pins | at most 20 ps at SS | 3.4 ps at SS, 2.9 ps at FF | flat timing of "Top run 8: ..." (`d2d75d9`) |
+| stations against the tiles' port registers | within 10 ps at FF | -2.9 to +2.6 ps at FF; 22.8 to 33.9 ps late at SS | same |
+| insertion delay | at most 600 ps to any flop at SS | 667.0 ps at SS (best 615.3 ps, top run 4) | same |
+| skew across the hierarchy | at most 100 ps at SS and FF | 139.4 ps at SS, 93.9 ps at FF (FF passes) | same |
+| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station -0.9 to -10.5 ps at SS, down to -7.7 ps at FF | same |
+| tile `core_rst_n` budget | at most 300 ps | 202.6 to 276.4 ps (passes) | same |
+| top setup and hold, routed | met at SS and FF | sign-off: setup +33.2 ps, hold met at SS, -1.8 ps at FF (1 endpoint); flat timing: setup +5.1 ps, hold -10.5 ps (SS), -19.6 ps (FF), ring_clk -21.3 ps (SS) | "Top run 8: ..." (`d2d75d9`) |
+| top slew | no miss | 175 pins over the limit at SS (worst 382.9 ps) | same |
+| top clocks (clock slew, port-register skew) | as the sign-off command | pass | same |
+| top hold buffers | under 8% of cell area | 5.43% (3,734 buffers) | same |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks) | same |
-| top detailed route | no violation | 1 marker; sign-off DRC and LVS pass; the routing check fails on that marker | same |
-| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same |
+| top detailed route | no violation | 0 markers; the routing check and LVS pass; DRC fails on 6 markers in the tiles' port band corner | same |
+| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | "Top run 8: ..." (`d2d75d9`) |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | same |
 | mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Mutants, round 4" |
 
 ## Closed
 
 - `make signoff` runs every step from a clean clone, in under three hours on this machine, and release 1.0 rests on one such run ("Release 1.0: make signoff at 63d3a22").
-- The tile's setup and hold are met at sign-off (+17.2 ps and +4.2 ps on tile run 24), and its clock checks pass (port-register skew and clock slew, with the group balance).
-- The tile's scan chains are ordered by leaf net after the clock tree. Links between branches of the tree had lost their common clock path to the derates, and held two thirds of the tile's hold buffers. The order halved the hold buffers (7,861 to 3,607) and cleared the port band's corner of detailed-route markers (127 to 1) ("Tile run 23: scan chains ordered by leaf net").
+- The tile's supply drop is under its 0.75% share (VDD 0.500%, VSS 0.688% on tile run 26). The core grid now gives the first row beside each macro's top and bottom edge its own via stacks, where the 1 um halo had left that rail fed from beyond the macro's ends.
+- The tile's slew is down from 85 pins to one: a fanout limit of 64 for the flow's own repair splits the wide nets whose far pins rode on the wire.
+- The top repairs setup, hold, slew and load at global route on an incremental route. Its detailed route ends with no marker, and its hold at FF went from -4.6 ps at 7 endpoints to -1.8 ps at one (top run 8).
+- The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches. With that, every tile's `core_rst_n` budget passes in flat timing (202.6 to 276.4 ps against 300).
+- The routing ECO (`TILE_ECO=1`) ran to the end on tile run 26 and met the tile's hold at every corner (38 hold buffers, 76 nets routed again, markers 93 to 72).
+- The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
 - Synthesis keeps the reset pipeline's five branch flops apart, where it had merged them into one flop for all four tiles.
-- The stations agree with flat timing within 10 ps at FF, and skew across the hierarchy at FF passes (85.3 ps).
 - Flat timing measures the tile port budgets in both modes, and the integration notes carry them with their figures.
 - The reason why flat timing and the views disagreed at the stations: the views' hold arcs came short by the shortest input path. The views carry the port registers' mean clock latency, and the top balances to it ("Tile views: the clock latency at the port registers, against flat timing").
 - The cell count is the specification's corrected planned size (299,000 at first synthesis).
 - The surviving mutant in the queue's row limit is caught by the `stalls` run, and the `wr_credit` reset mutant has a proof ("Mutants, round 4").
-- `make handoff` collects every view that integration takes, with a manifest (run in the release build: every view, both levels, with TT parasitics extracted again).
+- `make handoff` collects every view that integration takes, with a manifest (run in the release build).
 
 ## Open
 
-- Top clocks at SS (three attempts missed): the stations are balanced at FF to the tile's port-register latency and come 23.9 to 39.5 ps late at SS. Insertion is 670.8 ps against 600 and skew 157.7 ps at SS against 100 (best: 615.3 and 127.9 ps on top run 4). Cell padding grows faster from FF to SS than the tile's path does, and the tree stage does not model the H-tree's 160 nm wires. The tile's own flops spread over 89.6 ps at SS.
-- Hold at the top: -4.6 ps at FF at 7 endpoints after the threshold-voltage ECO (station to crossbar write FIFO). No hold buffer is added after routing. The repair at global route made top run 5 worse and is out of the top's flow. The routing ECO (`TILE_ECO=1`), which routes only the nets that it touches and then compares every other net's wires, has not been shown to work: on tile run 22's database it stopped once on a pin of an untouched net without an access point (`DRT-1231`), and its second start was stopped by the kernel for memory.
-- Slew at both levels: 85 pins at SS on the tile (one net's 121 loads, after the timing repair at global route changed them), 365 pins at SS on the top (worst 466.2 ps).
-- The tile's detailed route ends with 61 markers, 44 at the upper pin corner of bank 0's sum memory and 16 at the line buffer's pin edges, and LVS finds 14 shorts there. The top routes with one marker, an M6 spacing in the spine, which the sign-off command counts; its DRC and LVS pass.
-- The tile's supply drop is 0.969% against 0.75%, at the dispatch unit's flops and clock buffers.
-- Three tiles' `core_rst_n` inputs miss their 300 ps budget in flat timing (up to 434.6 ps), although each tile now has a reset flop of its own; top run 6 read 265.1 to 330.0 ps, and the cause has not been looked into.
-- Flat timing fails 28 lines in all, listed in the release record.
+- Top clocks at SS (four attempts missed): insertion 667.0 ps against 600 and skew 139.4 ps at SS against 100 on top run 8 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.3 ps after a tile pin at about 205 ps, so the tiles' latest flops alone come near 600. Cell padding grows faster from FF to SS than the tile's path does.
+- The tile's port band south-east corner: 65 of tile run 26's 93 markers, most of its 19 LVS shorts, and the top's six DRC markers (the tile's own, seen in the top's GDS). Its hold buffers on the `rsp_data` inputs rose from 283 to 328 with run 26's clock tree.
+- The tile's clock group balance: the rule that keeps late groups from moving past a macro left bank 2's `entry_valid` group late (port-register skew 71.0 ps against 62.5) and the unpacker's two line groups 77 ps apart (hold -8.2 ps at FF before the routing ECO).
+- The routing ECO's wire check fails: 10 of 72,540 untouched nets changed, 8 of them where the route had left markers. The ECO stays off by default, so the tile of `make signoff` misses hold at FF.
+- Slew at the top: 175 pins at SS (worst 382.9 ps), on three south strip nets of 48 to 61 loads and on rank response flops that drive 60 to 90 um alone. One tile pin is over at 340.6 ps.
+- Hold at the top: -1.8 ps at FF at one endpoint at sign-off. Flat timing fails 39 lines, among them `ring_clk` hold at -21.3 ps at SS, which came with the south ring branch on the ring trunk.
+- The flow of tile run 26 and top run 8 has not run as one `make signoff` from a clean clone.
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
 
 The list of open sign-off items, each with its figure, is `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; while it ran, the clone was moved on to `37330c8` in three steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits after the release change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table; none of them changes a file that `make signoff` builds by default.
+Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; while it ran, the clone was moved on to `37330c8` in three steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits up to `8609d38` change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table, and none of them changes a file that `make signoff` builds by default. From `92932e0` on the flow changes, and its figures are those of tile run 26 and top run 8 in the table above.
 
 | level | sign-off command | release bars |
 |---|---|---|
