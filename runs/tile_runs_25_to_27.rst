@@ -173,5 +173,5 @@ Not checked
 ===========
 
 Run 27 was not routed, so its markers and sign-off are unknown. Runs 25 and
-27 had no sign-off. The top of this session (top run 8) was built on run
+27 had no sign-off. Top run 8 was built on run
 26's views from before the routing ECO.

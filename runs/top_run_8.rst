@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Top run 8: repair at global route and the new branches
-=====================================================
+======================================================
 
 Top run 8 is the flow of release 1.0 with the changes of "Top tree and
 global-route repair, rebuilt on top run 7" (``d2d75d9``). It was built on

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Top tree and global-route repair, rebuilt on top run 7
-=====================================================
+======================================================
 
 Top run 7 (release 1.0) ended with hold at -4.6 ps at FF, 365 slew pins at
 SS, 12 clock pins over 60 ps of slew and one port register over the port
