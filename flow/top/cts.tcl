@@ -377,8 +377,14 @@ foreach kind {"" _gates} {
 # about 140 um away. On one branch, the tree builder hung them on leaf nets
 # from the north (122 um on top run 7), whose slew failed the 60 ps clock
 # limit at 12 pins. Registers south of the keep-out get a branch of their
-# own, fed from the trunk's last net ahead of the ring H, since a leg from
-# the H's bar would load its west half alone.
+# own. Its tap hung on the trunk's last net at first (top run 8), whose
+# wire then ran about 140 um south from the trunk's middle: the tiles'
+# ring pins came 35 ps later at SS (256 ps against 221 ps at the tree
+# stage), the north branch's padding followed them, and flat timing read
+# hold at -21.3 ps at SS from ring_in_data into the ring master. The south
+# branch is now fed by a source buffer of its own beside the ring H's
+# center, as the spine's core_clk branches are, so the trunk sees one
+# more input near its end and no long wire.
 set ring_trunk_nets [dict get $trunk_nets ring_clk]
 set ring_groups [dict create north {} south {}]
 foreach iterm $ring_sinks {
@@ -387,8 +393,12 @@ foreach iterm $ring_sinks {
 }
 add_branch ring_clk_spine ring_clk [dict get $ring_groups north] \
   [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
-add_branch ring_clk_spine_south ring_clk [dict get $ring_groups south] \
-  [list [lindex $ring_trunk_nets 1] [lindex $ring_trunk_nets 0]]
+if {[llength [dict get $ring_groups south]]} {
+  set ring_south_source [tree_buffer csrc_ring_clk_south $trunk_buffer [expr {$center_x + [dbu 3]}] \
+    [expr {$ring_center_y - [dbu 3]}] [lindex $ring_trunk_nets end]]
+  add_branch ring_clk_spine_south ring_clk [dict get $ring_groups south] \
+    [list $ring_south_source [lindex $ring_trunk_nets 1]]
+}
 
 global_connect
 detailed_placement
@@ -652,17 +662,31 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$rest < 0 || $rest > 2 * $coarse_delay} {
       set coarse [expr {int(floor($wanted / $coarse_delay))}]
     }
-    set new_fine [expr {max(0, round(($wanted - $coarse * $coarse_delay) / $fine_delay))}]
-    if {$coarse == [dict get $branch coarse] && $new_fine == $fine} {
-      set new_fine [expr {max(0, $fine + ($miss > 0 ? -1 : 1))}]
+    # The new padding is the mix of coarse and fine cells nearest to the
+    # delay wanted, other than the present one, with the coarse count
+    # within one of the split above. A chain of coarse pads ends in a fine
+    # one, so that the tap sees the same driver at every count: a coarse
+    # pad driving the tap is about 9 ps slower at FF than one inside the
+    # chain. Where that rule took the nearest mix back to the present one,
+    # the branch stood still: core_clk_spine_south_gates kept 2 + 1 pads
+    # for eight rounds at 9.9 ps late (top run 8's tree stage).
+    set best ""
+    foreach candidate_coarse [list [expr {$coarse - 1}] $coarse [expr {$coarse + 1}]] {
+      if {$candidate_coarse < 0} continue
+      set least_fine [expr {$candidate_coarse > 0 ? 1 : 0}]
+      set nearest_fine [expr {max($least_fine, round(($wanted - $candidate_coarse * $coarse_delay) / $fine_delay))}]
+      foreach candidate_fine [list [expr {$nearest_fine - 1}] $nearest_fine [expr {$nearest_fine + 1}]] {
+        if {$candidate_fine < $least_fine} continue
+        if {$candidate_coarse == [dict get $branch coarse] && $candidate_fine == $fine} continue
+        set error [expr {abs($candidate_coarse * $coarse_delay + $candidate_fine * $fine_delay - $wanted)}]
+        set cells [expr {$candidate_coarse + $candidate_fine}]
+        if {$best eq "" || $error < [lindex $best 0] - 1e-6 || \
+            (abs($error - [lindex $best 0]) <= 1e-6 && $cells < [lindex $best 3])} {
+          set best [list $error $candidate_coarse $candidate_fine $cells]
+        }
+      }
     }
-    # A chain of coarse pads ends in a fine one, so that the tap sees the
-    # same driver at every count. A coarse pad driving the tap is about
-    # 9 ps slower at FF than one inside the chain.
-    if {$coarse > 0} {
-      set new_fine [expr {max(1, $new_fine)}]
-    }
-    set fine $new_fine
+    lassign $best best_error coarse fine
     set_padding $name $coarse $fine
   }
   if {$settled} break
