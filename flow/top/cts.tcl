@@ -662,31 +662,36 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$rest < 0 || $rest > 2 * $coarse_delay} {
       set coarse [expr {int(floor($wanted / $coarse_delay))}]
     }
-    # The new padding is the mix of coarse and fine cells nearest to the
-    # delay wanted, other than the present one, with the coarse count
-    # within one of the split above. A chain of coarse pads ends in a fine
-    # one, so that the tap sees the same driver at every count: a coarse
-    # pad driving the tap is about 9 ps slower at FF than one inside the
-    # chain. Where that rule took the nearest mix back to the present one,
-    # the branch stood still: core_clk_spine_south_gates kept 2 + 1 pads
-    # for eight rounds at 9.9 ps late (top run 8's tree stage).
-    set best ""
-    foreach candidate_coarse [list [expr {$coarse - 1}] $coarse [expr {$coarse + 1}]] {
-      if {$candidate_coarse < 0} continue
-      set least_fine [expr {$candidate_coarse > 0 ? 1 : 0}]
-      set nearest_fine [expr {max($least_fine, round(($wanted - $candidate_coarse * $coarse_delay) / $fine_delay))}]
-      foreach candidate_fine [list [expr {$nearest_fine - 1}] $nearest_fine [expr {$nearest_fine + 1}]] {
-        if {$candidate_fine < $least_fine} continue
-        if {$candidate_coarse == [dict get $branch coarse] && $candidate_fine == $fine} continue
-        set error [expr {abs($candidate_coarse * $coarse_delay + $candidate_fine * $fine_delay - $wanted)}]
-        set cells [expr {$candidate_coarse + $candidate_fine}]
-        if {$best eq "" || $error < [lindex $best 0] - 1e-6 || \
-            (abs($error - [lindex $best 0]) <= 1e-6 && $cells < [lindex $best 3])} {
-          set best [list $error $candidate_coarse $candidate_fine $cells]
+    set new_fine [expr {max(0, round(($wanted - $coarse * $coarse_delay) / $fine_delay))}]
+    # A chain of coarse pads ends in a fine one, so that the tap sees the
+    # same driver at every count. A coarse pad driving the tap is about
+    # 9 ps slower at FF than one inside the chain.
+    if {$coarse > 0} {
+      set new_fine [expr {max(1, $new_fine)}]
+    }
+    # Where the split gives the present padding again, the branch takes the
+    # nearest other mix, with one coarse cell more or less. Stepping the fine
+    # count alone stood still where the rule above took it back to one:
+    # core_clk_spine_south_gates kept 2 + 1 pads for eight rounds at 9.9 ps
+    # late (top run 8's tree stage).
+    if {$coarse == [dict get $branch coarse] && $new_fine == $fine} {
+      set best ""
+      foreach candidate_coarse [list [expr {$coarse - 1}] $coarse [expr {$coarse + 1}]] {
+        if {$candidate_coarse < 0} continue
+        set least_fine [expr {$candidate_coarse > 0 ? 1 : 0}]
+        set nearest_fine [expr {max($least_fine, round(($wanted - $candidate_coarse * $coarse_delay) / $fine_delay))}]
+        foreach candidate_fine [list [expr {$nearest_fine - 1}] $nearest_fine [expr {$nearest_fine + 1}]] {
+          if {$candidate_fine < $least_fine} continue
+          if {$candidate_coarse == $coarse && $candidate_fine == $fine} continue
+          set error [expr {abs($candidate_coarse * $coarse_delay + $candidate_fine * $fine_delay - $wanted)}]
+          if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $candidate_coarse $candidate_fine]
+          }
         }
       }
+      lassign $best best_error coarse new_fine
     }
-    lassign $best best_error coarse fine
+    set fine $new_fine
     set_padding $name $coarse $fine
   }
   if {$settled} break
