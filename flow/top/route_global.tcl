@@ -135,14 +135,14 @@ report_slacks global
 # route and -14.2 ps extracted at FF (10 ps gained), and flat timing reads
 # hold inside a tile 4 to 6 ps worse, so hold gets 5 ps.
 # The fanout limit: on top run 8, sign-off found 175 slew misses at SS
-# where this repair had left 6. Of them, 59 sat on three south strip nets
-# of 48 to 61 loads under BUFx3 and BUFx5, which the tile's limit of 64
+# where this repair had left 6. Of them, 58 sat on three south strip nets
+# of 47 to 60 loads under BUFx3 and BUFx5, which the tile's limit of 64
 # left whole. Their routed wire alone added up to 111 ps from the driver to
 # the far pins (201.9 ps of slew at the driver, 371.3 ps at a load), so the
 # limit is 32. Most of the other misses are on nets of 2 to 9 loads that
-# run 55 to 125 um from one weak driver (rank response flops, SDFHx1); a
-# wire limit of 50 um for them made this repair run for over 20 minutes
-# on one core without ending, and was taken out again.
+# run 55 to 125 um from one weak driver (rank response flops, SDFHx1). A
+# wire limit of 50 um for them kept this repair busy on one core for over
+# 15 minutes, and was taken out again.
 global_route -start_incremental
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
@@ -150,8 +150,8 @@ repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 # the kit's hold buffers, freed as at the tree stage
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-# The fanout repair splits a wide net under BUFx2 buffers of 64 loads each,
-# whose slew read 460 ps at SS after it, and setup repair swaps loads to
+# The fanout repair splits a wide net under small buffers (BUFx2 under 64
+# loads each read 460 ps of slew at SS after it), and setup repair swaps loads to
 # faster, heavier cells: slew and load are repaired once more.
 repair_design -slew_margin 20 -cap_margin 10
 report_slacks global_repair
