@@ -11,7 +11,10 @@ from a review of the spine's branch changes at the top (each tile's core
 reset flop on its station branch, branches of their own for the interrupt
 unit and the south ring flops, the spine south branch moved off the trunk's
 first net) and of the rule that keeps the tile's clock group moves off the
-macros.
+macros. Rows from R32 on come from a review of three later changes at the top:
+the south ring branch on a source buffer of its own, a padding step that
+cannot repeat the present padding, and a fanout limit of 32 at the
+global-route repair.
 
 Before the design work, the plan was reviewed from the requirements and the
 plan alone. Each finding below was worked through as a concrete case, and the
@@ -610,7 +613,199 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
        and each kept pad figure within 2 ps of the mean for its kind
      - open: on top run 8 the rule held the spine south gates at 2 + 1 pads
        for eight rounds while the loop asked to drop the last fine pad, and
-       the last round left them 15.5 ps early at FF before the gate trim
+       the last round left them 15.5 ps early at FF before the gate trim.
+       Where the split now repeats the present padding, the loop takes the
+       nearest other mix (R34), and the spine south gates settled at 1 + 3
+       in round 4 at the tree stage of the test run on tile run 26's views
+   * - R32
+     - The south ring branch now hangs on a BUFx16f of its own beside the ring
+       H's center, fed from the ring trunk's last net. That net loses its leg
+       of about 140 um to the branch (about 25 fF at the 0.18 fF/um of R30's
+       estimate) and gains one buffer input (2.26 fF in the kit's SS Liberty)
+       3 um below the ring center buffer. At the tree stage of the test run on
+       tile run 26's views the tile ring pins come at 226.4 to 229.3 ps at SS
+       and 154.2 to 157.0 ps at FF, against 258.3 to 261.2 and 179.8 to 182.7
+       ps on top run 8, and they stay 2.9 ps apart. The north branch drops
+       from 3 + 1 to 2 + 2 pads and stands +11.2 ps at SS and -7.6 ps at FF
+       against its target, where top run 8 had +29.5 and -2.3 ps. The ring
+       master's input stage, the latest ring register, now comes 11.5 ps after
+       the tiles' port registers at SS and 7.6 ps before them at FF (348.1
+       against 336.6 ps, 218.6 against 226.2 ps), against 29.8 ps after and
+       2.4 ps before on top run 8. If the rest of the path stays as on top run
+       8, the ``ring_in_data`` hold into the ring master gains about 18 ps at
+       SS and 5 ps at FF, which leaves it near -3 ps at SS and -6 ps at FF
+       against -21.3 and -10.9 ps. The master's ring output into the NW tile
+       loses the same 18 and 5 ps of hold. These figures come from the tree
+       stage's logs and reports alone, since no flat timing has run on the
+       change.
+     - blocks
+     - Keep the source buffer, and run flat timing on a routed top with the
+       change before the open ring hold is counted as fixed, on
+       ``ring_in_data`` into the ring master and on the master's output into
+       the NW tile, at SS and FF. Top run 8's own sign-off met hold on these
+       inputs at both corners, so the top's hold repair will not add what flat
+       timing asks for. A remaining miss therefore needs a change to the ring
+       branch's target or a hold margin that the top's repair can see. The
+       specification's clock plan, R30's fix and the README's open hold item
+       still describe the branch on the trunk net.
+     - flat timing of the next routed top run, ring_clk hold on both paths at
+       SS and FF
+     - open
+   * - R33
+     - The new buffer's point is 3 um east and 1.92 um south of the core_clk
+       center, and the core_clk spine source's point is 2 um south of that
+       center, so the two BUFx16f cells (1.188 um wide) stand 3 um apart
+       center to center, in one row or the next, with 1.8 um between them. The
+       ring center buffer is 3 um above the new one. The tree's placement
+       counts every placed tree cell as taken, so a clash would move the cell
+       to the next free site and never overlap. The leg to the branch's two
+       flops (x 162.4 and 177.4 um) can run west and then south without
+       entering the keep-out (x 178.8 to 198.8 um), unlike the spine south
+       legs of R29. Global routing takes the net as a signal on M2 to M7, as
+       it does the core_clk spine source's net, since only the H-tree's own
+       nets get the M6 and M7 rule.
+     - minor
+     - none
+     - the tree stage's placement check
+     - no action: the cells cannot overlap, and the leg needs no detour
+   * - R34
+     - The new search weighs mixes by the loop's pad figures, and a round that
+       changes both counts measures neither. In all four cases where the
+       search ran on the test run, the fine figure was still the starting
+       guess of 12.5 ps, and in three of them the coarse figure was still 28.0
+       ps. The test run's own rounds measured 31.1 to 32.1 ps for a coarse pad
+       and 8.8 to 10.9 ps for a fine pad at FF. At round 3 the NW station (5 +
+       1, -9.5 ps at FF, -5.5 ps against its aim) got its present padding back
+       from the split, since half a guessed fine pad is 6.25 ps. The search
+       then took 4 + 4, predicted 0.4 ps from the aim, and it landed at -12.2
+       ps, 2.7 ps further from the target. On top run 8 the old one-pad step
+       had given 5 + 2 at +0.8 ps. While the fine figure is over 10 ps, any
+       branch between 5 ps and half a fine pad from its aim gets its padding
+       back from the split and goes to the search. The mixes that the search
+       then finds nearer are trades of one coarse pad for two or three fine
+       ones, whose predicted effect is a small difference of two figures, so
+       an error of about 3 ps in the fine figure, counted three times,
+       outweighs the band (4 + 4 was predicted 5.9 ps later than 5 + 1 and
+       came 2.7 ps earlier). The search did clear the case it was written for.
+       The spine south gates went from 2 + 1 (9.9 ps late against the aim) to
+       1 + 2 and settled at 1 + 3 in round 4 (-7.1 ps at FF, +20.1 ps at SS),
+       where top run 8 held them at 2 + 1 for eight rounds (R31).
+     - minor
+     - Start the pad figures from the FF values measured here (about 31.5 and
+       9.7 ps). With them the split alone gives 5 + 2 for the NW station at
+       round 3 and 1 + 3 for the spine south gates at round 2, and the search
+       is left to the case where the one-fine-pad rule hands back the present
+       padding.
+     - the stage's padding log, with no branch further from its aim after a
+       search than before it
+     - open
+   * - R35
+     - The south ring branch still reaches its target, since it starts 70.6 ps
+       early at FF and 111.3 ps at SS, but it never settles. From round 3 to
+       round 10 of the test run it alternates between 1 + 3 and 1 + 4 pads.
+       One fine pad moves it by 8.8 to 10.9 ps at FF and 13.7 to 18.4 ps at
+       SS, and the aim follows the SS lateness from about -1 ps at 1 + 3 to -4
+       ps at 1 + 4. Against the aim a step is therefore 11.2 to 14.0 ps, and
+       the settling band of 5 ps either side is 10 ps wide. At 1 + 3 the
+       branch reads -5.1 to -6.9 ps against its aim, and at 1 + 4 +5.3 to +8.1
+       ps. The band holds a branch only where one count happens to fall inside
+       it, and a fine pad of 8 to 12 ps with the aim's share leaves targets
+       that no count reaches. The other 13 branches had settled by round 5, so
+       this branch alone keeps the loop running to round 10, and round 10
+       leaves a change that the loop never measures (1 + 3, which read -6.5 to
+       -7.6 ps at FF and -3.7 to -6.3 ps at SS in rounds 3 to 9). On top run 8
+       the same branch, then on the trunk net, settled at 2 + 2 (-1.9 ps at
+       FF, +5.3 ps at SS).
+     - minor
+     - The loop keeps for each branch the paddings it has measured with their
+       misses against the aim. When the split or the search offers one of them
+       again, the branch takes the best measured one and counts as settled.
+       Here that ends the south ring branch at round 4 on 1 + 4, stops the
+       search from swinging between two mixes, and leaves no branch on an
+       unmeasured change.
+     - the stage's padding log, with every branch settled before round 10
+     - open
+   * - R36
+     - The core_clk insertion at the tree stage rose from 663.3 ps on top run
+       8 to 670.2 ps on the test run at SS (663.4 and 668.1 ps after the
+       stage's repair), while the spine mean moved from 640.5 to 641.7 ps. The
+       change reaches core_clk only through the padding search and one more
+       tree cell near the center. Of the twelve core_clk branches only the NW
+       station ends on other padding (4 + 5 in place of 5 + 2), and its 490
+       registers average 638.6 against 639.1 ps at SS. By the script's rule
+       the spine south gates end at 1 + 3 in both runs, measured on the test
+       run and set unmeasured in top run 8's last round. The gate trim after
+       the padding did not settle in either run, with 15 and 11 gates still
+       changing in round 6 (from -19.4 to +15.6 ps and from -19.7 to +13.0 ps
+       at FF). The logs read for this review do not show which register sets
+       the insertion, so the 6.9 ps cannot be put down to the change, and it
+       lies within the trim's swing.
+     - minor
+     - None for this change. The run record gives both figures and says that
+       they are not tied to it. The insertion stays open against 600 ps.
+     - the tree stage's clock report of the next top run
+     - no action for this change
+   * - R37
+     - A fanout limit of 32 reaches no clock, scan, tile port or rank port
+       net. The resizer leaves every net whose driver is in a clock network,
+       and in top run 8's final netlist no clock net has more than 23 loads.
+       ``scan_en`` is held at 0 by case analysis in the functional constraints
+       that the stage reads, and the repair leaves constant nets alone. Its
+       widest net there has 33 loads, and the chain links have one each. Of
+       the 118 nets that reach a tile pin, the widest has 22 loads, on
+       ``scan_en``. Every rank port drives one cell, an input or hold buffer,
+       so the hold-critical rank inputs are never split at the port. A split
+       deeper in the logic delays the loads behind the new buffer, which helps
+       their hold, and the loads left on the driver come a little earlier. The
+       stage's first repair comes before its hold repair, which sees the
+       split.
+     - minor
+     - none
+     - top run 8's final netlist, counted by net and load
+     - no action: the limit reaches only data nets
+   * - R38
+     - In top run 8's final netlist 153 data nets have 33 to 64 loads, and the
+       new limit splits all of them, where sign-off's slew report names three.
+       Their loads are mostly inputs of AO21, NOR2 and OA222 gates, as on the
+       three slew nets. The path through one of the three (47 loads under a
+       BUFx5) has 299.0 ps of setup slack at SS in top run 8's sign-off
+       parasitics, so its split costs nothing there, but the other 150 nets
+       were not traced. The limit is set in this stage only. The placement,
+       scan, tree and routing ECO stages repair with no fanout limit, the
+       limit is not kept in the database, and neither the top's constraints
+       nor the kit's Liberty set one, so sign-off does not hold the design to
+       32 and a net that the routing ECO widens stays wide. The new comment's
+       59 pins count one pin that sign-off's slew report lists twice (58
+       distinct pins, as top run 8's record has it), and its 48 to 61 loads
+       are pin counts with the driver, since the three nets have 47 to 60
+       loads. The comment after the hold repair still speaks of buffers of 64
+       loads each. The ``scan_en`` net of 33 loads will now appear in the
+       stage's fanout violator report. The test run's global-route log ends
+       before the repair, so no figure for the new limit exists yet.
+     - minor
+     - Keep 32, and give in the run record the number of nets split, the cells
+       added, and setup and hold at global route before and after the repair.
+       Correct the comment to 58 pins on nets of 47 to 60 loads, and bring the
+       later comment to the new limit.
+     - the next top run's global-route log and sign-off slew report
+     - open
+   * - R39
+     - With no ring register south of the keep-out the new condition skips the
+       source buffer, so no unloaded buffer hangs on the ring trunk. The
+       search's candidate list is never empty, because one fine pad more on
+       the present coarse count always qualifies. Its new names (``best``,
+       ``error``, ``best_error`` and the candidate counts) are set at the
+       script's top level and not read after the loop, and the variable
+       ``best`` in the tree placement procedure is local to it. The south
+       branch keeps the trunk's last net as its fallback source, so a branch
+       late with no pads would move its tap there and leave the new buffer
+       driving nothing, as the core_clk spine branches would leave their own
+       source. On the test run the branch is 70.6 ps early at FF before
+       padding, so this cannot arise here.
+     - minor
+     - none
+     - the stage's branch list and padding log
+     - no action
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host

@@ -867,7 +867,8 @@ The south strip, the crossbar and the interrupt unit hang on a source buffer
 of their own beside the center buffer, so that the bar drives only the arms
 and the tile taps. On ``ring_clk`` the ring master side hangs on the trunk at
 the north, and the ring reset's branch flops for the south tiles on a branch
-of their own from the same trunk net. Dummy loads balance the arms so that
+of their own, fed by a source buffer beside the ring H's center so that the
+trunk carries no long leg to the south. Dummy loads balance the arms so that
 the four tile taps arrive within 20 ps at SS. Each station's branch is padded to the tile's
 pin arrival plus the tile's mean clock latency at its port registers (the
 registers within six cells of a core port), which the tile's Liberty view
