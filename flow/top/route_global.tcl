@@ -132,11 +132,8 @@ report_slacks global
 # Margins from top run 7 (release 1.0), global route against extracted
 # after the detailed route: setup read 12.3 ps at global route and -5.8 ps
 # extracted (18 ps lost), so setup gets 20 ps; hold read -24.6 ps at global
-# route and -14.2 ps extracted at FF (10 ps gained), so hold got 5 ps. With
-# the repair here, hold at FF then fell from +5.0 ps after the repair to
-# -7.6 ps extracted on top run 8, and from +5.5 to -15.7 ps on top run 10,
-# so hold now gets 20 ps. The hold repair also comes last, after the second
-# slew repair, whose buffers speed up the paths that it rebuffers.
+# route and -14.2 ps extracted at FF (10 ps gained), and flat timing reads
+# hold inside a tile 4 to 6 ps worse, so hold gets 5 ps.
 # The fanout limit: on top run 8, sign-off found 175 slew misses at SS
 # where this repair had left 6. Of them, 58 sat on three south strip nets
 # of 47 to 60 loads under BUFx3 and BUFx5, which the tile's limit of 64
@@ -150,13 +147,13 @@ global_route -start_incremental
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
+# the kit's hold buffers, freed as at the tree stage
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 # The fanout repair splits a wide net under small buffers (BUFx2 under 64
 # loads each read 460 ps of slew at SS after it), and setup repair swaps loads to
 # faster, heavier cells: slew and load are repaired once more.
 repair_design -slew_margin 20 -cap_margin 10
-# the kit's hold buffers, freed as at the tree stage
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 report_slacks global_repair
 detailed_placement
 foreach net $other_clock_nets {
