@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_8.png" width="320" alt="routed top of top run 8: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_run_9.png" width="320" alt="routed top of top run 9: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. The current flow built tile run 26 and top run 8 (merged at `064feef`), stage by stage rather than as one clean-clone `make signoff`. The tile's sign-off reads SIGNOFF FAIL on hold at FF (-8.2 ps, met after the routing ECO), port-register skew and a stale pending row for the supply drop (which is met), with routing, LVS and one slew pin open. The top's reads SIGNOFF FAIL on six DRC markers that come from the tile's own port band corner, with hold (-1.8 ps at one endpoint), slew and levels open ("Tile runs 25 to 27: ...", "Top run 8: ..."). Release 1.0 is commit `63d3a22`, built by one `make signoff` from a clean clone, whose tile is tile run 24 and whose top is top run 7 ("Release 1.0: make signoff at 63d3a22"). The tile's sign-off command reads SIGNOFF OPEN, with routing, LVS, slew and supply drop open, and the top's reads SIGNOFF FAIL, on one routing marker in the spine, with hold at FF, slew and clocks open. Under the release bars both levels read SIGNOFF FAIL. The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The last clean-clone `make signoff` ran at `75d1878` and built tile run 28 and top run 9 ("make signoff at 75d1878: tile run 28 and top run 9"). Both sign-off verdicts read SIGNOFF OPEN, with every failing item in `signoff/pending`. The tile has routing (45 markers), LVS (10 shorts), hold at FF (-9.5 ps), port-register skew (71.3 ps) and one slew pin open. The top has DRC (the tile's own marker, seen in the top's GDS), hold at FF, slew and levels open. The flow in this commit adds three top changes (the south ring branch on a source buffer of its own, a padding step that cannot stand still, a fanout limit of 32 at the global-route repair), which top run 10 built by hand on tile run 28's views ("Top runs 10 and 11: ..."). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -29,39 +29,41 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
 | SLVT share | at most 25% of cells | tile 0.9%, top 1.5% | design checks of "Release 1.0: ..." (`63d3a22`) |
-| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 102.8 ps at SS, 86.5 ps at FF at global route | tile run 26 in "Tile runs 25 to 27: ..." (`6e03b85`) |
+| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 102.8 ps at SS, 86.5 ps at FF at global route; 98.3 ps at sign-off | tile run 28 in "make signoff at 75d1878: ..." (`75d1878`) |
 | SRAM clocks ahead of the flops | about 50 ps | 55.2 ps at SS, 35.5 ps at FF at global route | same |
-| tile setup and hold, routed | met at SS and FF | sign-off: setup +5.1 ps, hold -8.2 ps at FF (23 endpoints); after the routing ECO (`TILE_ECO=1`) met, hold +2.9 ps at FF | same |
-| tile port-register skew | at most 62.5 ps | 71.0 ps at SS (9 of 1,625 registers) | same |
-| tile slew, capacitance, fanout | no miss | 1 slew pin at SS (340.6 ps) | same |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 93 markers (65 in the port band's south-east corner), 72 after the routing ECO; DRC passes; 19 LVS shorts | same |
+| tile setup and hold, routed | met at SS and FF | sign-off: setup +7.2 ps, hold -9.5 ps at FF (29 endpoints); after the routing ECO (`TILE_ECO=1`) hold +2.9 ps at FF | same |
+| tile port-register skew | at most 62.5 ps | 71.3 ps at SS (9 of 1,625 registers, on one leaf buffer) | same |
+| tile slew, capacitance, fanout | no miss | 1 slew pin at SS (332.3 ps) | same |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 45 markers (32 in the port band's south-east corner), 25 after the routing ECO; DRC passes; 10 LVS shorts | same |
 | tile hold buffers | under 8% of cell area | 2.91% (3,968) | same |
-| IR drop, tile | at most 0.75% a rail | VDD 0.500%, VSS 0.688% (passes) | same |
-| IR drop, top | at most 2.25% a rail | 0.349% (passes) | "Top run 8: ..." (`d2d75d9`) |
-| tap spread of the tile clock pins | at most 20 ps at SS | 3.4 ps at SS, 2.9 ps at FF | flat timing of "Top run 8: ..." (`d2d75d9`) |
-| stations against the tiles' port registers | within 10 ps at FF | -2.9 to +2.6 ps at FF; 22.8 to 33.9 ps late at SS | same |
-| insertion delay | at most 600 ps to any flop at SS | 667.0 ps at SS (best 615.3 ps, top run 4) | same |
-| skew across the hierarchy | at most 100 ps at SS and FF | 139.4 ps at SS, 93.9 ps at FF (FF passes) | same |
-| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station -0.9 to -10.5 ps at SS, down to -7.7 ps at FF | same |
-| tile `core_rst_n` budget | at most 300 ps | 202.6 to 276.4 ps (passes) | same |
-| top setup and hold, routed | met at SS and FF | sign-off: setup +33.2 ps, hold met at SS, -1.8 ps at FF (1 endpoint); flat timing: setup +5.1 ps, hold -10.5 ps (SS), -19.6 ps (FF), ring_clk -21.3 ps (SS) | "Top run 8: ..." (`d2d75d9`) |
-| top slew | no miss | 175 pins over the limit at SS (worst 382.9 ps) | same |
+| IR drop, tile | at most 0.75% a rail | 0.688% (worst rail, passes) | same |
+| IR drop, top | at most 2.25% a rail | VDD 1.890%, VSS 2.115% (passes) | top run 9 in "make signoff at 75d1878: ..." (`75d1878`); top run 10 reads the same |
+| tap spread of the tile clock pins | at most 20 ps at SS | 3.2 ps at SS, 2.1 ps at FF | flat timing of top run 10 in "Top runs 10 and 11: ..." (`f13fdfa`) |
+| stations against the tiles' port registers | within 10 ps at FF | -9.4 to +3.9 ps at FF; 12.7 to 35.3 ps late at SS | same |
+| insertion delay | at most 600 ps to any flop at SS | 670.6 ps at SS (663.6 ps on top run 9; best 615.3 ps, top run 4) | same |
+| skew across the hierarchy | at most 100 ps at SS and FF | 142.2 ps at SS, passes at FF (134.3 ps at SS on top run 9) | same |
+| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -7.7 ps at SS and -7.4 ps at FF | same |
+| tile `core_rst_n` budget | at most 300 ps | 350.6 ps at the NW tile (342.5 ps on top run 9; 202.6 to 276.4 ps on top run 8) | same |
+| top setup and hold, routed | met at SS and FF | sign-off: setup met, hold -5.8 ps at SS, -15.5 ps at FF (11 endpoints, rank 0's response inputs); flat timing: setup -30.3 ps, hold -55.3 ps (SS), -38.2 ps (FF), ring_clk -0.4 ps (SS), -3.5 ps (FF) | same |
+| top slew | no miss | 101 pins at SS, 3 at TT, 2 at FF (worst 385.5 ps); 161 at SS on top run 9 | same |
 | top clocks (clock slew, port-register skew) | as the sign-off command | pass | same |
-| top hold buffers | under 8% of cell area | 5.43% (3,734 buffers) | same |
+| top hold buffers | under 8% of cell area | 5.36% (3,622 buffers) | same |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks) | same |
-| top detailed route | no violation | 0 markers; the routing check and LVS pass; DRC fails on 6 markers in the tiles' port band corner | same |
-| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | "Top run 8: ..." (`d2d75d9`) |
-| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | same |
+| top detailed route | no violation | 0 markers; the routing check and LVS pass; DRC fails on 8 markers from the tile's port band corner | same |
+| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same, and top run 9 |
+| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 75d1878: ..." (`75d1878`) |
 | mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Mutants, round 4" |
 
 ## Closed
 
-- `make signoff` runs every step from a clean clone, in under three hours on this machine, and release 1.0 rests on one such run ("Release 1.0: make signoff at 63d3a22").
-- The tile's supply drop is under its 0.75% share (VDD 0.500%, VSS 0.688% on tile run 26). The core grid now gives the first row beside each macro's top and bottom edge its own via stacks, where the 1 um halo had left that rail fed from beyond the macro's ends.
-- The tile's slew is down from 85 pins to one: a fanout limit of 64 for the flow's own repair splits the wide nets whose far pins rode on the wire.
-- The top repairs setup, hold, slew and load at global route on an incremental route. Its detailed route ends with no marker, and its hold at FF went from -4.6 ps at 7 endpoints to -1.8 ps at one (top run 8).
-- The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches. With that, every tile's `core_rst_n` budget passes in flat timing (202.6 to 276.4 ps against 300).
-- The routing ECO (`TILE_ECO=1`) ran to the end on tile run 26 and met the tile's hold at every corner (38 hold buffers, 76 nets routed again, markers 93 to 72).
+- `make signoff` runs every step from a clean clone, in under three hours on this machine. Its last run, at `75d1878`, read SIGNOFF OPEN at both levels, with every failing item pending ("make signoff at 75d1878: ...").
+- The tile's supply drop is under its 0.75% share (0.688% on tile run 28). The core grid gives the first row beside each macro's top and bottom edge its own via stacks.
+- The top's supply drop is under its 2.25% share (2.115% on top run 9). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
+- The tile's slew is down to one pin: a fanout limit of 64 for the flow's own repair splits the wide nets whose far pins rode on the wire.
+- The top's slew misses went from 161 to 101 at SS and from 43 and 44 to 3 and 2 at TT and FF, with a fanout limit of 32 at the global-route repair (top run 10).
+- The ring hold in flat timing went from -24.6 ps to -0.4 ps at SS, with the south ring branch on a source buffer of its own (top run 10, design review R32).
+- The top repairs setup, hold, slew and load at global route on an incremental route, and its detailed route ends with no marker.
+- The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
 - Synthesis keeps the reset pipeline's five branch flops apart, where it had merged them into one flop for all four tiles.
 - Flat timing measures the tile port budgets in both modes, and the integration notes carry them with their figures.
@@ -72,20 +74,21 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Open
 
-- Top clocks at SS (four attempts missed): insertion 667.0 ps against 600 and skew 139.4 ps at SS against 100 on top run 8 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.3 ps after a tile pin at about 205 ps, so the tiles' latest flops alone come near 600. Cell padding grows faster from FF to SS than the tile's path does.
-- The tile's port band south-east corner: 65 of tile run 26's 93 markers, most of its 19 LVS shorts, and the top's six DRC markers (the tile's own, seen in the top's GDS). Its hold buffers on the `rsp_data` inputs rose from 283 to 328 with run 26's clock tree.
-- The tile's clock group balance: the rule that keeps late groups from moving past a macro left bank 2's `entry_valid` group late (port-register skew 71.0 ps against 62.5) and the unpacker's two line groups 77 ps apart (hold -8.2 ps at FF before the routing ECO).
-- The routing ECO's wire check fails: 10 of 72,540 untouched nets changed, 8 of them where the route had left markers. The ECO stays off by default, so the tile of `make signoff` misses hold at FF.
-- Slew at the top: 175 pins at SS (worst 382.9 ps), on three south strip nets of 48 to 61 loads and on rank response flops that drive 60 to 90 um alone. One tile pin is over at 340.6 ps.
-- Hold at the top: -1.8 ps at FF at one endpoint at sign-off. Flat timing fails 39 lines, among them `ring_clk` hold at -21.3 ps at SS, which came with the south ring branch on the ring trunk.
-- The flow of tile run 26 and top run 8 has not run as one `make signoff` from a clean clone.
+- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 142.2 ps at SS against 100 on top run 10 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.2 ps after a tile pin at about 247 ps,, and its root carries four delay buffers (about 110 ps at SS) from the tree builder's latency balancing.
+- The tile's port-register skew (71.3 ps against 62.5): nine of bank 2's `entry_valid` registers hang on one leaf buffer whose input wire runs about 75 um and which takes about 100 ps at SS. A distance limit on the group balance's moves has not been tried.
+- The tile's port band south-east corner: 32 of tile run 28's 45 markers, most of its 10 LVS shorts, and the top's eight DRC markers (the tile's own, seen in the top's GDS).
+- Tile hold at FF (-9.5 ps) on the unpacker's line scan links. The routing ECO (`TILE_ECO=1`) meets it on tile run 28, but its wire check fails on 181 untouched nets (10 on tile run 26), so the ECO stays off by default.
+- Hold at the top: -15.5 ps at FF at sign-off on rank 0's response inputs (`rk0_rsp_data[87]`), whose capture register's clock arrives 60.6 ps after the budget's reference at FF. A hold repair with 20 ps of margin at global route (top run 11) legalized to 9% more wire and was stopped.
+- Flat timing fails 44 lines on top run 10, among them setup -30.3 ps at SS, the NW tile's `core_rst_n` at 350.6 ps against 300 (it passed on top run 8), the rd and wr output least delays, and the scan budgets at SS.
+- Slew at the top: 101 pins at SS (worst 385.5 ps). One tile pin is over at 332.3 ps.
+- The flow of top run 10 has not run as one `make signoff` from a clean clone; the last one ran at `75d1878`.
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
 
 The list of open sign-off items, each with its figure, is `signoff/pending`.
 
 ## Release 1.0
 
-Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; while it ran, the clone was moved on to `37330c8` in three steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits up to `8609d38` change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table, and none of them changes a file that `make signoff` builds by default. From `92932e0` on the flow changes, and its figures are those of tile run 26 and top run 8 in the table above.
+Release 1.0 is commit `63d3a22`. One `make signoff SIGNOFF_FLAGS=--record` built both levels from a clean clone and ran the sign-off command and the project's own checks; while it ran, the clone was moved on to `37330c8` in three steps, for pending rows and documents only. The release bars then ran on the same build (`signoff run signoff/NAME.toml --release`). The commits up to `8609d38` change documents and pending rows, the routing ECO stage (off by default, `TILE_ECO=1`), the checks' self-test and the generator of the port budget table, and none of them changes a file that `make signoff` builds by default. From `92932e0` on the flow changes, and its figures are those of the later runs in the table above.
 
 | level | sign-off command | release bars |
 |---|---|---|
