@@ -370,4 +370,20 @@ on a tile view written from placement is an estimate.
      - -1.8 (FF, 1 endpoint) at sign-off; flat -10.5 (SS), -19.6 (FF); ring -21.3 (SS)
      - 0
      - 0 markers; deck: 6 at the tiles' port band corner; LVS passes
-     - 3,734 hold buffers (5.43%); insertion 667.0 ps, skew 139.4 ps (SS), 93.9 ps (FF); IR 0.349%; 175 slew pins
+     - 3,734 hold buffers (5.43%); insertion 667.0 ps, skew 139.4 ps (SS), 93.9 ps (FF); IR 0.349% without the tiles' power; 175 slew pins
+   * - make signoff at 75d1878: tile run 28 and top run 9
+     - both levels from a clean clone through the sign-off command and the own checks, and the routing ECO on tile run 28 (tile and top SIGNOFF OPEN)
+     - tile +7.2, top +13.5 at sign-off; flat -20.4 (SS)
+     - 0
+     - tile -9.5 (FF, +2.9 after the routing ECO); top -14.4 (FF, 4 endpoints); flat -39.3 (SS), -31.4 (FF); ring -24.6 (SS)
+     - 0
+     - tile 45 (25 after the ECO), LVS 10 shorts, deck passes; top 0 markers, deck: 8 at the tiles' port band corner; LVS passes
+     - tile 3,968 hold buffers (2.91%), port skew 71.3 ps; top 3,578 (5.30%); insertion 663.6 ps, skew 134.3 ps (SS); IR tile 0.688%, top 2.115%; 161 slew pins
+   * - Top runs 10 and 11: the south ring source, padding search and fanout 32
+     - run 10 to GDS on tile run 28's views, with its sign-off and the own checks by hand; run 11 stopped at global route
+     - run 10 +37.3 at sign-off (+10.2 at global route after repair); flat -30.3 (SS)
+     - 0
+     - run 10 -15.5 (FF, 11 endpoints) at sign-off; flat -55.3 (SS), -38.2 (FF); ring -0.4 (SS), -3.5 (FF)
+     - 0
+     - run 10: 0 markers; deck: 8 at the tiles' port band corner; LVS passes
+     - run 10: 3,622 hold buffers (5.36%); insertion 670.6 ps, skew 142.2 ps (SS); 101 slew pins at SS, 3 at TT, 2 at FF

@@ -57,7 +57,7 @@ detailed route ended with no marker. Top run 7 ended with one.
      - routing passes; DRC fails on 6 markers (M5.S.2, V4.S.1-2-3) at the tiles' own port band corner; LVS passes
    * - sign-off IR (VDD, VSS)
      - 2.112% (worst rail)
-     - 0.313%, 0.349%
+     - 0.313%, 0.349%, without the tiles' power (see below)
    * - flat timing: insertion, skew at SS (FF)
      - 670.8, 157.7 ps (85.3)
      - 667.0, 139.4 ps (93.9)
@@ -103,3 +103,12 @@ Still open
   a fine one held the spine south gates at 2 + 1 pads for eight rounds, and
   the last round left them 15.5 ps early at FF before the gate trim (review
   R31).
+
+Note on the supply drop
+=======================
+
+The sign-off run of top run 8 had no run of the tile's sign-off in its
+build folder, so it counted no power for the four tiles (10.0 mW in all)
+and its drop figures leave them out. With the tile's sign-off output in
+place, top runs 9 and 10 read 1.890% (VDD) and 2.115% (VSS), under the
+2.25% share ("make signoff at 75d1878: tile run 28 and top run 9").
