@@ -319,15 +319,15 @@ this budget.
      - run
    * - ``nma_tile``
      - 0.75%
-     - 0.64%, 0.66%
-     - "Tile run 19: scan-input hold margin, and make signoff in one go"
+     - 0.688% (worst rail)
+     - tile run 28 in "make signoff at 75d1878: tile run 28 and top run 9"
    * - ``nma_top``
      - 2.25%
-     - 1.89%, 2.11%
-     - "Top: threshold-voltage ECO and sign-off on the routed tile"
+     - 1.890%, 2.115%
+     - top run 9 in the same record
 
-The top's drop was taken with the tiles of tile run 17. The same run of the
-top drew 146.6 mW on the workload at TT, 137.0 mW of it in the SRAMs.
+The top's drop counts each tile with the 34.27 mW of its own sign-off run
+on the workload at TT. The top drew 146.96 mW in all.
 
 Scan and test pins
 ==================
