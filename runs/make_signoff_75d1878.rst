@@ -82,10 +82,14 @@ at (80.4, 108.5) um, so the leaf's input wire runs about 75 um west, and the
 leaf buffer alone takes 97.8 ps (early) to 112.2 ps (late) at SS on the
 routed parasitics. Its registers arrive at 448.3 to 448.9 ps at SS, where
 bank 2's other ``entry_valid`` registers arrive at 410.6 to 424.1 ps, and
-banks 0, 1 and 3 at 361.9 to 400.3 ps. The group balance counted the leaf
-on the placement estimate and found no macro in its box, so it was left
-where it is. A distance limit on the balance's moves, or a leaf buffer
-placed beside its registers, is the next thing to try. Neither has run.
+banks 0, 1 and 3 at 361.9 to 400.3 ps. The driver's net reaches six leaf buffers between x 5.5 and
+47.3 um from x 80.4 um, across the macros of banks 3 and 2 (x 55.8 to 72.6
+um and 20.0 to 36.7 um, y 92.1 to 125.7 um). No horizontal wire below M5
+crosses an SRAM, so the route goes round them, where the tree builder and
+the placement estimate count a straight wire. The group balance found no
+macro in the thin box between the leaf and its driver, and left the leaf
+where it is. A tree that keeps each level's net on one side of a macro row,
+or a repeater on such a net, is the next thing to try. Neither has run.
 
 The tile's input hold buffers in the south-east corner serve
 ``rsp_data``. Its 256 registers arrive at 223.6 to 240.1 ps at FF on tile

@@ -75,7 +75,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 ## Open
 
 - Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 142.2 ps at SS against 100 on top run 10 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.2 ps after a tile pin at about 247 ps,, and its root carries four delay buffers (about 110 ps at SS) from the tree builder's latency balancing.
-- The tile's port-register skew (71.3 ps against 62.5): nine of bank 2's `entry_valid` registers hang on one leaf buffer whose input wire runs about 75 um and which takes about 100 ps at SS. A distance limit on the group balance's moves has not been tried.
+- The tile's port-register skew (71.3 ps against 62.5): nine of bank 2's `entry_valid` registers hang on one leaf buffer whose driver stands about 75 um east, across the macros of banks 3 and 2, and which takes about 100 ps at SS.
 - The tile's port band south-east corner: 32 of tile run 28's 45 markers, most of its 10 LVS shorts, and the top's eight DRC markers (the tile's own, seen in the top's GDS).
 - Tile hold at FF (-9.5 ps) on the unpacker's line scan links. The routing ECO (`TILE_ECO=1`) meets it on tile run 28, but its wire check fails on 181 untouched nets (10 on tile run 26), so the ECO stays off by default.
 - Hold at the top: -15.5 ps at FF at sign-off on rank 0's response inputs (`rk0_rsp_data[87]`), whose capture register's clock arrives 60.6 ps after the budget's reference at FF. A hold repair with 20 ps of margin at global route (top run 11) legalized to 9% more wire and was stopped.
