@@ -60,8 +60,6 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - The tile's supply drop is under its 0.75% share (0.688% on tile run 28). The core grid gives the first row beside each macro's top and bottom edge its own via stacks.
 - The top's supply drop is under its 2.25% share (2.115% on top run 9). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
 - The tile's slew is down to one pin: a fanout limit of 64 for the flow's own repair splits the wide nets whose far pins rode on the wire.
-- The top's slew misses went from 161 to 101 at SS and from 43 and 44 to 3 and 2 at TT and FF, with a fanout limit of 32 at the global-route repair (top run 10).
-- The ring hold in flat timing went from -24.6 ps to -0.4 ps at SS, with the south ring branch on a source buffer of its own (top run 10, design review R32).
 - The top repairs setup, hold, slew and load at global route on an incremental route, and its detailed route ends with no marker.
 - The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
@@ -74,13 +72,13 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Open
 
-- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 142.2 ps at SS against 100 on top run 10 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.2 ps after a tile pin at about 247 ps,, and its root carries four delay buffers (about 110 ps at SS) from the tree builder's latency balancing.
+- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 142.2 ps at SS against 100 on top run 10 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.2 ps after a tile pin at about 247 ps, and its root carries four delay buffers (about 110 ps at SS) from the tree builder's latency balancing.
 - The tile's port-register skew (71.3 ps against 62.5): nine of bank 2's `entry_valid` registers hang on one leaf buffer whose driver stands about 75 um east, across the macros of banks 3 and 2, and which takes about 100 ps at SS.
 - The tile's port band south-east corner: 32 of tile run 28's 45 markers, most of its 10 LVS shorts, and the top's eight DRC markers (the tile's own, seen in the top's GDS).
 - Tile hold at FF (-9.5 ps) on the unpacker's line scan links. The routing ECO (`TILE_ECO=1`) meets it on tile run 28, but its wire check fails on 181 untouched nets (10 on tile run 26), so the ECO stays off by default.
 - Hold at the top: -15.5 ps at FF at sign-off on rank 0's response inputs (`rk0_rsp_data[87]`), whose capture register's clock arrives 60.6 ps after the budget's reference at FF. A hold repair with 20 ps of margin at global route (top run 11) legalized to 9% more wire and was stopped.
-- Flat timing fails 44 lines on top run 10, among them setup -30.3 ps at SS, the NW tile's `core_rst_n` at 350.6 ps against 300 (it passed on top run 8), the rd and wr output least delays, and the scan budgets at SS.
-- Slew at the top: 101 pins at SS (worst 385.5 ps). One tile pin is over at 332.3 ps.
+- Flat timing fails 44 lines on top run 10, among them setup -30.3 ps at SS, the NW tile's `core_rst_n` at 350.6 ps against 300 (it passed on top run 8), the rd and wr output least delays, and the scan budgets at SS. The `ring_clk` hold is down to -0.4 ps (SS) and -3.5 ps (FF), from -24.6 and -12.2 ps on top run 9, with the south ring branch on a source buffer of its own (design review R32).
+- Slew at the top: 101 pins at SS (worst 385.5 ps), down from 161 at SS and from 43 and 44 to 3 and 2 at TT and FF with the fanout limit of 32 (top run 10). One tile pin is over at 332.3 ps.
 - The flow of top run 10 has not run as one `make signoff` from a clean clone; the last one ran at `75d1878`.
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
 
