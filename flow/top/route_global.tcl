@@ -149,17 +149,50 @@ repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 # the kit's hold buffers, freed as at the tree stage
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 # The fanout repair splits a wide net under small buffers (BUFx2 under 64
 # loads each read 460 ps of slew at SS after it), and setup repair swaps loads to
 # faster, heavier cells: slew and load are repaired once more.
 repair_design -slew_margin 20 -cap_margin 10
+# Hold comes last, since the slew repair's wire buffers shorten the data
+# paths that it lengthened. On top run 10 they took 21.3 ps of hold from
+# rk0_rsp_data[87] into its response register after this repair.
+# The rank inputs lose more hold than the rest on the way to the extracted
+# top: on top run 10 they went from +5.5 ps here to -15.7 ps at FF. Their
+# least input delay is 10 ps lower for this repair only, so that they get
+# 15 ps of margin and the rest 5 (a margin of 20 for every path put 7,501
+# endpoints within it, on top run 11).
+set_input_delay {*}$core_outside -min -10 $rank_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/scan_ports.tcl
 report_slacks global_repair
 detailed_placement
 foreach net $other_clock_nets {
   $net setSigType SIGNAL
 }
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+foreach net $other_clock_nets {
+  $net setSigType CLOCK
+}
+estimate_parasitics -global_routing
+report_slacks global_rerouted
+
+# second hold round
+# The legalization and the new routes of the repaired nets take hold from
+# paths that the repair had brought within its margin: on the first try of
+# this order, the station to crossbar write paths went from +5.5 ps to
+# -9.4 ps at FF. The few endpoints that miss after the new route get their
+# buffers now, around an incremental route of their nets alone.
+global_route -start_incremental
+set_input_delay {*}$core_outside -min -10 $rank_inputs
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/scan_ports.tcl
+detailed_placement
+foreach net $other_clock_nets {
+  $net setSigType SIGNAL
+}
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_hold.rpt
 foreach net $other_clock_nets {
   $net setSigType CLOCK
 }
