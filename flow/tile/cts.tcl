@@ -45,11 +45,24 @@ foreach macro $macros {
 # later (ODB-0445), so none is applied. Horizontal wires cannot cross a macro
 # below M5, so a branch that spans a macro routes much slower than estimated,
 # and the builder places its branches around the macros.
+# The builder splits each branch's sinks between its two halves by
+# capacitated k-means, at most 60% of them to one half by default (the
+# kit's Liberty sets no fanout limit, which would make it half). The tile's
+# registers sit in the port band and in the strips beside the macro
+# columns, so the even split gave branches whose sinks lie on the far side
+# of a macro column: on tile run 28, 11 of the 32 last-level buffers stood
+# over 30 um from the centre of their loads, and the west strip's leaves
+# hung on buffers at x 70 to 88 um, 68 to 91 um away (bank 2's entry_valid
+# registers, the tile's latest port registers, among them). With 90% the
+# same placement gave a flop spread of 72.8 ps at SS and 64.2 ps at FF at
+# global route, against 102.8 and 86.5 ps, and 26 ps less insertion
+# (431.9 against 457.8 ps); 75% gave 81.0 ps and 98% 79.6 ps.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -obstruction_aware \
   -sink_clustering_enable \
+  -clustering_unbalance_ratio 0.9 \
   -repair_clock_nets \
   -apply_ndr none
 

@@ -66,14 +66,27 @@ global_route -start_incremental
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
 # Setup repair swaps loads to faster flavours and sizes, whose pins weigh
 # more, so a wide net that met its slew before can miss it after. Slew and
-# load are repaired once more.
+# load are repaired once more, and hold last, since the slew repair's
+# buffers shorten paths that the hold repair lengthened.
 repair_design -slew_margin 20 -cap_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slacks global_rerouted
+
+# second hold round
+# Legalization and the new routes of the repaired nets take hold from paths
+# that the repair had left just inside its margin (tile run 28: the
+# unpacker's scan links went to -13.6 ps at FF after the route). The few
+# that miss now get buffers, around an incremental route of their nets.
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_hold.rpt
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
