@@ -14,7 +14,11 @@ first net) and of the rule that keeps the tile's clock group moves off the
 macros. Rows from R32 on come from a review of three later changes at the top:
 the south ring branch on a source buffer of its own, a padding step that
 cannot repeat the present padding, and a fanout limit of 32 at the
-global-route repair.
+global-route repair. Rows from R40 on come from a review of the tile tree's
+split of up to 90% of a branch's sinks to one half, of the second hold round
+at global route at both levels, and of the rank inputs' extra hold margin,
+worked on the databases of the tests in "Tree builder's split and a second
+hold round".
 
 Before the design work, the plan was reviewed from the requirements and the
 plan alone. Each finding below was worked through as a concrete case, and the
@@ -806,6 +810,97 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - none
      - the stage's branch list and padding log
      - no action
+   * - R40
+     - At 90% the tree has lopsided branches. One level-4 buffer feeds two
+       level-5 buffers of 4 and 23 leaves that stand 1.1 um apart, and a
+       whole level-4 branch carries 4 leaves. The builder's own spread is
+       wider before the group balance (99.1 against 86.0 ps at SS in its
+       first round), and the balance moves 18 groups and delays 108 in that
+       round against 0 and 21, ending with 132 delay buffers against 31.
+     - minor
+     - none yet
+     - the tree stage's balance log
+     - open: the stage should report the least load count per level and
+       the delay buffer count beside the spread
+   * - R41
+     - The split does not take the west strip's leaves off the far side of
+       the macros. At 90%, ``clkbuf_5_21`` still drives 17 leaves 63.7 to
+       86.8 um away, and bank 2's entry_valid leaf now hangs on a buffer
+       83.2 um away (76.5 um before). Its registers read 419.9 to 427.7 ps
+       at SS at global route, against 428.3 to 475.5 ps, only because their
+       driver comes earlier.
+     - costs margin
+     - none yet; the specification no longer says that the split keeps a
+       strip's leaves near their buffer
+     - the tile's sign-off clocks item (port-register skew)
+     - open
+   * - R42
+     - With the new tree the SRAM clock pins spread from 306.7 to 354.2 ps
+       at SS at global route (320.3 to 334.8 ps before), so one SRAM leads
+       the flops' mean by 31.4 ps and another by 78.9 ps, where the plan
+       asks for about 50 (R13). Hold buffers on SRAM inputs rise from 170 to
+       216 at the tree stage. Line buffer macro 0 taps the tree's first
+       level, and bank 2's sum macro a leaf 52 um away across bank 3.
+     - costs margin
+     - none yet: the tap rounds should stop only with each SRAM within a
+       set error
+     - the tree stage's SRAM report
+     - open
+   * - R43
+     - The setup miss after the repair at global route on the 90% tree
+       (-19.7 ps, bank 3's ``sum_older`` into ``write_sum_data[63]``) comes
+       mostly from the route, not the clock. Against the same path at 60%
+       the launch is 2.6 ps and the capture 8.8 ps earlier, but the data
+       path is 24.2 ps longer, 26.3 ps of it at one BUFx5 under 28 loads
+       whose net now goes round bank 3 on M2 and M3. Tile run 28 went from
+       +0.4 ps at global route to +7.2 ps after its threshold-voltage ECO.
+     - costs margin
+     - none
+     - the tile's sign-off slack item
+     - open until a routed tile reads it
+   * - R44
+     - The tile's second hold round adds 173 buffers, 11 of them in the port
+       band's south-east corner, but its legalization moves 364 cells, 306
+       of them in the port band south of y = 40 um, by 1.4 um on average and
+       8.2 um at most. That corner held 32 of tile run 28's 45 markers, and
+       no slew or setup repair follows the round.
+     - minor
+     - none
+     - the routed tile's markers in that corner and its electrical report
+     - open until a routed tile reads it
+   * - R45
+     - At the top, setup at global route falls from +22.8 ps after the
+       first repair to +3.1 ps after its route and +2.2 ps after the second
+       round, against +10.2 ps on top run 10, which then lost 41.6 ps to the
+       detailed route before its ECO. One cell moves 15.4 um in the second
+       legalization.
+     - costs margin
+     - none
+     - the routed top's setup before the ECO, against top run 10's -31.4 ps
+     - open until a routed top reads it
+   * - R46
+     - The rank inputs' 10 ps of extra margin answers the loss of one path
+       (``rk0_rsp_data[87]``), whose causes (a hold buffer resized by the
+       setup repair and a wire buffer from the later slew repair) the new
+       order removes. No figure by endpoint class shows that the rank inputs
+       lose more than the rest once hold is repaired last. The path's capture
+       register is clocked through two trim buffers ahead of the spare
+       gate, 60.6 ps after the register that the input budget counts from.
+     - minor
+     - kept, since it adds few buffers (39 and 63 in the two rounds)
+     - the rank inputs' loss from global route to extraction with the new
+       order
+     - open: measure the loss by class, then look at the spare gate's trim
+   * - R47
+     - The tile's flops still spread 72.8 ps at SS at global route against
+       the plan's 60 ps share. The 90% and 98% trees start alike (the same
+       moves and delays in the balance's first round) and still read 72.8
+       and 79.6 ps, so differences of that size between settings lie within
+       the balance's and legalization's own variation.
+     - minor
+     - none
+     - a second run of the 90% tree at another thread count
+     - open
    * - C1
      - A tile still reads idle just after a ``START``, because the engine's
        busy reaches the ring only through the synchronizer. A polling host

@@ -877,7 +877,11 @@ of each boundary path, so only this balance keeps the boundary within skew
 and hold (design review R12).
 
 Inside the tile, clock tree synthesis builds the tree from the tile's clock
-pin. The tree builder balances each clock gate's registers only among
+pin. Each branch may hand up to 90% of its sinks to one of its halves, in
+place of the tree builder's 60%, because the tile's flops gather in the port
+band and in strips beside the macro columns. That narrowed the flops' spread
+at global route from 102.8 to 72.8 ps at SS, though the west strip's leaves
+still hang on buffers in the middle of the tile (design review R41). The tree builder balances each clock gate's registers only among
 themselves, so the flow then moves whole groups, a clock gate's registers or
 an ungated leaf buffer's, towards the mean of all flops at SS: a late group
 takes its clock from the net ahead of its driving buffer, and an early one

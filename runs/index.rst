@@ -387,3 +387,11 @@ on a tile view written from placement is an estimate.
      - 0
      - run 10: 0 markers; deck: 8 at the tiles' port band corner; LVS passes
      - run 10: 3,622 hold buffers (5.36%); insertion 670.6 ps, skew 142.2 ps (SS); 101 slew pins at SS, 3 at TT, 2 at FF
+   * - Tree builder's split and a second hold round
+     - tile tree and global route at four splits from tile run 28's placement; top global route on top run 10's tree
+     - tile at 90%: -19.7 after repair at global route; top +2.2 at global route
+     - tile -32.1; top 0
+     - tile at 90%: +9.5 (FF) after the second round; top +3.9 (FF)
+     - 0
+     -
+     - tile spread 72.8 ps (SS) against 102.8, insertion 431.9 ps against 457.8 (global route); tile 4,017 hold buffers (2.94%)
