@@ -169,6 +169,22 @@ After the route of the repaired nets, the worst hold paths at FF of the
 one-round try ran from the stations' write data into the crossbar's write
 FIFOs (-9.4 ps), which the second round takes.
 
+The two-round top was then routed in detail, extracted and given the
+threshold-voltage ECO, still on tile run 28's views (the sign-off command
+did not run on it):
+
+.. code-block:: text
+
+   slack: routed setup SS -49.2 (tns -481.6), hold SS 10.7, hold FF -4.0
+   vt_eco: 340 cells faster for setup, 88 slower for hold
+   slack: vt_eco setup SS 24.8, hold SS 10.7, hold FF 4.5
+
+Top run 10 read -31.4 ps of setup and -15.7 ps of hold at FF at the same
+two points before the ECO, and +37.3 and -15.7 ps after it. The worst
+hold path after the ECO is ``rk0_rsp_data[58]`` into its spare register at
++4.5 ps. Setup before the ECO is 17.8 ps worse than on top run 10, as the
+review feared (R45), and the ECO took it back.
+
 The one-round try also carried a limit of 200 ps on the path from each
 tile's core reset branch flop to the tile's ``core_rst_n`` pin, for the
 300 ps budget that flat timing reads at 350.6 ps on the NW tile. The
