@@ -319,15 +319,15 @@ this budget.
      - run
    * - ``nma_tile``
      - 0.75%
-     - 0.688% (worst rail)
-     - tile run 28 in "make signoff at 75d1878: tile run 28 and top run 9"
+     - 0.693% (worst rail)
+     - tile run 29 in "make signoff at 18c07b3: tile run 29 and top run 12"
    * - ``nma_top``
      - 2.25%
-     - 1.890%, 2.115%
-     - top run 9 in the same record
+     - 1.900%, 2.130%
+     - top run 12 in the same record
 
-The top's drop counts each tile with the 34.27 mW of its own sign-off run
-on the workload at TT. The top drew 146.96 mW in all.
+The top's drop counts each tile with the 34.52 mW of its own sign-off run
+on the workload at TT. The top drew 148.07 mW in all.
 
 Scan and test pins
 ==================

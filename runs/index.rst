@@ -395,3 +395,11 @@ on a tile view written from placement is an estimate.
      - 0
      -
      - tile spread 72.8 ps (SS) against 102.8, insertion 431.9 ps against 457.8 (global route); tile 4,017 hold buffers (2.94%)
+   * - make signoff at 18c07b3: tile run 29 and top run 12
+     - both levels from a clean clone through the sign-off command and the own checks; both sign-offs run again by hand after stale pending rows were removed
+     - tile +15.1, top +22.7 at sign-off; flat +16.5 (SS)
+     - 0
+     - tile +5.2 (FF), top +1.7 (FF) at sign-off; flat -43.0 (SS), -20.7 (FF); ring -0.2 (SS), -1.5 (FF)
+     - 0
+     - tile 30 markers, LVS 9 shorts, deck passes; top 1 marker, deck passes, LVS passes
+     - tile 3,935 hold buffers (2.88%), port skew 37.3 ps; top 3,551 (5.20%); insertion 670.6 ps, skew 143.8 ps (SS); IR tile 0.693%, top 2.130%; 97 slew pins at SS

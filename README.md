@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_9.png" width="320" alt="routed top of top run 9: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. The last clean-clone `make signoff` ran at `75d1878` and built tile run 28 and top run 9 ("make signoff at 75d1878: tile run 28 and top run 9"). Both sign-off verdicts read SIGNOFF OPEN, with every failing item in `signoff/pending`. The tile has routing (45 markers), LVS (10 shorts), hold at FF (-9.5 ps), port-register skew (71.3 ps) and one slew pin open. The top has DRC (the tile's own marker, seen in the top's GDS), hold at FF, slew and levels open. The flow in this commit adds three top changes (the south ring branch on a source buffer of its own, a padding step that cannot stand still, a fanout limit of 32 at the global-route repair), which top run 10 built by hand on tile run 28's views ("Top runs 10 and 11: ..."). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. TOPSTATUS Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -29,38 +29,39 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
 | SLVT share | at most 25% of cells | tile 0.9%, top 1.5% | design checks of "Release 1.0: ..." (`63d3a22`) |
-| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 102.8 ps at SS, 86.5 ps at FF at global route; 98.3 ps at sign-off | tile run 28 in "make signoff at 75d1878: ..." (`75d1878`) |
-| SRAM clocks ahead of the flops | about 50 ps | 55.2 ps at SS, 35.5 ps at FF at global route | same |
-| tile setup and hold, routed | met at SS and FF | sign-off: setup +7.2 ps, hold -9.5 ps at FF (29 endpoints); after the routing ECO (`TILE_ECO=1`) hold +2.9 ps at FF | same |
-| tile port-register skew | at most 62.5 ps | 71.3 ps at SS (9 of 1,625 registers, on one leaf buffer) | same |
-| tile slew, capacitance, fanout | no miss | 1 slew pin at SS (332.3 ps) | same |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 45 markers (32 in the port band's south-east corner), 25 after the routing ECO; DRC passes; 10 LVS shorts | same |
-| tile hold buffers | under 8% of cell area | 2.91% (3,968) | same |
-| IR drop, tile | at most 0.75% a rail | 0.688% (worst rail, passes) | same |
-| IR drop, top | at most 2.25% a rail | VDD 1.890%, VSS 2.115% (passes) | top run 9 in "make signoff at 75d1878: ..." (`75d1878`); top run 10 reads the same |
-| tap spread of the tile clock pins | at most 20 ps at SS | 3.2 ps at SS, 2.1 ps at FF | flat timing of top run 10 in "Top runs 10 and 11: ..." (`f13fdfa`) |
-| stations against the tiles' port registers | within 10 ps at FF | -9.4 to +3.9 ps at FF; 12.7 to 35.3 ps late at SS | same |
-| insertion delay | at most 600 ps to any flop at SS | 670.6 ps at SS (663.6 ps on top run 9; best 615.3 ps, top run 4) | same |
-| skew across the hierarchy | at most 100 ps at SS and FF | 142.2 ps at SS, passes at FF (134.3 ps at SS on top run 9) | same |
-| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -7.7 ps at SS and -7.4 ps at FF | same |
-| tile `core_rst_n` budget | at most 300 ps | 350.6 ps at the NW tile (342.5 ps on top run 9; 202.6 to 276.4 ps on top run 8) | same |
-| top setup and hold, routed | met at SS and FF | sign-off: setup met, hold -5.8 ps at SS, -15.5 ps at FF (11 endpoints, rank 0's response inputs); flat timing: setup -30.3 ps, hold -55.3 ps (SS), -38.2 ps (FF), ring_clk -0.4 ps (SS), -3.5 ps (FF) | same |
-| top slew | no miss | 101 pins at SS, 3 at TT, 2 at FF (worst 385.5 ps); 161 at SS on top run 9 | same |
-| top clocks (clock slew, port-register skew) | as the sign-off command | pass | same |
-| top hold buffers | under 8% of cell area | 5.36% (3,622 buffers) | same |
+| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 72.8 ps at SS, 64.2 ps at FF at global route; 73.8 and 55.2 ps routed; 66.7 ps at sign-off (102.8, 86.5 and 98.3 ps on tile run 28) | tile run 29 in "make signoff at 18c07b3: ..." (`18c07b3`) |
+| SRAM clocks ahead of the flops | about 50 ps | 47.7 ps at SS, 31.1 ps at FF at global route (mean); the pins spread from 306.5 to 356.9 ps at SS (design review R42) | same |
+| tile setup and hold, routed | met at SS and FF | sign-off: setup +15.1 ps, hold +5.2 ps at FF (passes) | same |
+| tile port-register skew | at most 62.5 ps | 37.3 ps (passes; 71.3 ps on tile run 28) | same |
+| tile slew, capacitance, fanout | no miss | none (passes) | same |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 30 markers (19 at the north-east corner of the line buffer's macro 2, 7 in the port band's south-east corner); DRC passes; 9 LVS shorts | same |
+| tile hold buffers | under 8% of cell area | 2.88% (3,935) | same |
+| IR drop, tile | at most 0.75% a rail | 0.693% (worst rail, passes) | same |
+| IR drop, top | at most 2.25% a rail | 2.130% on the worst rail (passes) | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
+| tap spread of the tile clock pins | at most 20 ps at SS | 2.4 ps at SS, 1.2 ps at FF | flat timing of top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
+| stations against the tiles' port registers | within 10 ps at FF | -6.1 to +1.9 ps at FF; 18.5 to 30.5 ps late at SS | same |
+| insertion delay | at most 600 ps to any flop at SS | 670.6 ps at SS (also on top run 10; best 615.3 ps, top run 4) | same |
+| skew across the hierarchy | at most 100 ps at SS and FF | 143.8 ps at SS, 85.8 ps at FF (passes) | same |
+| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -7.1 ps at SS and -4.2 ps at FF | same |
+| tile `core_rst_n` budget | at most 300 ps | 253.0 to 294.9 ps (passes; 350.6 ps at the NW tile on top run 10) | same |
+| top setup and hold, routed | met at SS and FF | sign-off: setup +22.7 ps, hold +4.9 ps at SS and +1.7 ps at FF (passes); flat timing: setup +16.5 ps, hold -43.0 ps (SS, `scan_in[57]`), -20.7 ps (FF, rank inputs), ring_clk -0.2 ps (SS), -1.5 ps (FF) | same |
+| top slew | no miss | 97 pins at SS, 20 at TT, 15 at FF (worst 367.4 ps); 101, 3 and 2 on top run 10 | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
+| top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 42.5 ps) | same |
+| top hold buffers | under 8% of cell area | 5.20% (3,551 buffers) | same |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks) | same |
-| top detailed route | no violation | 0 markers; the routing check and LVS pass; DRC fails on 8 markers from the tile's port band corner | same |
+| top detailed route | no violation | 1 marker (M6 spacing between a clock net and the keep-out's obstruction on its east edge); LVS and DRC pass | same |
 | scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same, and top run 9 |
-| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 75d1878: ..." (`75d1878`) |
+| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 18c07b3: ..." (`18c07b3`) |
 | mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Mutants, round 4" |
 
 ## Closed
 
-- `make signoff` runs every step from a clean clone, in under three hours on this machine. Its last run, at `75d1878`, read SIGNOFF OPEN at both levels, with every failing item pending ("make signoff at 75d1878: ...").
-- The tile's supply drop is under its 0.75% share (0.688% on tile run 28). The core grid gives the first row beside each macro's top and bottom edge its own via stacks.
-- The top's supply drop is under its 2.25% share (2.115% on top run 9). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
-- The tile's slew is down to one pin: a fanout limit of 64 for the flow's own repair splits the wide nets whose far pins rode on the wire.
-- The top repairs setup, hold, slew and load at global route on an incremental route, and its detailed route ends with no marker.
+- `make signoff` runs every step from a clean clone, in about three hours on this machine. Its last run, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
+- The tile meets setup, hold, slew and its port-register skew at sign-off (tile run 29). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
+- The top meets hold at sign-off, the rank inputs included, and its DRC passes (top run 12). The rank inputs get 10 ps more hold margin at global route (design review R46).
+- Flat timing meets setup (+16.5 ps at SS) and every tile's `core_rst_n` budget on top run 12.
+- The tile's supply drop is under its 0.75% share (0.693% on tile run 29), and the top's under its 2.25% share (2.130% on top run 12). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
+- The top repairs setup, hold, slew and load at global route on an incremental route.
 - The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
 - Synthesis keeps the reset pipeline's five branch flops apart, where it had merged them into one flop for all four tiles.
@@ -72,14 +73,14 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Open
 
-- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 142.2 ps at SS against 100 on top run 10 (best: 615.3 and 127.9 ps on top run 4). The tile's own tree reaches 381.2 ps after a tile pin at about 247 ps, and its root carries four delay buffers (about 110 ps at SS) from the tree builder's latency balancing.
-- The tile's port-register skew (71.3 ps against 62.5): nine of bank 2's `entry_valid` registers hang on one leaf buffer whose driver stands about 75 um east, across the macros of banks 3 and 2, and which takes about 100 ps at SS.
-- The tile's port band south-east corner: 32 of tile run 28's 45 markers, most of its 10 LVS shorts, and the top's eight DRC markers (the tile's own, seen in the top's GDS).
-- Tile hold at FF (-9.5 ps) on the unpacker's line scan links. The routing ECO (`TILE_ECO=1`) meets it on tile run 28, but its wire check fails on 181 untouched nets (10 on tile run 26), so the ECO stays off by default.
-- Hold at the top: -15.5 ps at FF at sign-off on rank 0's response inputs (`rk0_rsp_data[87]`), whose capture register's clock arrives 60.6 ps after the budget's reference at FF. A hold repair with 20 ps of margin at global route (top run 11) legalized to 9% more wire and was stopped.
-- Flat timing fails 44 lines on top run 10, among them setup -30.3 ps at SS, the NW tile's `core_rst_n` at 350.6 ps against 300 (it passed on top run 8), the rd and wr output least delays, and the scan budgets at SS. The `ring_clk` hold is down to -0.4 ps (SS) and -3.5 ps (FF), from -24.6 and -12.2 ps on top run 9, with the south ring branch on a source buffer of its own (design review R32).
-- Slew at the top: 101 pins at SS (worst 385.5 ps), down from 161 at SS and from 43 and 44 to 3 and 2 at TT and FF with the fanout limit of 32 (top run 10). One tile pin is over at 332.3 ps.
-- The flow of top run 10 has not run as one `make signoff` from a clean clone; the last one ran at `75d1878`.
+- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 143.8 ps at SS against 100 on top run 12 (best: 615.3 and 127.9 ps on top run 4). The tile's tree came down by 26 ps (355.1 ps in its Liberty view), but the stations are padded to the tile's pin plus its port registers' latency, and the spine's latest register sets the insertion.
+- Tile routing and LVS: 30 detailed-route markers on tile run 29, 19 of them at the north-east corner of the line buffer's macro 2, where tile run 28 had none, and 7 in the port band's south-east corner (32 on tile run 28); 9 LVS shorts at the same places. Why the cluster moved has not been looked into.
+- The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12).
+- Flat timing fails 42 lines on top run 12: hold -43.0 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -20.7 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.6 ps at FF against -15), tile to station hold (down to -7.1 ps at SS), ring_clk hold (-0.2 ps at SS, -1.5 ps at FF) and the scan budgets at SS (up to 2,237.2 ps against 2,000).
+- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12.
+- The `core_rst_n` budgets pass on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1.
+- The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
+- The routing ECO (`TILE_ECO=1`) stays off: its wire check failed on 181 untouched nets of tile run 28.
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
 
 The list of open sign-off items, each with its figure, is `signoff/pending`.
