@@ -176,9 +176,7 @@ clocks and the supply drop pass: setup +22.7 ps, hold +4.9 ps at SS and
 port-register skew 42.5 ps. The stale slack and DRC rows were removed, and a
 routing row for the one marker was added (commits ``a8c2cf8`` and
 ``352603a``, pending rows only), and the top's sign-off ran again by hand
-into a folder of its own:
-
-RERUN
+into a folder of its own.
 
 Flat timing fails 42 lines (44 on top run 10):
 
