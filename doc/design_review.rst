@@ -833,7 +833,8 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - none yet; the specification no longer says that the split keeps a
        strip's leaves near their buffer
      - the tile's sign-off clocks item (port-register skew)
-     - open
+     - covered: 37.3 ps on tile run 29 ("make signoff at 18c07b3: tile
+       run 29 and top run 12"), with the long wire still in place
    * - R42
      - With the new tree the SRAM clock pins spread from 306.7 to 354.2 ps
        at SS at global route (320.3 to 334.8 ps before), so one SRAM leads
@@ -857,7 +858,7 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - costs margin
      - none
      - the tile's sign-off slack item
-     - open until a routed tile reads it
+     - covered: setup +15.1 ps at sign-off on tile run 29
    * - R44
      - The tile's second hold round adds 173 buffers, 11 of them in the port
        band's south-east corner, but its legalization moves 364 cells, 306
@@ -867,7 +868,9 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - minor
      - none
      - the routed tile's markers in that corner and its electrical report
-     - open until a routed tile reads it
+     - partly covered: tile run 29 has 7 markers in that corner (32 on tile
+       run 28) and no slew miss, but 19 new ones at the line buffer's
+       macro 2, not yet traced
    * - R45
      - At the top, setup at global route falls from +22.8 ps after the
        first repair to +3.1 ps after its route and +2.2 ps after the second
@@ -877,7 +880,8 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - costs margin
      - none
      - the routed top's setup before the ECO, against top run 10's -31.4 ps
-     - open until a routed top reads it
+     - partly covered: top run 12 read -52.1 ps before the ECO and +22.7 ps
+       after it
    * - R46
      - The rank inputs' 10 ps of extra margin answers the loss of one path
        (``rk0_rsp_data[87]``), whose causes (a hold buffer resized by the
