@@ -176,7 +176,18 @@ clocks and the supply drop pass: setup +22.7 ps, hold +4.9 ps at SS and
 port-register skew 42.5 ps. The stale slack and DRC rows were removed, and a
 routing row for the one marker was added (commits ``a8c2cf8`` and
 ``352603a``, pending rows only), and the top's sign-off ran again by hand
-into a folder of its own.
+into a folder of its own, without ``--record``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 735 s
+   OPEN  routing      5 of 6 items passed, 2056 s
+   PASS  drc          3 of 3 items passed, 2796 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF OPEN nma_top (not signed off): 26 passed; open: routing, electrical, levels
+
+The rows of runs/signoff.csv for both levels come from the runs with
+``--record``: make's for the top, and the tile's rerun.
 
 Flat timing fails 42 lines (44 on top run 10):
 

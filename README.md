@@ -11,7 +11,7 @@ job registers.
 
 <img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. The top's sign-off by make read SIGNOFF FAIL on two stale pending rows and one routing marker at the keep-out's edge. Its hold, DRC, LVS, clocks and supply drop pass, and slew (97 pins at SS) and levels stay open. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. The top's sign-off by make read SIGNOFF FAIL on two stale pending rows and one routing marker at the keep-out's edge. Run again with those rows removed and the marker pending, it reads SIGNOFF OPEN with 26 items passed, among them hold, DRC, LVS, clocks and the supply drop; routing (the one marker), slew (97 pins at SS) and levels stay open. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
