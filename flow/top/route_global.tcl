@@ -183,7 +183,16 @@ report_slacks global_rerouted
 # this order, the station to crossbar write paths went from +5.5 ps to
 # -9.4 ps at FF. The few endpoints that miss after the new route get their
 # buffers now, around an incremental route of their nets alone.
+# Slew is repaired once more first. The nets that the repair above creates
+# have no route until the incremental route ends, and their routes then
+# run longer than estimated: on top run 12, 17 pins stood over the
+# 320 ps limit at SS after that route (329.0 ps at worst, on a fanout
+# buffer's BUFx3 under 32 loads spread over 50 um of the spine's south
+# half), where the repair itself had ended with none remaining. Repaired
+# again here on their routes (top run 13: 44 nets), none was left at
+# global route.
 global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
 set_input_delay {*}$core_outside -min -10 $rank_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 read_sdc $::env(TOP_SDC)
