@@ -869,8 +869,12 @@ sign-off run of "Top: detailed route, final stage and sign-off, run 1".
      - none
      - the routed tile's markers in that corner and its electrical report
      - partly covered: tile run 29 has 7 markers in that corner (32 on tile
-       run 28) and no slew miss, but 19 new ones at the line buffer's
-       macro 2, not yet traced
+       run 28) and no slew miss, but 19 at the line buffer's macro 2. The
+       corner holds 606 BUFx2, 527 of them on paths from the ``rsp_data``
+       ports (406 hold buffers), and tile run 30, whose back-corner
+       blockages pushed more cells there, had 549 markers in it after
+       eight rounds ("Tile run 30 and top run 13: the line buffer's back
+       corners, and top slew")
    * - R45
      - At the top, setup at global route falls from +22.8 ps after the
        first repair to +3.1 ps after its route and +2.2 ps after the second

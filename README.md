@@ -11,7 +11,7 @@ job registers.
 
 <img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center">
 
-The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. The top's sign-off by make read SIGNOFF FAIL on two stale pending rows and one routing marker at the keep-out's edge. Run again with those rows removed and the marker pending, it reads SIGNOFF OPEN with 26 items passed, among them hold, DRC, LVS, clocks and the supply drop; routing (the one marker), slew (97 pins at SS) and levels stay open. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. The top's sign-off by make read SIGNOFF FAIL on two stale pending rows and one routing marker at the keep-out's edge. Run again with those rows removed and the marker pending, it reads SIGNOFF OPEN with 26 items passed, among them hold, DRC, LVS, clocks and the supply drop; routing (the one marker), slew (97 pins at SS) and levels stay open. A repeat of `make signoff` at `208864e` on a new machine gave the same tile figure for figure (tile sign-off SIGNOFF OPEN on routing and LVS) and was stopped in the top's detailed route. The flow at `b505545` and later repairs the top's slew once more at global route (top run 13), and no `make signoff` has run on it yet ("Tile run 30 and top run 13: ..."). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -74,10 +74,10 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 ## Open
 
 - Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 143.8 ps at SS against 100 on top run 12 (best: 615.3 and 127.9 ps on top run 4). The tile's tree came down by 26 ps (355.1 ps in its Liberty view), but the stations are padded to the tile's pin plus its port registers' latency, and the spine's latest register sets the insertion.
-- Tile routing and LVS: 30 detailed-route markers on tile run 29, 19 of them at the north-east corner of the line buffer's macro 2, where tile run 28 had none, and 7 in the port band's south-east corner (32 on tile run 28); 9 LVS shorts at the same places. Why the cluster moved has not been looked into.
+- Tile routing and LVS: 30 detailed-route markers on tile run 29, 19 of them at the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 7 in the port band's south-east corner (32 on tile run 28); 9 LVS shorts at the same places. Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
 - The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12).
 - Flat timing fails 42 lines on top run 12: hold -43.0 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -20.7 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.6 ps at FF against -15), tile to station hold (down to -7.1 ps at SS), ring_clk hold (-0.2 ps at SS, -1.5 ps at FF) and the scan budgets at SS (up to 2,237.2 ps against 2,000).
-- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12.
+- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route, but it has not been routed to sign-off ("Tile run 30 and top run 13: ...").
 - The `core_rst_n` budgets pass on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1.
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECO (`TILE_ECO=1`) stays off: its wire check failed on 181 untouched nets of tile run 28.
