@@ -142,7 +142,7 @@ none:
 
 Top run 13 was then routed in detail. Beside the other probes its first
 round took 35 minutes, and its route had not ended when the session's
-runs had to stop: after round 2 it counted 5,056 markers (top run 12 had
+runs had to stop: after its second round it counted 5,056 markers (top run 12 had
 1 at the end of its 20 rounds). Whether the extra buffers leave the routed
 top without slew misses at sign-off, where top run 12 had 97 at SS, most
 of them new after the detailed route, is not known yet.
