@@ -404,10 +404,10 @@ on a tile view written from placement is an estimate.
      - tile 30 markers, LVS 9 shorts, deck passes; top 1 marker, deck passes, LVS passes
      - tile 3,935 hold buffers (2.88%), port skew 37.3 ps; top 3,551 (5.20%); insertion 670.6 ps, skew 143.8 ps (SS); IR tile 0.693%, top 2.130%; 97 slew pins at SS
    * - Tile run 30 and top run 13: the line buffer's back corners, and top slew
-     - a repeat of make signoff at 208864e to the top's detailed route (stopped); tile run 30 to its eighth detailed-route round (stopped); top run 13 from the repeat's tree to its detailed route
+     - a repeat of make signoff at 208864e to the top's detailed route (stopped); tile run 30 to its eighth detailed-route round (stopped); top run 13 from the repeat's tree to GDS and the sign-off command's electrical group
      - tile run 30 +10.5 at global route after repair; top run 13 +46.7 at global route
      - tile run 30 0; top run 13 0
      - tile run 30 +3.0 (FF) at global route; top run 13 -1.3 (SS), +4.9 (FF) at global route
      - 0
      - repeat: tile 30 markers, as tile run 29; tile run 30: 673 markers after round 8 (206 for tile run 29)
-     - tile run 30 3,990 hold buffers; top run 13: no slew, load or fanout miss at global route (17 pins over 320 ps on top run 12)
+     - tile run 30 3,990 hold buffers; top run 13: no slew miss at global route (17 on top run 12), 21 slew pins at SS and none at TT or FF at sign-off (electrical group only; 97, 20 and 15 on top run 12), 1 detailed-route marker as top run 12; setup +13.6, hold +0.6 (FF) after the ECO

@@ -140,12 +140,39 @@ none:
    [INFO RSZ-0032] Inserted 66 hold buffers.
    slack: global_repaired setup SS 46.7 (tns 0.0), hold SS -1.3, hold FF 4.9
 
-Top run 13 was then routed in detail. Beside the other probes its first
-round took 35 minutes, and its route had not ended when the session's
-runs had to stop: after its second round it counted 5,056 markers (top run 12 had
-1 at the end of its 20 rounds). Whether the extra buffers leave the routed
-top without slew misses at sign-off, where top run 12 had 97 at SS, most
-of them new after the detailed route, is not known yet.
+Top run 13 was then routed in detail, extracted, given the
+threshold-voltage ECO and written out with its GDS, by hand in the
+stages' own scripts. Beside the other probes its detailed route took
+1 hour 13 minutes, and it ended with one marker, the same as top run
+12's: M6 spacing between ``clknet_0_u_crossbar.g_answer[3].u_response_gate.gated_clk``
+and the keep-out's obstruction at its east edge (x 198.784 to 198.853 um,
+y 147.280 to 147.312 um). It stood from round 8 to round 20 unchanged,
+so it comes from the layout there, not from the round limit; its cause
+has not been traced.
+
+.. code-block:: text
+
+   route: 1 DRC markers after detailed routing
+   slack: routed setup SS -33.9 (tns -38.5), hold SS 5.5, hold FF -3.7
+   vt_eco: 63 cells faster for setup, 179 slower for hold
+   slack: vt_eco setup SS 13.6, hold SS 5.5, hold FF 0.6
+
+Top run 12 read -52.1 ps of setup and -6.6 ps of hold at FF before its
+ECO, and +22.7 and +1.7 ps after it.
+
+The sign-off command's electrical group alone (``--only electrical``)
+was then run on top run 13's final database:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 642 s
+           fail slew/func/SS: 21 pins over; worst u_crossbar.g_answer[2].data_q[136]$_DFF_P_/D 0.3495 ns (at most 0.32), _32374_/A 0.349 ns (at most 0.32)
+           fail slew/shift/SS: 21 pins over; (the same pins)
+
+Slew at TT and FF passes, where top run 12 had 20 and 15 pins over, and
+at SS 21 pins remain against 97 (worst 349.5 ps against 367.4). Where the
+21 sit, and why the detailed route still adds slew over the global
+route's estimate there, has not been read yet.
 
 Not run
 =======
@@ -154,4 +181,7 @@ The repeat's top was stopped in its detailed route, so the repeat has no
 top sign-off, scan shift, four-state simulation, flat timing or design
 checks of its own; tile run 29 and top run 12 ("make signoff at 18c07b3:
 tile run 29 and top run 12") stay the figures of record. Neither probe
-ran through ``make signoff``.
+ran through ``make signoff``. Of the sign-off command, only its
+electrical group ran on top run 13, and the top's scan shift, flat
+timing and design checks did not run on it. Top run 13 rests on the
+repeat's tile, which is tile run 29 figure for figure.

@@ -45,7 +45,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -7.1 ps at SS and -4.2 ps at FF | same |
 | tile `core_rst_n` budget | at most 300 ps | 253.0 to 294.9 ps (passes; 350.6 ps at the NW tile on top run 10) | same |
 | top setup and hold, routed | met at SS and FF | sign-off: setup +22.7 ps, hold +4.9 ps at SS and +1.7 ps at FF (passes); flat timing: setup +16.5 ps, hold -43.0 ps (SS, `scan_in[57]`), -20.7 ps (FF, rank inputs), ring_clk -0.2 ps (SS), -1.5 ps (FF) | same |
-| top slew | no miss | 97 pins at SS, 20 at TT, 15 at FF (worst 367.4 ps); 101, 3 and 2 on top run 10 | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
+| top slew | no miss | 97 pins at SS, 20 at TT, 15 at FF (worst 367.4 ps); 101, 3 and 2 on top run 10; 21, 0 and 0 (worst 349.5 ps) on top run 13, from the electrical group alone | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`); top run 13 in "Tile run 30 and top run 13: ..." (`b505545`) |
 | top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 42.5 ps) | same |
 | top hold buffers | under 8% of cell area | 5.20% (3,551 buffers) | same |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks) | same |
@@ -75,9 +75,9 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 - Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 143.8 ps at SS against 100 on top run 12 (best: 615.3 and 127.9 ps on top run 4). The tile's tree came down by 26 ps (355.1 ps in its Liberty view), but the stations are padded to the tile's pin plus its port registers' latency, and the spine's latest register sets the insertion.
 - Tile routing and LVS: 30 detailed-route markers on tile run 29, 19 of them at the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 7 in the port band's south-east corner (32 on tile run 28); 9 LVS shorts at the same places. Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
-- The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12).
+- The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12). Top run 13 has the same marker on the same net at the same place, unchanged from round 8 to round 20, so it comes from the layout there; its cause has not been traced.
 - Flat timing fails 42 lines on top run 12: hold -43.0 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -20.7 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.6 ps at FF against -15), tile to station hold (down to -7.1 ps at SS), ring_clk hold (-0.2 ps at SS, -1.5 ps at FF) and the scan budgets at SS (up to 2,237.2 ps against 2,000).
-- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route, but it has not been routed to sign-off ("Tile run 30 and top run 13: ...").
+- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
 - The `core_rst_n` budgets pass on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1.
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECO (`TILE_ECO=1`) stays off: its wire check failed on 181 untouched nets of tile run 28.
