@@ -185,3 +185,7 @@ ran through ``make signoff``. Of the sign-off command, only its
 electrical group ran on top run 13, and the top's scan shift, flat
 timing and design checks did not run on it. Top run 13 rests on the
 repeat's tile, which is tile run 29 figure for figure.
+
+.. image:: top_run_13.png
+   :width: 320
+   :alt: routed top of top run 13, drawn by scripts/top_picture.tcl
