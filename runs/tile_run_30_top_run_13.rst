@@ -2,7 +2,7 @@
 Tile run 30 and top run 13: the line buffer's back corners, and top slew
 =========================================================================
 
-This session began on a new machine with an empty build folder. Three
+These runs began on a new machine with an empty build folder. Three
 things were run: ``make signoff SIGNOFF_FLAGS=--record`` again at
 ``208864e``, from a clean clone, as the source of the databases for the
 other two; tile run 30, which tried soft blockages at the line buffer's
@@ -111,7 +111,7 @@ on that global route (30,685 and 5,881 markers after its first two
 rounds, in a 4-thread try that was stopped there), so such a run
 tells something new only from round 13 on; beside the top's probe it
 was still in its first round after 21 minutes, and it was stopped so
-that the top's probe could finish within the session. The question is
+that the top's probe could finish in the time left. The question is
 open.
 
 Top run 13: slew repaired again at global route
