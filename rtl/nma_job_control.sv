@@ -1,7 +1,8 @@
-// Core side of the start handshake with the ring node. When the synchronized
-// start request is high while the engine is ready and idle, we copy the job
-// registers through a gated clock, raise core_busy and give the units a
-// one-cycle start. The job ends once every row is handed on, the aggregator has
+// Core side of the start handshake with the ring node. After a reset,
+// core_ready rises once the ring node has acknowledged seeing it low. When
+// the synchronized start request is high while the engine is ready and idle,
+// we copy the job registers through a gated clock, raise core_busy and give
+// the units a one-cycle start. The job ends once every row is handed on, the aggregator has
 // flushed (aggregate jobs only) and every write is acknowledged, and core_busy
 // falls when start_req has also been seen low.
 module nma_job_control (
@@ -31,6 +32,7 @@ module nma_job_control (
   input  logic [31:0]  job_hi,
   input  logic [255:0] job_list,
   input  logic         start_req,
+  input  logic         ready_ack,
   output logic         core_busy,
   output logic         core_ready,
   output logic [24:0]  result_qualified,
@@ -74,6 +76,7 @@ module nma_job_control (
   } phase_t;
 
   logic   start_seen;
+  logic   ack_seen;
   logic   load;
   logic   job_clk;
   phase_t phase;
@@ -90,6 +93,16 @@ module nma_job_control (
     .clk(clk),
     .d  (start_req),
     .q  (start_seen)
+  );
+
+  // The ring node samples core_ready on the slower ring_clk, so after a reset
+  // core_ready stays low until the node answers that it has seen it low.
+  nma_sync #(
+    .WIDTH(1)
+  ) u_ack_sync (
+    .clk(clk),
+    .d  (ready_ack),
+    .q  (ack_seen)
   );
 
   assign load = core_ready && !core_busy && start_seen;
@@ -143,7 +156,7 @@ module nma_job_control (
       flush <= 1'b0;
       job_done <= job_end;
 
-      if (!start_seen) begin
+      if (!start_seen && ack_seen) begin
         core_ready <= 1'b1;
       end
 

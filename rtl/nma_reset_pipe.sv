@@ -12,6 +12,7 @@ module nma_reset_pipe #(
 
   logic synced_n;
   logic stage_n;
+  logic port_open;
 
   nma_reset_sync u_sync (
     .clk      (clk),
@@ -20,12 +21,16 @@ module nma_reset_pipe #(
     .rst_n    (synced_n)
   );
 
+  // port_open is one more copy of the branch flop. The pipeline flops have
+  // no asynchronous reset, so after a pulse that holds no clock edge they
+  // still hold 1 until the second edge after the release.
   always_ff @(posedge clk) begin
     stage_n <= synced_n;
     rst_n <= {BRANCHES{stage_n}};
+    port_open <= stage_n;
   end
 
-  // Low from the moment the pin falls, unlike the pipelined branches.
-  assign port_enable = synced_n;
+  // Low from the moment the pin falls until the branches have left reset.
+  assign port_enable = synced_n && port_open;
 
 endmodule

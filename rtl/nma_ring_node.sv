@@ -3,6 +3,7 @@
 // which asks this module for the read value at a header and for the refusal
 // of a write at its last word. A start is a level request that we hold until
 // the engine reports busy, or drop when the engine goes through a reset.
+// ready_ack answers core_ready's low level after a core reset.
 module nma_ring_node (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,6 +35,7 @@ module nma_ring_node (
   output logic [31:0]  job_hi,
   output logic [255:0] job_list,
   output logic         start_req,
+  output logic         ready_ack,
 
   // core_clk domain
   input  logic         core_busy,
@@ -180,6 +182,16 @@ module nma_ring_node (
       start_req <= 1'b1;
     end else if (busy_seen || !ready_seen) begin
       start_req <= 1'b0;
+    end
+  end
+
+  // The engine holds core_ready low after a core reset until this level
+  // shows that the node has seen it low, so that no reset passes unseen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_ack <= 1'b0;
+    end else begin
+      ready_ack <= !ready_seen;
     end
   end
 

@@ -71,6 +71,7 @@ module nma_tile
   logic         start_req;
   logic         core_busy;
   logic         core_ready;
+  logic         ready_ack;
   logic [24:0]  result_qualified;
   logic [9:0]   result_groups;
   logic [24:0]  result_unplaced;
@@ -166,6 +167,7 @@ module nma_tile
     .job_hi          (job_hi),
     .job_list        (job_list),
     .start_req       (start_req),
+    .ready_ack       (ready_ack),
     .core_busy       (core_busy),
     .core_ready      (core_ready),
     .result_qualified(result_qualified),
@@ -193,6 +195,7 @@ module nma_tile
     .job_hi          (job_hi),
     .job_list        (job_list),
     .start_req       (start_req),
+    .ready_ack       (ready_ack),
     .core_busy       (core_busy),
     .core_ready      (core_ready),
     .result_qualified(result_qualified),

@@ -33,7 +33,7 @@ reason = "declared with the scan ports so that the tile's LEF and RTL agree; the
 # (core_clk), as the engine's units description gives the handshake.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_job_control.core_busy", "u_job_control.core_ready", "u_ring_node.start_req"]
+from = ["u_job_control.core_busy", "u_job_control.core_ready", "u_ring_node.start_req", "u_ring_node.ready_ack"]
 reason = "handshake levels, each into a two-stage nma_sync of the other side"
 
 [[crossing]]

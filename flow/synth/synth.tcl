@@ -28,16 +28,17 @@ hierarchy -check -top $top
 # The reset pipeline repeats its last flop for each branch, so that each
 # branch's flop can sit beside the partition that it resets. Yosys merges
 # equal flops, which left one flop driving all four tiles' core_rst_n from
-# the spine's middle. The pipeline's flops are split into single bits, named
-# after them, and kept, so that the merge leaves them apart.
+# the spine's middle. The pipeline's flops, with the port enable's copy of
+# the branch flop, are split into single bits, named after them, and kept,
+# so that the merge leaves them apart.
 if {$top eq "nma_top"} {
   set pipe_flops {t:$dff a:src=*nma_reset_pipe.sv* %i}
-  select -assert-count 4 {*}$pipe_flops
+  select -assert-count 6 {*}$pipe_flops
   techmap {*}$pipe_flops
   splitnets w:u_core_reset.rst_n w:u_ring_reset.rst_n
   yosys rename -wire t:\$_DFF_P_ a:src=*nma_reset_pipe.sv* %i
   setattr -set keep 1 t:\$_DFF_P_ a:src=*nma_reset_pipe.sv* %i
-  select -assert-count 12 t:\$_DFF_P_ a:keep %i
+  select -assert-count 14 t:\$_DFF_P_ a:keep %i
 }
 
 # generic synthesis

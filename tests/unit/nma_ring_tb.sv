@@ -119,6 +119,7 @@ module nma_ring_tb;
       .job_hi          (job_hi[T]),
       .job_list        (job_list[T]),
       .start_req       (start_req[T]),
+      .ready_ack       (),
       .core_busy       (core_busy[T]),
       .core_ready      (core_ready[T]),
       .result_qualified(result_qualified[T]),

@@ -116,6 +116,7 @@ module nma_tile
     .job_hi          (),
     .job_list        (),
     .start_req       (),
+    .ready_ack       (),
     .core_busy       (1'b0),
     .core_ready      (core_rst_n),
     .result_qualified('0),
