@@ -22,8 +22,8 @@ time out, so it relies on the controllers for the following:
   that took the request, carrying the request's tag.
 * Responses and acknowledges may come in any order and after any delay.
 * A response is held (valid, tag and data) until ``rkN_rsp_ready`` is high.
-  The block may hold ``rkN_rsp_ready`` low for a cycle when two ranks answer
-  one tile at once.
+  ``rkN_rsp_ready`` may be low while a response of that rank waits for its
+  tile, which takes one response a cycle.
 * A port carries at most one acknowledge a cycle. The block always takes it.
 * The controllers reset their queues for this block with ``core_rst_n``.
   While it is low they drop all requests taken from the block and all

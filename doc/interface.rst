@@ -139,7 +139,9 @@ Ring ports
 
 The ring ports run on ``ring_clk``. Each word is a 16-bit data field and a
 ``first`` mark, which is high on the first word of a message and low on the
-others.
+others. The block holds ``ring_out_valid``, ``ring_out_first`` and
+``ring_out_data`` until ``ring_out_ready`` takes the word, except in a ring
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +260,12 @@ unchanged. When the node refuses it, the register keeps its value and the
 message returns with ``done`` = 1 and ``refused`` = 1.
 
 A read returns with ``done`` = 1 and the register's value in place of the two
-data words, which the host may fill with anything. A read of an index that the
-node does not define returns 0 with ``refused`` = 1.
+data words, which the host may fill with anything.
+
+A refused write returns its data unchanged, a refused read (of ``START``,
+``CLEAR`` or an index that the node does not define) returns 0 with
+``refused`` = 1, and a write to an index that the node does not define, such
+as tile indices 24 to 31, is refused.
 
 A message whose ``node`` field names no node (5 to 7) returns unchanged, with
 ``done`` = 0.
@@ -359,11 +365,11 @@ have no reset value and are not changed by either reset.
    * - 22
      - ``GROUPS``
      - read
-     - bits 9:0: records written by the last aggregate job
+     - bits 9:0: records written by the last job, 0 after a scan job
    * - 23
      - ``UNPLACED``
      - read
-     - bits 24:0: qualifying rows of the last aggregate job that found no table entry
+     - bits 24:0: qualifying rows of the last job that found no table entry, 0 after a scan job
 
 Writes to indices 0 to 18 are refused while ``busy`` is 1. Reads of every
 register are always carried out. Writes to 20 to 23, and reads of 19, are
@@ -498,9 +504,10 @@ Each domain has its own reset, and either may be asserted alone at any time,
 for any number of cycles of its clock, including in the middle of traffic.
 Both resets are asserted asynchronously and released through synchronizers in
 the spine. Each domain's logic leaves reset on the fourth rising edge of its
-clock after the pin rises, so no port takes a transfer on the first five
-rising edges after the pin rises. No port takes a transfer while the logic
-behind it is in reset.
+clock after the pin rises, for a pulse of any length, also one that holds no
+rising clock edge. ``rkN_wack_valid`` is ignored up to the fourth rising edge
+after the pin rises, and no other port takes a transfer on the first five. No
+port takes a transfer while the logic behind it is in reset.
 
 Core reset
 ----------
@@ -513,9 +520,16 @@ reach the DRAM, and the rank controllers drop every response and acknowledge
 that they still owe (integration notes). The job registers keep their values.
 
 The ring keeps running. A tile whose engine is in reset reads ``busy`` = 0 and
-``core_ready`` = 0 and refuses ``START``. ``core_ready`` returns to 1 once the
-engine has left reset and has seen that no start is pending, and only then is
-a new ``START`` accepted. A job aborted by the reset never resumes.
+``core_ready`` = 0 and refuses ``START``. A ``START`` that reaches the tile
+before its ring node has seen the reset (up to about three cycles of each
+clock after ``core_rst_n`` falls) can come back accepted, and its job is
+aborted like a running one. ``core_ready`` returns to 1 once the engine has
+left reset, has seen that no start is pending, and has had the ring node's
+answer that it saw ``core_ready`` low. That answer takes one round trip
+through the synchronizers of both domains, so the ring node sees every core
+reset, however short, and a ring node held in ring reset holds its engine's
+``core_ready`` at 0 too. Only then is a new ``START`` accepted. A job aborted
+by the reset never resumes.
 
 Ring reset
 ----------
@@ -528,7 +542,9 @@ too. The job registers keep their values and running jobs carry on, so their
 reads and writes are unaffected, and their completion sets the pending bit and
 ``irq`` as usual. After a ring reset ``STATUS`` reads the engine's state,
 ``busy`` included, and ``QUALIFIED``, ``GROUPS`` and ``UNPLACED`` read 0 until
-the next job ends.
+the next job ends. The counts of a job that ends while ``ring_rst_n`` is low,
+or within eight ``ring_clk`` cycles after it rises, read 0 or that job's
+values.
 
 Where requests meet
 ===================
@@ -541,8 +557,9 @@ Where requests meet
      - outcome
    * - two ranks answer one tile in the same cycle
      - both are taken and delivered one cycle apart, in an order that the
-       block chooses; the later one waits in its rank's input buffer, and
-       that rank's ``rkN_rsp_ready`` may be low in the next cycle
+       block chooses; the later one waits in its rank's input buffer.
+       ``rkN_rsp_ready`` may be low while a response of that rank waits for
+       its tile, which takes one response a cycle
    * - responses or acknowledges out of request order
      - allowed; each is matched by its tag
    * - the same key in consecutive rows, or in both rows of a cycle
@@ -562,13 +579,15 @@ Where requests meet
    * - a ``PENDING`` read directly behind a ``CLEAR``
      - may still show the cleared bit, since the clear reaches the
        ``core_clk`` domain through a synchronizer; a read issued at least
-       eight ``ring_clk`` cycles after the ``CLEAR`` returned shows it cleared
+       eight ``ring_clk`` cycles and three ``core_clk`` cycles after the
+       ``CLEAR`` returned shows it cleared
    * - a ``CLEAR`` of a tile while an earlier ``CLEAR`` of it is still on its
        way to the ``core_clk`` domain
      - taken as the same clear; the bit is cleared once
    * - a job finishes in the same cycle as a ``CLEAR`` of its own tile
-     - not possible: a job can only finish after a ``START``, which needs
-       ``busy`` = 0
+     - a ``CLEAR`` clears the bit whenever it reaches the core domain, also a
+       bit set by a later job, so a tile's ``CLEAR`` must enter the ring
+       before the ``START`` of its next job
    * - one tile finishes between the host's ``PENDING`` read and its ``CLEAR`` of
        another tile
      - the pending bits are separate, so ``irq`` stays high for the first tile

@@ -231,7 +231,9 @@ chain links within the bank (coalesced chaining). A new key takes its home
 entry if that is free. Otherwise, once the chain has no match, it takes the
 highest free entry of the bank and is linked to the end of the chain. A link
 to the entry itself ends a chain. A chain walk or an insert stalls only
-that bank, whose queue then fills while the other banks go on.
+that bank, whose queue then fills while the other banks go on. Keys that
+crowd one bank, or that are found down a chain (one re-read per link), can
+hold a job below 2 rows a cycle.
 
 When a bank holds 128 keys, a qualifying row with a new key for that bank is
 counted in ``UNPLACED`` and otherwise dropped. Rows whose key is already
@@ -406,7 +408,7 @@ figures, which the limits hold to the values below.
      - at least 0.99 x ``LANES``
    * - ``agg_rows_per_cycle``
      - the lowest over the tiles of rows aggregated a cycle, every row
-       qualifying, keys uniform over 64 groups
+       qualifying, keys 0 to 63, each on 1/64 of the rows in random order
      - at least 1.98
    * - ``agg_hot_rows_per_cycle``
      - the same with a single key
@@ -488,8 +490,9 @@ The handshake answers three hazards.
        job again
      - the synchronized ``core_ready`` is 0 during the reset, and ``START`` is
        refused while it is 0. Job control raises ``core_ready`` only after it
-       has seen ``start_req`` low. A register write is harmless because the
-       engine copies the registers only at a start.
+       has seen ``start_req`` low and the ring node's ``ready_ack`` high. A
+       register write is harmless because the engine copies the registers
+       only at a start.
    * - ring reset in the middle of a message
      - the ring falls out of step with the host
      - the framing rule above. The job registers have no reset and the engine
@@ -516,18 +519,30 @@ What each reset alone does at the ports is in the interface description
   result copies, and the master's clear requests. The job registers have no
   reset, and the engines carry on with their copies.
 
-No port takes a transfer while the logic behind it is in reset. The
-synchronizer's output, which falls with the pin, gates the ready and valid
-outputs of the rank ports and the ring's host ports directly, so they drop at
-once although the pipelined reset reaches the logic a few cycles later. On
-release these outputs come from flops that leave reset on the same edge as
-the rest of the domain. The two domains may be released in either order.
+No port takes a transfer while the logic behind it is in reset. The ready
+and valid outputs of the rank ports and the ring's host ports, and ``irq``,
+are gated by a port enable, which is the synchronizer's output ANDed with
+one more copy of the pipeline's last flop. The synchronizer's output falls
+with the pin, so the ports shut at once although the pipelined reset reaches
+the logic a few cycles later. The copy rises on the same edge as the branch
+resets, so the ports open only when the logic behind them has left reset.
+The two domains may be released in either order.
 
 There is no minimum pulse length. A pulse shorter than a clock cycle still
-clears both synchronizer flops. The first edge after the pin rises loads a 1
-into the first stage only, so the synchronizer's output stays low across at
-least one more edge, and each flop behind the pipeline sees its reset on at
-least one edge.
+clears both synchronizer flops, and the synchronizer's output rises on the
+second edge after the pin rises. The pipeline flops have no asynchronous
+reset, so after a pulse that holds no clock edge the branch flops still hold
+1 until that edge. The logic then sees its reset on the third and fourth
+edges and leaves reset on the fourth, as after a longer pulse. The port enable's copy
+rises with the branches, so the ports stay shut through the fourth edge in
+either case.
+
+A core reset can be shorter than a ``ring_clk`` period, so job control holds
+``core_ready`` low after it until the ring node answers with ``ready_ack``,
+a level that the node holds high while it sees ``core_ready`` low. Without
+the answer the ring node could miss the reset and keep the last job's
+counts. ``core_ready`` therefore returns one round trip through the two
+domains' synchronizers after the engine has left reset.
 
 Clocks
 ======
@@ -575,6 +590,9 @@ qualified copy whose enable comes from such a synchronizer.
    * - ``core_busy``, ``core_ready``
      - core to ring
      - ``nma_sync``
+   * - ``ready_ack``
+     - ring to core
+     - ``nma_sync``, a level that answers ``core_ready`` low
    * - job registers
      - ring to core
      - qualified. Copied by job control on the synchronized ``start_req``.
@@ -609,8 +627,8 @@ came after the first ``CLEAR``.
 
 Note that ``PENDING`` reads the synchronized bits. A ``PENDING`` read sent
 right behind a ``CLEAR`` can still return the bit as set, for about six
-``ring_clk`` cycles after the ``CLEAR``'s last word, while the clear crosses
-to the core and the bit crosses back.
+``ring_clk`` cycles and three ``core_clk`` cycles after the ``CLEAR``'s last
+word, while the clear crosses to the core and the bit crosses back.
 
 Clock gating
 ------------
@@ -1120,12 +1138,12 @@ output carries 6 fF.
      - 15
    * - ``scan_in``
      - in
-     - ``core_clk``
+     - the chain's own clock
      - 2,000
      - 15
    * - ``scan_out``
      - out
-     - ``core_clk``
+     - the chain's own clock
      - 2,000
      - -15
 
@@ -1145,8 +1163,9 @@ out to every core flop inside, so ``core_rst_n`` leaves 1,250 - 300 - 35 =
 915 ps to the inside. Ring ports connect to the next node, another tile or
 the ring master up to about 150 um away, and half the 4 ns period is given to
 the outside. ``tile_id`` is tied at the top. The shift mode keeps the same
-delays against 10 ns clocks and times each scan port against both clocks,
-since the chains are stitched after placement.
+delays against 10 ns clocks and times each chain's scan ports on that
+chain's own clock, which puts the ring chains (tile chain 11, and top ports
+11, 23, 35, 47 and 59) on ``ring_clk`` and the others on ``core_clk``.
 
 Sizing
 ======

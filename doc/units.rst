@@ -117,7 +117,11 @@ registers. The engine's job control (``nma_job_control``) runs on
      - 1 from the start of a job until the job has ended and ``start_req`` is seen low
    * - ``core_ready``
      - job control
-     - 0 in reset; 1 once ``start_req`` has been seen low after reset
+     - 0 in reset; 1 once ``start_req`` has been seen low and ``ready_ack``
+       high after reset
+   * - ``ready_ack``
+     - ring node
+     - level; 1 while the node sees ``core_ready`` low
    * - ``result_qualified``, ``result_groups``, ``result_unplaced``
      - job control
      - the counts of the current or last job; held while ``core_busy`` is 0
@@ -147,7 +151,9 @@ crossing), raises ``core_busy`` and gives the units a one-cycle ``start``.
 ``core_busy`` falls when the job has ended and ``start_req`` is seen low.
 Because ``start_req`` stays high until the ring node has seen ``core_busy``,
 neither side can miss the other, and a request left high across a core reset
-is never taken as a new start.
+is never taken as a new start. In the same way ``core_ready`` stays low after
+a reset until the synchronized ``ready_ack`` is 1, so the ring node sees
+every core reset and copies the counts of 0 when ``core_ready`` rises.
 
 Aggregator (``nma_aggregator``)
 ===============================

@@ -21,7 +21,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | target | required | measured | run (commit) |
 |---|---|---|---|
 | scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload`, sign-off of release 1.0 (`63d3a22`) |
-| aggregate rows a cycle, 64 groups | at least 1.98 | 1.99 | same |
+| aggregate rows a cycle, keys 0 to 63, each on 1/64 of the rows in random order | at least 1.98 | 1.99 | same |
 | aggregate rows a cycle, one key | at least 1.98 | 1.99 | same |
 | compare lanes | 6 to 10, nearest the planned size | 6 | "Sizing" |
 | cells, four tiles and spine | planned size, corrected to the first synthesis | 299,000 (estimate before: 120,000); tile 67,763 at synthesis | "Sizing"; "Release 1.0: ..." (`63d3a22`) |
