@@ -411,3 +411,11 @@ on a tile view written from placement is an estimate.
      - 0
      - repeat: tile 30 markers, as tile run 29; tile run 30: 673 markers after round 8 (206 for tile run 29)
      - tile run 30 3,990 hold buffers; top run 13: no slew miss at global route (17 on top run 12), 21 slew pins at SS and none at TT or FF at sign-off (electrical group only; 97, 20 and 15 on top run 12), 1 detailed-route marker as top run 12; setup +13.6, hold +0.6 (FF) after the ECO
+   * - Reset repair: pulses without a clock edge, and short core resets
+     - RTL: the top-level bench on the old and new RTL, and the sign-off command's lock, design, bench, coverage and mutants groups
+     -
+     -
+     -
+     -
+     -
+     - new tests fail 3 of 3 on the old RTL and pass on the new; mutants tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20

@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; in functional mode the chains and the reset bypass are held off"
 
+# The runs core_reset and ring_reset reset with pulses that hold no clock
+# edge, which only the synchronizer's asynchronous clear can catch.
+[[mutants.keep]]
+module = "nma_reset_sync"
+reason = "its asynchronous clear is its function: in the mutated model the clear of the ring synchronizer's first flop goes through a mutant's gate, and the simulation did not clear the flop on that gate's fall during a 0.3 ns ring_rst_n pulse, so ring_reset failed with no mutant on; the synchronizer is simulated as written"
+
 # Port budgets beyond the specification's: the same budgets in shift mode,
 # the scan ports, and the drivers of the clock, reset and test pins.
 [[timing.port]]

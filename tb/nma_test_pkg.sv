@@ -7,6 +7,12 @@ package nma_test_pkg;
 
   localparam real RING_PERIOD = 4.0;
 
+  // port outputs sampled by the reset pulse checks, driven by nma_top_tb
+  logic [3:0] rank_request_valid;
+  logic [3:0] rank_response_ready;
+  logic ring_input_ready;
+  logic ring_output_valid;
+
   class nma_test;
     real core_period;
     int lanes;
@@ -670,6 +676,179 @@ package nma_test_pkg;
         wait_core_ready(t);
     endtask
 
+    // reset pulses that hold no clock edge or a single one
+
+    // The ports must stay closed from the fall of the pin through the fifth
+    // rising edge after its release, here with no edge while the pin is low.
+    task core_pulse_without_edge();
+      int waited;
+      set_ranks(100, 20, 60, 0);
+      settings[0].ready_percent = 0;
+
+      // a scan whose first read waits at rank 0
+      plan[0] = scan_job_with_data(4096, 32, 0, 32'h0008_0000, 1, 32'h0380_0000, 0, 1);
+      load_jobs(4'b0001);
+      start_jobs(4'b0001);
+      waited = 0;
+      while (!rank_request_valid[0] && waited < 1000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!rank_request_valid[0])
+        fail("tile 0 made no read at rank 0 before the core reset pulse");
+      core_cycles(10);
+
+      // The rank model draws req_ready again when the pin falls, so raising
+      // its ready share here holds rk0_req_ready high from the fall on.
+      @(posedge core_clk);
+      settings[0].ready_percent = 100;
+      irq_forbidden = 1'b1;
+      #(core_period * 0.3);
+      core_rst_n = 1'b0;
+      running = 0;
+      tile_busy[0] = 0;
+      #0.2;
+      core_rst_n = 1'b1;
+
+      // edges after the release
+      for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+        @(posedge core_clk);
+        if (rank_request_valid != 0 || rank_response_ready != 0 || irq)
+          fail({$sformatf("edge %0d after a 0.2 ns core reset: ", edge_index),
+                $sformatf("rk_req_valid 0b%04b, rk_rsp_ready 0b%04b, irq %0d", rank_request_valid,
+                          rank_response_ready, irq)});
+      end
+
+      // A full reset follows before the sixth edge, which the rank monitors
+      // would still count as inside the pulse.
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      ring_cycles(10);
+      release_core_reset(0);
+      ready_all_tiles();
+      irq_forbidden = 1'b0;
+    endtask
+
+    task ring_pulse_without_edge();
+      bit [31:0] value;
+      int waited;
+      collect_all();
+
+      // A read of HI on tile 2, posted between edges so that the host raises
+      // ring_in_valid on the last edge before the pulse and the block first
+      // sees the header after the release.
+      @(posedge ring_clk);
+      #(RING_PERIOD * 0.25);
+      ring_post(1, 2, HI, 0, 0);
+      @(posedge ring_clk);
+      #(RING_PERIOD * 0.4);
+      ring_rst_n = 1'b0;
+      #0.3;
+      ring_rst_n = 1'b1;
+
+      // edges after the release
+      for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+        @(posedge ring_clk);
+        if (ring_input_ready || ring_output_valid)
+          fail($sformatf("edge %0d after a 0.3 ns ring reset: ring_in_ready %0d, ring_out_valid %0d",
+                         edge_index, ring_input_ready, ring_output_valid));
+      end
+
+      // the offered read, then a write and a read sent afterwards
+      waited = 0;
+      while (ring.received.size() == 0 && waited < 200) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring.received.size() == 0) begin
+        fail("the read offered across a ring reset pulse never returned");
+        ring.flush();
+        posted.delete();
+      end else begin
+        ring_collect(value);
+        if (value != (registers[2].job_register(HI) & registers[2].read_mask(HI)))
+          fail($sformatf("tile 2 HI reads 0x%08h across a ring reset pulse, expected 0x%08h",
+                         value, registers[2].job_register(HI)));
+      end
+      value = $urandom;
+      tile_write(3, HI, value);
+      tile_expect(3, HI, value, "HI written after a ring reset pulse");
+      master_read(ID, value);
+      if (value != id_value(lanes))
+        fail($sformatf("ID reads 0x%08h after a ring reset pulse", value));
+    endtask
+
+    // Core resets shorter than a ring_clk period, each around one rising edge
+    // of core_clk, on an idle tile whose QUALIFIED count is not 0. Such a
+    // reset can leave core_ready low for less than a ring_clk period, which
+    // the ring node then misses at one phase in sixteen. The core_clk edge
+    // inside the pulse therefore steps through all sixteen phases against
+    // ring_clk, three times over.
+    task core_pulses_against_ring_clk();
+      bit [31:0] counts [3];
+      bit [31:0] left;
+      real ring_edge;
+      real phase;
+      real length;
+      real lead;
+      real lead_low;
+      real lead_high;
+      real longest;
+      int bin;
+      int waited;
+      set_ranks(100, 20, 40, 0);
+      plan[0] = scan_job_with_data(256, 32, 0, 32'h0009_0000, 1, 32'h0390_0000, 0, 0);
+      longest = (2.0 * core_period - 0.1 < 2.4) ? 2.0 * core_period - 0.1 : 2.4;
+      left = 0;
+      for (int pulse = 0; pulse < 48; pulse++) begin
+
+        // a job for the counts, unless the last pulse left them
+        if (left == 0)
+          run_jobs(4'b0001);
+        ring_cycles(10);
+
+        // Length, split around the edge and phase are stepped in turn. The
+        // lead is the part of the pulse before the edge.
+        length = 0.3 + (longest - 0.3) * real'(pulse) / 47.0;
+        lead_low = (length - core_period + 0.05 > 0.05) ? length - core_period + 0.05 : 0.05;
+        lead_high = (core_period - 0.05 < length - 0.05) ? core_period - 0.05 : length - 0.05;
+        lead = lead_low + (lead_high - lead_low) * real'(pulse % 3 + 1) / 4.0;
+        bin = (pulse * 5) % 16;
+
+        // wait for the core_clk edge before the one in the bin
+        @(posedge ring_clk);
+        ring_edge = $realtime;
+        waited = 0;
+        do begin
+          @(posedge core_clk);
+          phase = $realtime + core_period - ring_edge;
+          phase = phase - RING_PERIOD * $floor(phase / RING_PERIOD);
+          waited++;
+        end while (int'($floor(phase * 16.0 / RING_PERIOD)) != bin && waited < 64);
+
+        #(core_period - lead);
+        core_rst_n = 1'b0;
+        #(length);
+        core_rst_n = 1'b1;
+
+        // STATUS may still read 0x2 until the low core_ready has crossed
+        // to ring_clk, so the polls start a few ring cycles later.
+        ring_cycles(4);
+        wait_core_ready(0);
+        ring_post(1, 0, QUALIFIED, 0, 0);
+        ring_post(1, 0, GROUPS, 0, 0);
+        ring_post(1, 0, UNPLACED, 0, 0);
+        for (int i = 0; i < 3; i++)
+          ring_collect(counts[i]);
+        if (counts[0] != 0 || counts[1] != 0 || counts[2] != 0)
+          fail({$sformatf("tile 0 reads QUALIFIED %0d, GROUPS %0d, UNPLACED %0d", counts[0],
+                          counts[1], counts[2]),
+                $sformatf(" after a %0.3f ns core reset at ring_clk phase %0.3f ns",
+                          length, phase)});
+        left = counts[0];
+      end
+    endtask
+
     // runs
 
     task run_workload();
@@ -728,6 +907,8 @@ package nma_test_pkg;
     task run_core_reset();
       bit [31:0] value;
       int waited;
+      core_pulse_without_edge();
+
       set_ranks(80, 20, 60, 0);
       settings[0].set(80, 500, 600, 0);
 
@@ -793,6 +974,8 @@ package nma_test_pkg;
       expect_status(3, 0, 1);
       if (irq)
         fail("irq high with no job running");
+
+      core_pulses_against_ring_clk();
     endtask
 
     task run_ring_reset();
@@ -857,6 +1040,8 @@ package nma_test_pkg;
 
       // the scan carries on to its end
       wait_jobs(4'b0001);
+
+      ring_pulse_without_edge();
     endtask
 
     task run_agg_widths();

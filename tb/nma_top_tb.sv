@@ -129,6 +129,45 @@ module nma_top_tb;
       stray_offer <= 1'b0;
     end
 
+  // The monitors sample the reset pin on core_clk. A pulse that holds no
+  // rising edge is held low for them until the next edge, so that they drop
+  // a request left waiting across it. The copy is driven from the pin's
+  // edges rather than by a continuous assignment, which Verilator settled
+  // only on the next clock edge.
+  logic pulse_unseen;
+  logic monitor_rst_n;
+
+  initial begin
+    pulse_unseen = 1'b0;
+    monitor_rst_n = 1'b0;
+  end
+
+  always @(negedge core_rst_n) begin
+    pulse_unseen = 1'b1;
+    monitor_rst_n = 1'b0;
+  end
+
+  always @(posedge core_rst_n)
+    if (!pulse_unseen)
+      monitor_rst_n = 1'b1;
+
+  always @(posedge core_clk)
+    if (pulse_unseen) begin
+      pulse_unseen <= 1'b0;
+      if (core_rst_n)
+        monitor_rst_n <= 1'b1;
+    end
+
+  // port outputs for the reset pulse checks
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      rank_request_valid[r] = req_valid[r];
+      rank_response_ready[r] = rsp_ready[r];
+    end
+    ring_input_ready = ring_in_ready;
+    ring_output_valid = ring_out_valid;
+  end
+
   // rank controllers and monitors
   for (genvar r = 0; r < 4; r++) begin : rank
     nma_rank_model #(
@@ -155,7 +194,7 @@ module nma_top_tb;
       .RANK (r)
     ) u_monitor (
       .clk         (core_clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (monitor_rst_n),
       .reset_acted (core_reset_acted),
       .req_valid   (req_valid[r]),
       .req_ready   (req_ready[r]),
@@ -274,7 +313,8 @@ module nma_top_tb;
     watchdog_ns = 40_000.0;
     if (name == "workload")
       watchdog_ns = 100_000.0;
-    else if (name == "registers" || name == "agg_table_full" || name == "stalls")
+    else if (name == "registers" || name == "agg_table_full" || name == "stalls"
+             || name == "core_reset")
       watchdog_ns = 60_000.0;
 
     if (!$value$plusargs("period_ns=%f", core_period))
