@@ -80,7 +80,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
 - The `core_rst_n` budgets pass on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1.
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
-- The routing ECO (`TILE_ECO=1`) stays off: its wire check failed on 181 untouched nets of tile run 28.
+- The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
 
 The list of open sign-off items, each with its figure, is `signoff/pending`.
