@@ -419,3 +419,11 @@ on a tile view written from placement is an estimate.
      -
      -
      - new tests fail 3 of 3 on the old RTL and pass on the new; mutants tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20
+   * - make signoff at 4f9303e: tile run 31 and top run 14
+     - tile run 31 to GDS and its sign-off; top run 14 to its detailed route (stopped in the fourth round)
+     - tile +20.4 at sign-off; top -12.1 at global route
+     - top -38.9 at global route
+     - tile -10.5 (FF) at sign-off; top +7.8 (SS), +0.9 (FF) at global route
+     - 0
+     - tile 66 markers, 15 LVS shorts, DRC passes; top 5,494 markers after its third round (stopped)
+     - tile 4,337 hold buffers (3.16%), flop spread 97.5 ps at global route, 19 slew pins at SS; top 4,666 hold buffers (6.78%), insertion 671.0 ps at global route

@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center">
+<img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_31.png" width="240" alt="routed tile of tile run 31">
 
-The design is not signed off. The last clean-clone `make signoff` ran at `18c07b3` and built tile run 29 and top run 12 ("make signoff at 18c07b3: tile run 29 and top run 12"). The tile's sign-off reads SIGNOFF OPEN with only routing (30 markers) and LVS (9 shorts) open, once three stale pending rows were removed and it ran again: its hold, clocks and slew now pass. The top's sign-off by make read SIGNOFF FAIL on two stale pending rows and one routing marker at the keep-out's edge. Run again with those rows removed and the marker pending, it reads SIGNOFF OPEN with 26 items passed, among them hold, DRC, LVS, clocks and the supply drop; routing (the one marker), slew (97 pins at SS) and levels stay open. A repeat of `make signoff` at `208864e` on a new machine gave the same tile figure for figure (tile sign-off SIGNOFF OPEN on routing and LVS) and was stopped in the top's detailed route. The flow at `b505545` and later repairs the top's slew once more at global route (top run 13), and no `make signoff` has run on it yet ("Tile run 30 and top run 13: ..."). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The RTL was changed after tile run 29 and top run 12 for two reset faults (a reset pulse without a clock edge opened the ports early, and a short core reset could leave the last job's counts; "Reset repair: pulses without a clock edge, and short core resets"), so the layouts are being built again. The clean-clone `make signoff` at `4f9303e` built tile run 31, whose sign-off reads SIGNOFF FAIL on hold (-10.5 ps at FF on 3 scan links), one clock pin's slew and 19 slew pins, with routing (66 markers) and LVS (15 shorts) open: its clock tree came out wider than tile run 29's. Its top, top run 14, reached global route (setup -12.1 ps, hold +0.9 ps at FF) and was stopped in its detailed route, so no top sign-off has run on the new RTL ("make signoff at 4f9303e: tile run 31 and top run 14"). The last complete run of both levels is `make signoff` at `18c07b3` (tile run 29 and top run 12, old RTL): the tile's sign-off read SIGNOFF OPEN on routing (30 markers) and LVS (9 shorts), and the top's SIGNOFF OPEN with routing (one marker), slew (97 pins at SS) and levels open ("make signoff at 18c07b3: tile run 29 and top run 12"). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload`, sign-off of release 1.0 (`63d3a22`) |
+| scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload` in the tile's sign-off of "make signoff at 4f9303e: ..." (`4f9303e`) |
 | aggregate rows a cycle, keys 0 to 63, each on 1/64 of the rows in random order | at least 1.98 | 1.99 | same |
 | aggregate rows a cycle, one key | at least 1.98 | 1.99 | same |
 | compare lanes | 6 to 10, nearest the planned size | 6 | "Sizing" |
@@ -29,14 +29,14 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
 | SLVT share | at most 25% of cells | tile 0.9%, top 1.5% | design checks of "Release 1.0: ..." (`63d3a22`) |
-| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 72.8 ps at SS, 64.2 ps at FF at global route; 73.8 and 55.2 ps routed; 66.7 ps at sign-off (102.8, 86.5 and 98.3 ps on tile run 28) | tile run 29 in "make signoff at 18c07b3: ..." (`18c07b3`) |
-| SRAM clocks ahead of the flops | about 50 ps | 47.7 ps at SS, 31.1 ps at FF at global route (mean); the pins spread from 306.5 to 356.9 ps at SS (design review R42) | same |
-| tile setup and hold, routed | met at SS and FF | sign-off: setup +15.1 ps, hold +5.2 ps at FF (passes) | same |
-| tile port-register skew | at most 62.5 ps | 37.3 ps (passes; 71.3 ps on tile run 28) | same |
-| tile slew, capacitance, fanout | no miss | none (passes) | same |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 30 markers (19 at the north-east corner of the line buffer's macro 2, 7 in the port band's south-east corner); DRC passes; 9 LVS shorts | same |
-| tile hold buffers | under 8% of cell area | 2.88% (3,935) | same |
-| IR drop, tile | at most 0.75% a rail | 0.693% (worst rail, passes) | same |
+| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 97.5 ps at SS, 90.8 ps at FF at global route; 108.0 and 89.4 ps after the threshold-voltage ECO; 100.4 ps at sign-off (72.8 ps at global route and 66.7 ps at sign-off on tile run 29) | tile run 31 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| SRAM clocks ahead of the flops | about 50 ps | 37.2 ps at SS, 24.6 ps at FF at global route (mean); the pins spread from 306.6 to 360.5 ps at SS (design review R42) | same |
+| tile setup and hold, routed | met at SS and FF | sign-off: setup +20.4 ps; hold -10.5 ps at FF on 3 scan links (tile run 29: +15.1 and +5.2 ps) | same |
+| tile port-register skew | at most 62.5 ps | 45.5 ps (passes; 37.3 ps on tile run 29) | same |
+| tile slew, capacitance, fanout | no miss | 19 pins at SS, 17 at TT, 18 at FF (worst 392.2 ps); one clock pin at 145.7 ps at TT against 60; none on tile run 29 | same |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 66 markers (58 around the north-east corner of the line buffer's macro 2; 30 on tile run 29); DRC passes; 15 LVS shorts | same |
+| tile hold buffers | under 8% of cell area | 3.16% (4,337) | same |
+| IR drop, tile | at most 0.75% a rail | 0.534% (worst rail, passes) | same |
 | IR drop, top | at most 2.25% a rail | 2.130% on the worst rail (passes) | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
 | tap spread of the tile clock pins | at most 20 ps at SS | 2.4 ps at SS, 1.2 ps at FF | flat timing of top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
 | stations against the tiles' port registers | within 10 ps at FF | -6.1 to +1.9 ps at FF; 18.5 to 30.5 ps late at SS | same |
@@ -52,19 +52,20 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top detailed route | no violation | 1 marker (M6 spacing between a clock net and the keep-out's obstruction on its east edge); LVS and DRC pass | same |
 | scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same, and top run 9 |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 18c07b3: ..." (`18c07b3`) |
-| mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Mutants, round 4" |
+| mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Reset repair: pulses without a clock edge, and short core resets" (`75f8f4b`); "Mutants, round 4" |
 
 ## Closed
 
-- `make signoff` runs every step from a clean clone, in about three hours on this machine. Its last run, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
-- The tile meets setup, hold, slew and its port-register skew at sign-off (tile run 29). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
+- `make signoff` runs every step from a clean clone, in three to four hours on this machine. Its last complete run, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ..."); the run at `4f9303e` was stopped in the top's detailed route ("make signoff at 4f9303e: ...").
+- Tile run 29 met setup, hold, slew and its port-register skew at sign-off; tile run 31, built from the reset repair's RTL, does not (see Open). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
 - The top meets hold at sign-off, the rank inputs included, and its DRC passes (top run 12). The rank inputs get 10 ps more hold margin at global route (design review R46).
 - Flat timing meets setup (+16.5 ps at SS) and every tile's `core_rst_n` budget on top run 12.
-- The tile's supply drop is under its 0.75% share (0.693% on tile run 29), and the top's under its 2.25% share (2.130% on top run 12). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
+- The tile's supply drop is under its 0.75% share (0.534% on tile run 31), and the top's under its 2.25% share (2.130% on top run 12). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
 - The top repairs setup, hold, slew and load at global route on an incremental route.
 - The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
 - Synthesis keeps the reset pipeline's five branch flops apart, where it had merged them into one flop for all four tiles.
+- Resets: a reset pulse that holds no clock edge no longer opens the ports before the logic behind them is reset, and a core reset shorter than a `ring_clk` period no longer leaves the last job's counts. The port enable follows the branch resets, and `core_ready` waits for the ring node's `ready_ack`. The bench tests both on each domain, and its new tests fail on the RTL before the repair ("Reset repair: pulses without a clock edge, and short core resets").
 - Flat timing measures the tile port budgets in both modes, and the integration notes carry them with their figures.
 - The reason why flat timing and the views disagreed at the stations: the views' hold arcs came short by the shortest input path. The views carry the port registers' mean clock latency, and the top balances to it ("Tile views: the clock latency at the port registers, against flat timing").
 - The cell count is the specification's corrected planned size (299,000 at first synthesis).
@@ -74,7 +75,8 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 ## Open
 
 - Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 143.8 ps at SS against 100 on top run 12 (best: 615.3 and 127.9 ps on top run 4). The tile's tree came down by 26 ps (355.1 ps in its Liberty view), but the stations are padded to the tile's pin plus its port registers' latency, and the spine's latest register sets the insertion.
-- Tile routing and LVS: 30 detailed-route markers on tile run 29, 19 of them at the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 7 in the port band's south-east corner (32 on tile run 28); 9 LVS shorts at the same places. Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
+- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps, not traced) and one clock pin at 145.7 ps at TT. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ...").
+- Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
 - The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12). Top run 13 has the same marker on the same net at the same place, unchanged from round 8 to round 20, so it comes from the layout there; its cause has not been traced.
 - Flat timing fails 42 lines on top run 12: hold -43.0 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -20.7 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.6 ps at FF against -15), tile to station hold (down to -7.1 ps at SS), ring_clk hold (-0.2 ps at SS, -1.5 ps at FF) and the scan budgets at SS (up to 2,237.2 ps against 2,000).
 - Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
@@ -82,6 +84,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
+- The top's mutants keep `nma_reset_sync` as written, so the reset synchronizer has no mutants of its own: in the mutated model a 0.3 ns ring reset through a mutant's gate on its clear did not clear the flop, and `ring_reset` failed with no mutant on. The cause inside the model's simulation was not found ("Reset repair: ...").
 
 The list of open sign-off items, each with its figure, is `signoff/pending`.
 
