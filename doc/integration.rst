@@ -66,15 +66,14 @@ A buffered H-tree carries it up the spine, around the keep-out, to the center
 of the tile array at (188.8, 191.2) um, and from there to one tap at each
 tile's clock pin, at x 153.8 and 223.8 um and y 108.0 and 274.3 um. The four
 taps must arrive within 20 ps of each other at SS, because the tiles' trees
-are off the common path of every path between a tile and the spine. On top
-run 4 they arrived between 238.8 and 242.7 ps at SS ("Top run 4: wide H-tree
-wires, SLVT padding, and the whole sign-off run").
+are off the common path of every path between a tile and the spine. Their
+arrivals on the delivered layout are under `Hand-off figures`_.
 
 The port budgets below count from the mean arrival of the clock at the
 block's port registers, not from the pin. The chip should therefore balance
 its rank controllers' clock against that arrival. The block's insertion delay
-to any flop is planned at 600 ps at most. Top run 4 reached 615.3 ps at SS,
-so this target is still open.
+to any flop is planned at 600 ps at most. The delivered layout misses it
+(`Hand-off figures`_), so this target is still open.
 
 ``ring_clk`` enters at the north edge and is distributed by clock tree
 synthesis to the ring master and each tile's ``ring_clk`` pin. At 4 ns the
@@ -185,25 +184,8 @@ Tile port budgets
 
 Each tile port group has the budget below outside the tile, counted from
 the mean clock arrival at the tile's own registers: the largest delay at SS
-and the least at FF. Beside it stands the worst figure over the four tiles
-in flat timing of release 1.0 (top run 7 on tile run 24), in functional and
-in shift mode ("Release 1.0: make signoff at 63d3a22"). An input's figure is
-its arrival at the first pins inside the tile, and an output's is the time
-that the outside leaves it. In shift mode ``scan_en`` holds every scan mux on
-SI, so an input that reaches only D pins has no timed path there, and the
-scan ports are timed in shift mode only.
-
-.. include:: tile_port_budgets.rst
-
-Three kinds of miss remain. The reset input of three tiles misses its 300 ps
-at SS, up to 434.6 ps at ``u_tile_sw``, although each tile now has a branch
-flop of its own; the same flow read 265.1 to 330.0 ps on top run 6, and the
-cause of the spread has not been looked into. At FF a few response inputs
-arrive up to 3.1 ps inside their 15 ps least delay, and some write-request
-outputs leave up to 8.5 ps early. The scan links between the spine and the
-tiles take up to 2,266.0 ps at SS against the scan ports' 2,000 ps budgets.
-The 10 ns shift clock leaves them a wide margin, but the budgets are
-missed.
+and the least at FF. The table under `Hand-off figures`_ gives each
+budget beside the worst figure over the four tiles on the delivered layout.
 
 
 Outline and pins
@@ -268,8 +250,8 @@ monitor. It sits on the spine 30 um south of the die's center, so it is
 centered on (188.784, 147.12) um and spans x 178.8 to 198.8 um and y 137.1 to
 157.1 um. No cell, wire, via or pin of the block lies in the box on M1 to
 M7. The H-tree's trunk and the far tiles' buses pass it in the two lanes of
-about 25 um between the box and the tiles. The design checks on top run 4,
-the keep-out among them, passed.
+about 25 um between the box and the tiles. The design checks, the keep-out
+among them, are under `Hand-off figures`_.
 
 Layers
 ======
@@ -307,27 +289,8 @@ that is 5.25 mV and 15.75 mV. The tile takes more than its size would
 suggest, because its M1 to M5 grid competes with its own signal routing,
 while the top's M8 and M9 mesh has room for more straps. The chip's grid
 must deliver the supply at the bumps without taking any further drop from
-this budget.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 18 50
-
-   * - level
-     - limit
-     - drop (VDD, VSS)
-     - run
-   * - ``nma_tile``
-     - 0.75%
-     - 0.693% (worst rail)
-     - tile run 29 in "make signoff at 18c07b3: tile run 29 and top run 12"
-   * - ``nma_top``
-     - 2.25%
-     - 1.900%, 2.130%
-     - top run 12 in the same record
-
-The top's drop counts each tile with the 34.52 mW of its own sign-off run
-on the workload at TT. The top drew 148.07 mW in all.
+this budget. The drops and the power of the delivered layout are under
+`Hand-off figures`_.
 
 Scan and test pins
 ==================
@@ -381,13 +344,10 @@ same chain:
      - spine chains 0 to 11
      - chains 0 to 10 ``core_clk``, chain 11 ``ring_clk``
 
-The longest tile chain holds 831 flops ("Tile scan chains, run 1"), and the
-spine's chains hold 866 or 867 flops on ``core_clk`` and 141 on
-``ring_clk``. All 60 chains shifted in simulation on the final databases of
-release 1.0 ("Release 1.0: make signoff at 63d3a22"). The tile's clock-tree
-stage orders each tile chain by leaf net, so the order of the flops in a
-chain is the one that the stage writes (``build/tile/chains.txt``), not the
-placement's.
+The chains' lengths and their shift simulation on the delivered layout are
+under `Hand-off figures`_. The tile's clock-tree stage orders each tile
+chain by leaf net, so the order of the flops in a chain is the one that the
+stage writes (``build/tile/chains.txt``), not the placement's.
 
 Estimates
 =========
@@ -398,6 +358,92 @@ it is an estimate: the macros' timing at SS and FF, and with it the tile's
 Liberty at those corners, the power figures, whose macro part comes from a
 run-time copy of the view scaled to 1.5 mW a macro, and the supply drops
 above.
+
+Hand-off figures
+================
+
+The hand-off is built from tile run 31 and top run 14, the layout that
+``make signoff`` made from this RTL ("make signoff at 4f9303e: tile run 31
+and top run 14"). The figures below are that layout's: clocks and port
+budgets from flat timing of both levels' final netlists and parasitics,
+drops and power from the sign-off command at each level, and the project's
+design checks and scan shift simulation on the final databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - SS
+     - FF
+     - target
+   * - ``core_clk`` at the four tile clock pins
+     - 249.3 to 254.5 ps
+     - 176.6 to 180.3 ps
+     - within 20 ps at SS
+   * - ``core_clk`` insertion to the latest flop
+     - 705.6 ps
+     - 459.2 ps
+     - 600 ps, missed
+   * - ``core_clk`` skew across the hierarchy
+     - 182.5 ps
+     - 122.4 ps
+     - 100 ps, missed
+   * - ``ring_clk`` at the four tile clock pins
+     - 190.1 to 198.4 ps
+     - 126.9 to 133.9 ps
+     - within 20 ps at SS
+   * - ``ring_clk`` insertion to the latest flop
+     - 334.5 ps
+     - 207.7 ps
+     - 600 ps
+
+Flat timing also misses hold against the least input delay of 0:
+``rk0_rsp_tag[1]`` reaches its response register 29.4 ps too early at FF,
+``ring_in_data[2]`` its input register 2.1 ps too early at SS, and
+``scan_in[57]``, which functional use leaves unused, 22.9 ps at SS in
+functional mode. Through the tiles' views the sign-off command reads the
+same rank input 0.1 ps short. Inside the block, the links from three tiles
+to their stations miss hold by up to 6.0 ps at SS.
+
+The table below gives each tile port budget with the worst figure over the
+four tiles in functional and in shift mode. An input's figure is its arrival at the first
+pins inside the tile, and an output's is the time that the outside leaves
+it. In shift mode ``scan_en`` holds every scan mux on SI, so an input that
+reaches only D pins has no timed path there, and the scan ports are timed
+in shift mode only.
+
+.. include:: tile_port_budgets.rst
+
+The reset input of two tiles misses its 300 ps at SS, up to 330.3 ps at
+``u_tile_sw``, while the two northern tiles read 275.6 and 283.7 ps. At FF
+some read-request outputs leave up to 20.0 ps early and write-request
+outputs up to 34.8 ps, against 15 ps. The scan links between the spine and
+the tiles take up to 2,254.6 ps at SS against the scan ports' 2,000 ps
+budgets, and one scan input of ``u_tile_ne`` arrives 5.9 ps after the edge
+at FF against 15 ps. The 10 ns shift clock leaves the scan links a wide
+margin, but the budgets are missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - delivered layout
+   * - design checks (outlines, channel, pin sides, macros, cells, layers,
+       keep-out)
+     - 75 of 75 pass; no shape or cell in the keep-out box on M1 to M7
+   * - supply drop, ``nma_tile`` (limit 0.75%)
+     - VDD 0.511%, VSS 0.534%
+   * - supply drop, ``nma_top`` (limit 2.25%)
+     - VDD 1.91%, VSS 2.14%
+   * - power at TT on the workload
+     - 148.74 mW for the block, each tile counted with the 34.66 mW of its
+       own sign-off run
+   * - scan chains
+     - tile chains of 628 (``ring_clk``) to 831 flops; spine chains of 866
+       or 867 flops on ``core_clk`` and 142 on ``ring_clk``; all 60 shift
+       in simulation through both final netlists
 
 Hand-off views
 ==============
