@@ -420,10 +420,10 @@ on a tile view written from placement is an estimate.
      -
      - new tests fail 3 of 3 on the old RTL and pass on the new; mutants tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20
    * - make signoff at 4f9303e: tile run 31 and top run 14
-     - tile run 31 to GDS and its sign-off; top run 14 to its detailed route (stopped in the fourth round)
-     - tile +20.4 at sign-off; top -12.1 at global route
-     - top -38.9 at global route
-     - tile -10.5 (FF) at sign-off; top +7.8 (SS), +0.9 (FF) at global route
+     - both levels to GDS and through the sign-off command (the top's detailed route started again from its global-route database); flat timing, scan shift, four-state and design checks
+     - tile +20.4, top +35.2 at sign-off; flat timing +6.4
+     - 0 at sign-off
+     - tile -10.5 (FF), top -0.1 (FF) at sign-off; flat timing -29.4 (FF)
      - 0
-     - tile 66 markers, 15 LVS shorts, DRC passes; top 5,494 markers after its third round (stopped)
-     - tile 4,337 hold buffers (3.16%), flop spread 97.5 ps at global route, 19 slew pins at SS; top 4,666 hold buffers (6.78%), insertion 671.0 ps at global route
+     - tile 66 markers, 15 LVS shorts, DRC passes; top 0 markers, DRC and LVS pass
+     - tile 4,337 hold buffers (3.16%), 19 slew pins at SS, SIGNOFF OPEN; top 4,666 hold buffers (6.78%), 35 slew pins at SS, insertion 705.6 ps, SIGNOFF OPEN

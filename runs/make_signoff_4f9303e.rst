@@ -5,8 +5,12 @@ make signoff at 4f9303e: tile run 31 and top run 14
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone at
 ``4f9303e``, the reset repair ("Reset repair: pulses without a clock edge,
 and short core resets"), with an empty build folder, from 16:57 until it was
-stopped at 22:25 in the top's detailed route. Its tile is tile run 31 and
-its top is top run 14. The RTL change adds three flops to each tile
+stopped at 22:25 in the top's detailed route. In the next session the same
+clone went on from the top's global-route database: the top's later stages,
+its sign-off, the scan shift and four-state simulations, flat timing and the
+design checks ran by their make targets, and the tile's sign-off ran once
+more by hand with the pending rows that the first run had led to. Its tile
+is tile run 31 and its top is top run 14. The RTL change adds three flops to each tile
 (``ready_ack`` and its synchronizer) and two to the spine (the reset
 pipelines' ``port_open``). The flow is that of ``b505545``, which no
 ``make signoff`` had run before. While the tile was in its global route, the
@@ -105,8 +109,12 @@ among the response registers' wires (``rsp_data_q``, ``read_data``,
 ``read_slot``) and the unpacker's clock leaves. The LVS shorts sit at the
 markers. The three hold misses are scan links into the unpacker's window
 registers, where the tree is widest, and the clock pin at 145.7 ps is one
-leaf of bank 2. The slew misses are worse at FF than at SS, which a cell's
-own drive would not give, and they have not been traced to their nets.
+leaf of bank 2. Traced on the final database in the next session, 17 of the
+19 slew pins at SS are OA222 inputs on one net, ``net8155``, which a
+BUFx10 that the placement's repair inserted (``place8155``) drives into 38
+loads over a box of 38 x 29 um. The other two are the outputs of the INVx1
+cells that drive ``rsp_data_q[147]`` and ``rsp_data_q[128]``, one load
+each. Why the misses are worse at FF than at SS was not looked into.
 
 The two tiles' netlists differ by three flops, and by 78 cells in all
 (67,685 against 67,763 at synthesis), so the placement, the tree's balance
@@ -139,21 +147,104 @@ The insertion delay (671.0 ps at SS) and the spread across the hierarchy
 (147.6 ps at SS) stay where top run 12 had them (670.6 and 143.8 ps in its
 flat timing), and stay open.
 
-The detailed route started at about 21:00 on six threads. Its first round took
-about 40 minutes and ended with 25,095 markers, the next two with 6,024 and
-5,494. The run was stopped at 22:25, at 60% of the fourth round (2,990
-markers), so that the work could land. Top run 14 has no routed database, GDS or sign-off, and flat
-timing, the scan shift simulations, the four-state simulation and the design
-checks of this run did not start. The clone keeps the top's global-route
-database, from which the detailed route can start again.
+The first detailed route started at about 21:00 on six threads. Its first
+round took about 40 minutes and ended with 25,095 markers, the next two with
+6,024 and 5,494, and it was stopped at 22:25, at 60% of the fourth round
+(2,990 markers). Started again from the global-route database at 00:12 the
+next day, on the same six cores and threads, its rounds gave the same counts
+(25,095, 6,024, 5,494), then 337, 72, 28, 24, 16, 10, 6, 6 and 0: the
+detailed route ended after 12 rounds in 1 h 28 min with no marker.
+
+.. code-block:: text
+
+   slack: routed setup SS -66.0 (tns -1338.3), hold SS 10.3, hold FF -7.3
+   vt_swap: setup round 1, 322 cells faster, setup 35.2 ps
+   vt_swap: hold round 1, 172 cells slower (0 put back for setup), hold 0.1 ps, setup 35.2 ps
+   slack: final setup SS 35.2 (tns 0.0), hold SS 10.3, hold FF 0.1
+   clocks: core_clk SS tiles: pins 230.2 to 235.2 ps, latest register 617.8 ps (Liberty tree 382.6 ps), port registers 557.1 ps
+   clocks: core_clk SS hierarchy: port registers and spine from 552.1 to 705.6 ps, spread 153.5 ps
+   clocks: FAIL core_clk SS insertion 705.6 ps is over 600 ps
+
+The routed H-tree is slower than its global-route estimate: the tile pins
+moved from 201.5 to 202.9 ps at SS to 230.2 to 235.2 ps, and the spine's
+latest register from 671.0 to 705.6 ps. The ring branch, which the tree
+report had put 27.9 ps late at FF at global route, ends 9.5 ps late.
+
+Flat timing of both final netlists with their parasitics (``make
+flat-timing``) fails 45 lines:
+
+.. code-block:: text
+
+   func SS hold core_clk to core_clk -22.9 ps (scan_in[57] into a crossbar read FIFO entry)
+   func FF hold core_clk to core_clk -29.4 ps (rk0_rsp_tag[1] into u_rank0.u_response.spare_data[257])
+   func SS hold ring_clk to ring_clk -2.1 ps (ring_in_data[2]), -1.2 ps at FF
+   func SS hold u_tile_se to u_station_se -6.0 ps (three tiles' links, -1.0 to -6.0 ps; -1.2 ps at FF)
+   func SS core_rst_n input max budget 330.3 ps at u_tile_sw, 322.5 at u_tile_se (275.6 and 283.7 in the north)
+   func SS core_clk insertion to the latest of 46098 flops 705.6 ps, at most 600
+   func SS core_clk skew across the hierarchy 182.5 ps (122.4 ps at FF), at most 100
+   func FF rd_* and wr_* output min budgets down to -34.8 ps (wr_req_addr[27], u_tile_ne), at least -15
+   shift SS scan_* budgets up to 2,254.6 ps, at most 2,000; shift FF scan_in[9] 5.9 ps, at least 15
+
+Setup passes in all four sessions (+6.4 ps at SS in functional mode). The
+core_clk taps spread 5.2 ps at SS (249.3 to 254.5 ps) and 3.7 ps at FF. The
+``core_rst_n`` budget, which top run 12 met (253.0 to 294.9 ps), is missed
+again at the two southern tiles; why the reset's branches moved has not
+been looked into.
+
+The design checks pass 75 of 75, the keep-out with no shape or cell in its
+box. Scan shift passes through both final netlists: the tile's 12 chains
+(628 to 831 flops) and the top's 60, whose spine chains hold 866 or 867
+flops on ``core_clk`` and 142 on ``ring_clk``. The four-state reset
+simulation of the synthesized netlists passes. ``make handoff`` collected
+every view from this layout, with its manifest.
+
+The top's sign-off, run by make (``signoff-top``, with ``--record``) after
+the pending rows had been brought to this run:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 35 pins over; worst place5165/A 0.3897 ns (at most 0.32), _29939_/Y 0.3771 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -9.6e-05 ns (at least 0), rk0_rsp_tag[1] to u_rank0.u_response.spare_data[257]$_DFF_P_/D; 1 of 20634 endpoints miss
+   OPEN  levels       0 of 1 items passed
+           fail nma_tile: build/signoff/nma_tile/report.json says FAIL
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed, 4886 s
+   SIGNOFF OPEN nma_top (not signed off): 25 passed; open: slack, electrical, levels
+
+Routing, DRC, LVS, the supply drop (VDD 1.91%, VSS 2.14%, against 2.25%),
+the clock checks (port-register skew 57.4 ps), power (148.74 mW, each tile
+counted with its own 34.66 mW), mutants and the rest pass. Setup is +35.2
+ps at SS. The one hold miss is the rank input that flat timing also finds,
+29.4 ps short there: its path holds the input port, a hold buffer
+(HB4xp67) and a wire buffer (BUFx12f), both RVT, so the threshold-voltage
+ECO, which its own timer put at +0.1 ps, had no slower flavour left. The
+slew misses are at SS alone. Their nets were not traced.
+
+The tile's sign-off in make read SIGNOFF FAIL, because its failing items had
+no pending rows yet. Run again by hand on the same database with those rows
+(``signoff run signoff/nma_tile.toml --record``, in a folder of its own), it
+read the same figures and ``SIGNOFF OPEN nma_tile (not signed off): 22
+passed; open: routing, lvs, slack, clocks, electrical``. The top's levels
+group had read the first run's report.
+
+
+.. image:: top_run_14.png
+   :width: 320
+   :alt: routed top of top run 14
 
 What this run settles
 =====================
 
-The reset repair passes the tile's sign-off function groups, its crossing
-check and its equivalence check on the routed tile. It does not yet have a
-routed top. The tile's layout figures fell back with a clock tree that came
-out wider on a netlist that differs by three flops, which shows that tile
-run 29's spread did not come from a stable cause. The next tile run needs a
-tree balance that holds its spread when the placement moves, before the
-routing hot spot at the line buffer's macro 2 can be judged again.
+The reset repair is laid out at both levels and through the sign-off command
+at each. Neither level is signed off. The tile reads SIGNOFF OPEN on
+routing, LVS, hold, one clock pin and slew, which all come with a clock tree
+that came out wider than tile run 29's on a netlist that differs by three
+flops, so tile run 29's spread did not come from a stable cause. The top
+reads SIGNOFF OPEN on 0.1 ps of hold at one rank input, 35 slew pins and the
+tile's verdict; its detailed route ended clean and its DRC, LVS and supply
+drop pass. The top's clock targets moved further away: the routed H-tree is
+slower than the global route's estimate, and insertion reads 705.6 ps. The
+next tile run needs a tree balance that holds its spread when the placement
+moves, and the top needs the H-tree's routed delay at the tree stage.

@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_12.png" width="320" alt="routed top of top run 12: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_31.png" width="240" alt="routed tile of tile run 31">
+<img src="runs/top_run_14.png" width="320" alt="routed top of top run 14: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_31.png" width="240" alt="routed tile of tile run 31">
 
-The design is not signed off. The RTL was changed after tile run 29 and top run 12 for two reset faults (a reset pulse without a clock edge opened the ports early, and a short core reset could leave the last job's counts; "Reset repair: pulses without a clock edge, and short core resets"), so the layouts are being built again. The clean-clone `make signoff` at `4f9303e` built tile run 31, whose sign-off reads SIGNOFF FAIL on hold (-10.5 ps at FF on 3 scan links), one clock pin's slew and 19 slew pins, with routing (66 markers) and LVS (15 shorts) open: its clock tree came out wider than tile run 29's. Its top, top run 14, reached global route (setup -12.1 ps, hold +0.9 ps at FF) and was stopped in its detailed route, so no top sign-off has run on the new RTL ("make signoff at 4f9303e: tile run 31 and top run 14"). The last complete run of both levels is `make signoff` at `18c07b3` (tile run 29 and top run 12, old RTL): the tile's sign-off read SIGNOFF OPEN on routing (30 markers) and LVS (9 shorts), and the top's SIGNOFF OPEN with routing (one marker), slew (97 pins at SS) and levels open ("make signoff at 18c07b3: tile run 29 and top run 12"). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The RTL was changed after tile run 29 and top run 12 for two reset faults (a reset pulse without a clock edge opened the ports early, and a short core reset could leave the last job's counts; "Reset repair: pulses without a clock edge, and short core resets"), and both levels were laid out again from it by `make signoff` at `4f9303e` ("make signoff at 4f9303e: tile run 31 and top run 14"), which was stopped in the top's detailed route and went on in the same clone from the top's global-route database. Tile run 31's sign-off reads SIGNOFF OPEN: hold -10.5 ps at FF on 3 scan links, one clock pin's slew, 19 slew pins, routing (66 markers) and LVS (15 shorts), all with a clock tree that came out wider than tile run 29's. Top run 14's sign-off reads SIGNOFF OPEN: hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict; its detailed route ended with no marker, and its DRC, LVS and supply drop pass. Its flat timing fails 45 lines, among them insertion (705.6 ps) and skew. The hand-off is built from this layout, and the integration notes give its figures under Hand-off figures. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -24,7 +24,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | aggregate rows a cycle, keys 0 to 63, each on 1/64 of the rows in random order | at least 1.98 | 1.99 | same |
 | aggregate rows a cycle, one key | at least 1.98 | 1.99 | same |
 | compare lanes | 6 to 10, nearest the planned size | 6 | "Sizing" |
-| cells, four tiles and spine | planned size, corrected to the first synthesis | 299,000 (estimate before: 120,000); tile 67,763 at synthesis | "Sizing"; "Release 1.0: ..." (`63d3a22`) |
+| cells, four tiles and spine | planned size, corrected to the first synthesis | 299,000 (estimate before: 120,000); tile 67,685 at synthesis (tile run 31) | "Sizing"; "make signoff at 4f9303e: ..." (`4f9303e`) |
 | tile outline | 153.792 x 155.520 um | 153.792 x 155.520 um (goal passes) | "Release 1.0: ..." (`63d3a22`) |
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
@@ -37,30 +37,30 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 66 markers (58 around the north-east corner of the line buffer's macro 2; 30 on tile run 29); DRC passes; 15 LVS shorts | same |
 | tile hold buffers | under 8% of cell area | 3.16% (4,337) | same |
 | IR drop, tile | at most 0.75% a rail | 0.534% (worst rail, passes) | same |
-| IR drop, top | at most 2.25% a rail | 2.130% on the worst rail (passes) | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
-| tap spread of the tile clock pins | at most 20 ps at SS | 2.4 ps at SS, 1.2 ps at FF | flat timing of top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`) |
-| stations against the tiles' port registers | within 10 ps at FF | -6.1 to +1.9 ps at FF; 18.5 to 30.5 ps late at SS | same |
-| insertion delay | at most 600 ps to any flop at SS | 670.6 ps at SS (also on top run 10; best 615.3 ps, top run 4) | same |
-| skew across the hierarchy | at most 100 ps at SS and FF | 143.8 ps at SS, 85.8 ps at FF (passes) | same |
-| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -7.1 ps at SS and -4.2 ps at FF | same |
-| tile `core_rst_n` budget | at most 300 ps | 253.0 to 294.9 ps (passes; 350.6 ps at the NW tile on top run 10) | same |
-| top setup and hold, routed | met at SS and FF | sign-off: setup +22.7 ps, hold +4.9 ps at SS and +1.7 ps at FF (passes); flat timing: setup +16.5 ps, hold -43.0 ps (SS, `scan_in[57]`), -20.7 ps (FF, rank inputs), ring_clk -0.2 ps (SS), -1.5 ps (FF) | same |
-| top slew | no miss | 97 pins at SS, 20 at TT, 15 at FF (worst 367.4 ps); 101, 3 and 2 on top run 10; 21, 0 and 0 (worst 349.5 ps) on top run 13, from the electrical group alone | top run 12 in "make signoff at 18c07b3: ..." (`18c07b3`); top run 13 in "Tile run 30 and top run 13: ..." (`b505545`) |
-| top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 42.5 ps) | same |
-| top hold buffers | under 8% of cell area | 5.20% (3,551 buffers) | same |
-| keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks) | same |
-| top detailed route | no violation | 1 marker (M6 spacing between a clock net and the keep-out's obstruction on its east edge); LVS and DRC pass | same |
-| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same, and top run 9 |
-| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 18c07b3: ..." (`18c07b3`) |
+| IR drop, top | at most 2.25% a rail | 2.14% on the worst rail (passes; VDD 1.91%) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| tap spread of the tile clock pins | at most 20 ps at SS | 5.2 ps at SS, 3.7 ps at FF (2.4 and 1.2 ps on top run 12) | flat timing of top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| stations against the tiles' port registers | within 10 ps at FF | -3.0 to +3.3 ps at FF; 21.3 to 32.4 ps late at SS | same |
+| insertion delay | at most 600 ps to any flop at SS | 705.6 ps at SS (670.6 ps on top runs 10 and 12; best 615.3 ps, top run 4) | same |
+| skew across the hierarchy | at most 100 ps at SS and FF | 182.5 ps at SS, 122.4 ps at FF (143.8 and 85.8 ps on top run 12) | same |
+| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -6.0 ps at SS and -1.2 ps at FF | same |
+| tile `core_rst_n` budget | at most 300 ps | 275.6 to 330.3 ps at SS (misses at the two southern tiles; 253.0 to 294.9 ps on top run 12) | same |
+| top setup and hold, routed | met at SS and FF | sign-off: setup +35.2 ps, hold +10.3 ps at SS and -0.1 ps at FF at one rank input (top run 12: +22.7, +4.9 and +1.7 ps); flat timing: setup +6.4 ps, hold -22.9 ps (SS, `scan_in[57]`), -29.4 ps (FF, rank inputs), ring_clk -2.1 ps (SS), -1.2 ps (FF) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) and its flat timing |
+| top slew | no miss | 35 pins at SS, none at TT or FF (worst 389.7 ps); 97, 20 and 15 on top run 12 | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 57.4 ps) | same |
+| top hold buffers | under 8% of cell area | 6.78% (4,666 buffers; 5.20% on top run 12) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks, 75 of 75 pass) | same |
+| top detailed route | no violation | 0 markers after 12 rounds; LVS and DRC pass (one marker on top run 12) | same |
+| scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same |
+| control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 4f9303e: ..." (`4f9303e`) |
 | mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Reset repair: pulses without a clock edge, and short core resets" (`75f8f4b`); "Mutants, round 4" |
 
 ## Closed
 
-- `make signoff` runs every step from a clean clone, in three to four hours on this machine. Its last complete run, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ..."); the run at `4f9303e` was stopped in the top's detailed route ("make signoff at 4f9303e: ...").
+- `make signoff` runs every step from a clean clone, in about seven hours on this machine now. Its last run, at `4f9303e`, built tile run 31 and top run 14: it was stopped in the top's detailed route, and the same clone went on from the top's global-route database through every later step ("make signoff at 4f9303e: ..."). Its last run in one go, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
 - Tile run 29 met setup, hold, slew and its port-register skew at sign-off; tile run 31, built from the reset repair's RTL, does not (see Open). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
-- The top meets hold at sign-off, the rank inputs included, and its DRC passes (top run 12). The rank inputs get 10 ps more hold margin at global route (design review R46).
-- Flat timing meets setup (+16.5 ps at SS) and every tile's `core_rst_n` budget on top run 12.
-- The tile's supply drop is under its 0.75% share (0.534% on tile run 31), and the top's under its 2.25% share (2.130% on top run 12). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
+- The top's detailed route ends with no marker, and its DRC and LVS pass (top run 14). The rank inputs get 10 ps more hold margin at global route (design review R46); top run 12 met hold at sign-off with them, top run 14 misses by 0.1 ps at one (see Open).
+- Flat timing meets setup on top run 14 (+6.4 ps at SS) and top run 12 (+16.5 ps).
+- The tile's supply drop is under its 0.75% share (0.534% on tile run 31), and the top's under its 2.25% share (2.14% on top run 14). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
 - The top repairs setup, hold, slew and load at global route on an incremental route.
 - The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
@@ -70,17 +70,17 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - The reason why flat timing and the views disagreed at the stations: the views' hold arcs came short by the shortest input path. The views carry the port registers' mean clock latency, and the top balances to it ("Tile views: the clock latency at the port registers, against flat timing").
 - The cell count is the specification's corrected planned size (299,000 at first synthesis).
 - The surviving mutant in the queue's row limit is caught by the `stalls` run, and the `wr_credit` reset mutant has a proof ("Mutants, round 4").
-- `make handoff` collects every view that integration takes, with a manifest (run in the release build).
+- `make handoff` collects every view that integration takes, with a manifest; it ran on the layout of tile run 31 and top run 14, whose figures the integration notes give under Hand-off figures.
 
 ## Open
 
-- Top clocks at SS (four attempts missed): insertion 670.6 ps against 600 and skew 143.8 ps at SS against 100 on top run 12 (best: 615.3 and 127.9 ps on top run 4). The tile's tree came down by 26 ps (355.1 ps in its Liberty view), but the stations are padded to the tile's pin plus its port registers' latency, and the spine's latest register sets the insertion.
-- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps, not traced) and one clock pin at 145.7 ps at TT. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ...").
+- Top clocks (four attempts missed): insertion 705.6 ps at SS against 600, and skew 182.5 ps at SS and 122.4 ps at FF against 100, on top run 14 (670.6 and 143.8 ps at SS on top run 12; best 615.3 and 127.9 ps on top run 4). The routed H-tree is slower than its global-route estimate (tile pins 201.5 to 202.9 ps at global route, 230.2 to 235.2 ps routed), and the stations are padded to the tile's pin plus its port registers' latency, so the spine's latest register sets the insertion.
+- Top hold at sign-off: -0.1 ps at FF at one of 20,634 endpoints on top run 14, the rank input `rk0_rsp_tag[1]` into its response register. Its path holds only a hold buffer and a wire buffer, both RVT already, so the threshold-voltage ECO has no slower flavour to give; the routing ECO, which could add a buffer, has not been shown to work at the top.
+- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps) and one clock pin at 145.7 ps at TT; 17 of the 19 slew pins are loads of one net that a BUFx10 from the placement's repair drives into 38 loads over 38 x 29 um. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ...").
 - Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
-- The top's one detailed-route marker, an M6 spacing between a clock net and the keep-out's obstruction on its east edge (top run 12). Top run 13 has the same marker on the same net at the same place, unchanged from round 8 to round 20, so it comes from the layout there; its cause has not been traced.
-- Flat timing fails 42 lines on top run 12: hold -43.0 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -20.7 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.6 ps at FF against -15), tile to station hold (down to -7.1 ps at SS), ring_clk hold (-0.2 ps at SS, -1.5 ps at FF) and the scan budgets at SS (up to 2,237.2 ps against 2,000).
-- Slew at the top: 97 pins at SS, 20 at TT and 15 at FF (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
-- The `core_rst_n` budgets pass on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1.
+- Flat timing fails 45 lines on top run 14 (42 on top run 12): hold -22.9 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -29.4 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.8 ps at FF against -15), tile to station hold (down to -6.0 ps at SS), ring_clk hold (-2.1 ps at SS, -1.2 ps at FF), the `core_rst_n` budget at the two southern tiles (330.3 and 322.5 ps against 300) and the scan budgets (up to 2,254.6 ps at SS against 2,000).
+- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
+- The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps).
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
