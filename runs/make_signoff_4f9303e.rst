@@ -220,7 +220,11 @@ ps at SS. The one hold miss is the rank input that flat timing also finds,
 29.4 ps short there: its path holds the input port, a hold buffer
 (HB4xp67) and a wire buffer (BUFx12f), both RVT, so the threshold-voltage
 ECO, which its own timer put at +0.1 ps, had no slower flavour left. The
-slew misses are at SS alone. Their nets were not traced.
+slew misses are at SS alone. Traced on the final database after the run,
+the 35 pins lie on 16 nets, each driven by a small cell in the spine or the rank strip:
+OAI21x1 and INVx1 gates of the crossbar's answer data and the ranks' request
+data, BUFx2 cells from the placement's repair on wires of 139 and 156 um,
+and the QN of rank and station registers on wires of up to 100 um.
 
 The tile's sign-off in make read SIGNOFF FAIL, because its failing items had
 no pending rows yet. Run again by hand on the same database with those rows

@@ -79,7 +79,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps) and one clock pin at 145.7 ps at TT; 17 of the 19 slew pins are loads of one net that a BUFx10 from the placement's repair drives into 38 loads over 38 x 29 um. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ...").
 - Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
 - Flat timing fails 45 lines on top run 14 (42 on top run 12): hold -22.9 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -29.4 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.8 ps at FF against -15), tile to station hold (down to -6.0 ps at SS), ring_clk hold (-2.1 ps at SS, -1.2 ps at FF), the `core_rst_n` budget at the two southern tiles (330.3 and 322.5 ps against 300) and the scan budgets (up to 2,254.6 ps at SS against 2,000).
-- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
+- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14, on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
 - The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps).
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
