@@ -9,10 +9,10 @@ TILE_BACK_ENV = $(TILE_ENV) THREADS=$(TILE_BACK_THREADS)
 TILE_BACK_TCL := flow/common/platform.tcl scripts/tile_corners.tcl flow/common/rc.tcl flow/common/test_controls.tcl flow/tile/scan_ports.tcl flow/tile/route_layers.tcl \
   scripts/clock_report.tcl scripts/hold_buffer_report.tcl scripts/slack_report.tcl
 
-$(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+$(STAMP_DIR)/tile-cts.sum: flow/tile/cts.tcl flow/tile/clock_balance.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
-$(STAMP_DIR)/tile-groute.sum: flow/tile/groute.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
+$(STAMP_DIR)/tile-groute.sum: flow/tile/groute.tcl flow/tile/clock_balance.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
 	$(stamp)
 
 $(STAMP_DIR)/tile-route.sum: flow/tile/route.tcl $(TILE_BACK_TCL) $(TILE_SDC) FORCE
