@@ -51,6 +51,47 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
 
+# clock group balance on global-route parasitics (clock_balance.tcl)
+# Routed round the macros, the tree's branches come out slower than their
+# placement estimates by different amounts, so the spread that the tree
+# stage left grows here: on tile run 31 from 77.2 to 97.5 ps at SS. The
+# groups are balanced again on the global routes, with each round's edits
+# routed before it is measured.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set tap_radius [expr {40 * $microns}]
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+source [file dirname [info script]]/clock_balance.tcl
+if {![info exists ::env(TILE_CLOCK_BALANCE)] || $::env(TILE_CLOCK_BALANCE) ne "0"} {
+  global_route -start_incremental
+  balance_clock_groups groute {
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  puts "groute: [remove_unloaded_tree_buffers] tree buffers without loads removed"
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_balance.rpt
+  estimate_parasitics -global_routing
+  # The port budgets count from the flops' mean arrival, which moved.
+  read_sdc $::env(SDC)
+  source [file dirname [info script]]/../common/test_controls.tcl
+  source [file dirname [info script]]/scan_ports.tcl
+  estimate_parasitics -global_routing
+  report_clock_figures $report_dir/route_global_balanced_clocks.rpt
+  report_slacks global_balanced
+}
+
 # repair on global-route parasitics
 # Setup, hold and slew are repaired here, so that the routed tile needs only
 # sizing and threshold-voltage changes. The margins (20 ps of setup, 10 ps
@@ -62,8 +103,12 @@ report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $repor
 # touches are routed as clock nets on M4 and M5.
 source [file dirname [info script]]/../common/test_controls.tcl
 global_route -start_incremental
-# fanout limit as in place.tcl
-set_max_fanout 64 [current_design]
+# The fanout limit is half of the placement's. On tile run 31 a BUFx10
+# from the placement's repair drove 38 loads in two clusters 30 um apart,
+# which met the slew limit here and read 392.2 ps at SS once extracted: 17
+# of the tile's 19 slew misses. The repair splits such a net by place, with
+# a buffer beside each cluster.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 
