@@ -74,6 +74,52 @@ buffer_ports -inputs -outputs
 # repair
 estimate_parasitics -placement
 repair_design
+
+# core reset drivers
+# Each tile's core_rst_n comes from a branch flop of the core reset through
+# the inverters and buffers that synthesis and the repair left, all of them
+# the smallest size: on top run 14 an SDFHx1 under 8 loads (198.6 ps of
+# slew) and an INVx1 under 4, so the two southern tiles read 330.3 and
+# 322.5 ps against the 300 ps budget in flat timing, and their sign-off
+# figures depend on whether the repair happens to buffer a branch. The top's
+# constraints see only the tile view's setup at the pin, which these paths
+# meet, so the flow's own repair leaves them. Each cell on the way back from
+# the pin to the flop takes the size x4 of its own kind and flavour, and the
+# flop (still a DFFHQN here) its largest, x3, which the scan swap keeps.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "nma_tile"} continue
+  set net [[$inst findITerm core_rst_n] getNet]
+  for {set level 0} {$level < 8} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "place: no driver on [$net getName] towards [$inst getName]/core_rst_n"
+    }
+    set master_name [[$driver getMaster] getName]
+    if {![regexp {^(INV|BUF|DFFHQN|SDFH)x[0-9a-z]+(_ASAP7_75t_(L|R|SL))$} $master_name -> kind suffix]} {
+      error "place: [$driver getName] ($master_name) drives [$inst getName]/core_rst_n"
+    }
+    set size [expr {$kind eq "DFFHQN" ? 3 : 4}]
+    set new_master [[ord::get_db] findMaster ${kind}x$size$suffix]
+    if {$new_master eq "NULL"} {
+      error "place: no ${kind}x$size$suffix in the libraries"
+    }
+    if {$master_name ne [$new_master getName]} {
+      $driver swapMaster $new_master
+      puts "place: [$driver getName] $master_name -> [$new_master getName] for [$inst getName]/core_rst_n"
+    }
+    if {$kind in {DFFHQN SDFH}} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$kind ni {DFFHQN SDFH}} {
+    error "place: no flop within 8 cells of [$inst getName]/core_rst_n"
+  }
+}
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
