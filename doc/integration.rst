@@ -357,7 +357,7 @@ and the flow and sign-off use it at SS and FF too. Every figure that rests on
 it is an estimate: the macros' timing at SS and FF, and with it the tile's
 Liberty at those corners, the power figures, whose macro part comes from a
 run-time copy of the view scaled to 1.5 mW a macro, and the supply drops
-above.
+under Hand-off figures below.
 
 Hand-off figures
 ================
