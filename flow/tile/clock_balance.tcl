@@ -1,7 +1,6 @@
-# nma_tile core_clk group balance, for the tree stage and the global route
+# nma_tile core_clk group balance at the tree stage
 #
-# Sourced by cts.tcl and groute.tcl once the tree is built and the clocks
-# are propagated. Needs the globals block, db, macros (the SRAM instances),
+# Sourced by cts.tcl once the tree is built and the clocks are propagated. Needs the globals block, db, macros (the SRAM instances),
 # microns and tap_radius.
 
 # Loads on the nets that buffers of the register tree drive, with their
@@ -107,8 +106,47 @@ proc undo_balance_edit {edit} {
   $iterm connect $old_net
   foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
+    if {[llength [$net getITerms]] > 2} {
+      error "balance: [$net getName] has other loads than the delay chain of $key"
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $net
+  }
+}
+
+# Every register and clock gate clock pin must reach a clock port through
+# the tree's buffers and gates once the balance has edited it.
+proc check_clock_paths {} {
+  global block
+  set broken 0
+  foreach inst [$block getInsts] {
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || ![$clock_iterm isInputSignal]} continue
+    set net [$clock_iterm getNet]
+    set reached 0
+    for {set level 0} {$net ne "NULL" && $level < 40} {incr level} {
+      if {[llength [$net getBTerms]]} {
+        set reached 1
+        break
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {!$reached} {
+      puts "balance: [$inst getName] has no clock path"
+      incr broken
+    }
+  }
+  if {$broken} {
+    error "balance: $broken clock pins without a path to a clock port"
   }
 }
 
@@ -138,7 +176,9 @@ proc balance_clock_groups {label refresh} {
     set edits {}
     set late 0
     set early 0
-    set taps {}
+    # The taps are read before this round's edits, so that no group moves
+    # onto a delay buffer that a take-back may remove.
+    set taps [tree_taps $core_clock_net]
     set net_moves [dict create]
     dict for {key arrivals} $groups {
       set error [expr {[mean $arrivals] - $balance_target}]
@@ -148,9 +188,6 @@ proc balance_clock_groups {label refresh} {
       set input_iterm [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
       set input_net [$input_iterm getNet]
       if {$error > 0} {
-        if {![llength $taps]} {
-          set taps [tree_taps $core_clock_net]
-        }
         set output_net [[$inst findITerm [expr {$is_gate ? "GCLK" : "Y"}]] getNet]
         set input_pin [get_pins $key/[[$input_iterm getMTerm] getName]]
         set input_arrival [get_property $input_pin arrival_max_rise]

@@ -84,6 +84,7 @@ if {![info exists ::env(TILE_CLOCK_BALANCE)] || $::env(TILE_CLOCK_BALANCE) ne "0
   }
 }
 puts "cts: [remove_unloaded_tree_buffers] tree buffers without loads removed"
+check_clock_paths
 detailed_placement
 estimate_parasitics -placement
 
