@@ -51,46 +51,31 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
 
-# clock group balance on global-route parasitics (clock_balance.tcl)
-# Routed round the macros, the tree's branches come out slower than their
-# placement estimates by different amounts, so the spread that the tree
-# stage left grows here: on tile run 31 from 77.2 to 97.5 ps at SS. The
-# groups are balanced again on the global routes, with each round's edits
-# routed before it is measured.
+# early clock groups
+# Routed round the macros, the tree's long branches come out slower than
+# their placement estimates, the more the further west: on tile run 32's
+# tree, the groups gained 18 to 60 ps from the tree stage to here, those
+# west of x 35 um 35 to 56 ps and those east of x 130 um about 20, so the
+# spread grew from 67.4 to 99.0 ps at SS. The groups now earlier than the
+# mean get delay buffers (clock_delays.tcl), routed before the repair.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set microns [$block getDbUnitsPerMicron]
-set tap_radius [expr {40 * $microns}]
-set core_clock_net [[$block findBTerm core_clk] getNet]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
 source [file dirname [info script]]/clock_balance.tcl
-if {![info exists ::env(TILE_CLOCK_BALANCE)] || $::env(TILE_CLOCK_BALANCE) ne "0"} {
-  global_route -start_incremental
-  balance_clock_groups groute {
-    global_connect
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-  }
-  puts "groute: [remove_unloaded_tree_buffers] tree buffers without loads removed"
-  global_connect
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_balance.rpt
-  estimate_parasitics -global_routing
-  # The port budgets count from the flops' mean arrival, which moved.
-  read_sdc $::env(SDC)
-  source [file dirname [info script]]/../common/test_controls.tcl
-  source [file dirname [info script]]/scan_ports.tcl
-  estimate_parasitics -global_routing
-  report_clock_figures $report_dir/route_global_balanced_clocks.rpt
-  report_slacks global_balanced
-}
+source [file dirname [info script]]/clock_delays.tcl
+global_route -start_incremental
+delay_early_groups groute
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_delays.rpt
+check_clock_paths
+estimate_parasitics -global_routing
+# The port budgets count from the flops' mean arrival, which moved.
+read_sdc $::env(SDC)
+source [file dirname [info script]]/../common/test_controls.tcl
+source [file dirname [info script]]/scan_ports.tcl
+estimate_parasitics -global_routing
+report_clock_figures $report_dir/route_global_delayed_clocks.rpt
+report_slacks global_delayed
 
 # repair on global-route parasitics
 # Setup, hold and slew are repaired here, so that the routed tile needs only
