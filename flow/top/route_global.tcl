@@ -191,17 +191,8 @@ report_slacks global_rerouted
 # half), where the repair itself had ended with none remaining. Repaired
 # again here on their routes (top run 13: 44 nets), none was left at
 # global route.
-# This round's slew margin is 40%. Top runs 13 and 14 left no slew miss at
-# global route with 20%, and sign-off then read 21 and 35 pins over the
-# limit at SS (389.7 ps at worst on top run 14), on 16 nets of small
-# drivers under wires of up to 156 um: their extracted slew came out at
-# least 1.5 times the estimate that had met the 256 ps aim. A 192 ps aim
-# covers that ratio. Its wire buffers lengthen some paths: on the first
-# run with it, setup went from +16.4 to -68.2 ps at two rank request
-# registers, so setup is repaired once more before hold.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 10
-repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 10
 set_input_delay {*}$core_outside -min -10 $rank_inputs
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 read_sdc $::env(TOP_SDC)
