@@ -20,13 +20,14 @@ source [file dirname [info script]]/scan_ports.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # detailed route
-# The violations fall steeply over the first few rounds and then by only a
-# few percent a round, at several minutes each, so the router's own limit
-# cannot be reached within a session.
-# The stage stops after TILE_ROUTE_ROUNDS rounds (12 unless told) and
-# writes the markers every second round, so that where they sit can be read
-# while it runs.
-set rounds [expr {[info exists ::env(TILE_ROUTE_ROUNDS)] && $::env(TILE_ROUTE_ROUNDS) ne "" ? $::env(TILE_ROUTE_ROUNDS) : 12}]
+# The violations fall steeply over the first few rounds and then by a fifth
+# to a third a round: on tile run 31, 156, 128, 80 and 66 after rounds 10 to
+# 13, each of the late rounds taking a few minutes. The router's own limit
+# of 64 rounds would take too long, so the stage stops after
+# TILE_ROUTE_ROUNDS rounds (20 unless told), or earlier with no violation
+# left, and writes the markers every second round, so that where they sit
+# can be read while it runs.
+set rounds [expr {[info exists ::env(TILE_ROUTE_ROUNDS)] && $::env(TILE_ROUTE_ROUNDS) ne "" ? $::env(TILE_ROUTE_ROUNDS) : 20}]
 set drc_report $report_dir/route_drc.rpt
 detailed_route -output_drc $drc_report -drc_report_iter_step 2 \
   -droute_end_iter $rounds -verbose 1
