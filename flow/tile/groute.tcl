@@ -51,32 +51,6 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap input fanout} -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $report_dir/route_global_hold.rpt
 
-# early clock groups
-# Routed round the macros, the tree's long branches come out slower than
-# their placement estimates, the more the further west: on tile run 32's
-# tree, the groups gained 18 to 60 ps from the tree stage to here, those
-# west of x 35 um 35 to 56 ps and those east of x 130 um about 20, so the
-# spread grew from 67.4 to 99.0 ps at SS. The groups now earlier than the
-# mean get delay buffers (clock_delays.tcl), routed before the repair.
-set db [ord::get_db]
-set block [ord::get_db_block]
-source [file dirname [info script]]/clock_balance.tcl
-source [file dirname [info script]]/clock_delays.tcl
-global_route -start_incremental
-delay_early_groups groute
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_delays.rpt
-check_clock_paths
-estimate_parasitics -global_routing
-# The port budgets count from the flops' mean arrival, which moved.
-read_sdc $::env(SDC)
-source [file dirname [info script]]/../common/test_controls.tcl
-source [file dirname [info script]]/scan_ports.tcl
-estimate_parasitics -global_routing
-report_clock_figures $report_dir/route_global_delayed_clocks.rpt
-report_slacks global_delayed
-
 # repair on global-route parasitics
 # Setup, hold and slew are repaired here, so that the routed tile needs only
 # sizing and threshold-voltage changes. The margins (20 ps of setup, 10 ps
