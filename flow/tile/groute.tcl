@@ -58,37 +58,12 @@ report_checks -path_delay min -corner FF -group_path_count 10 -digits 1 > $repor
 # and hold has 5 ps more, since a tile's hold reads worse in flat timing
 # than alone. Only the nets that the repair changed are routed again.
 # Deleting the clocks around the incremental route, as for the first route,
-# crashes the session (signal 11), so a clock net that has to be routed
-# again is routed as a clock net on M4 and M5.
-# The clock network's cells (tree buffers, clock gates, flops) are held in
-# place while the repairs' cells are legalized, so that no clock net's pins
-# move and the incremental routes leave the tree's routes as they are. On
-# tile run 32's first try, with those cells free to move, hold at FF read
-# -55.6 ps after the first repair's route (-44.4 ps before the repair), with
-# 731 endpoints missing.
-proc hold_clock_cells {status} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isFixed]} continue
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|ICG|DLL|DHL)} $master] || [regexp {^clk(buf|delay)_} [$inst getName]]} {
-      $inst setPlacementStatus $status
-    }
-  }
-}
-proc legalize_around_clocks {} {
-  hold_clock_cells FIRM
-  detailed_placement
-  hold_clock_cells PLACED
-}
-
+# crashes the session (signal 11), so the few clock nets that the legalizer
+# touches are routed as clock nets on M4 and M5.
 source [file dirname [info script]]/../common/test_controls.tcl
 global_route -start_incremental
-# The fanout limit is half of the placement's. On tile run 31 a BUFx10
-# from the placement's repair drove 38 loads in two clusters 30 um apart,
-# which met the slew limit here and read 392.2 ps at SS once extracted: 17
-# of the tile's 19 slew misses. The repair splits such a net by place, with
-# a buffer beside each cluster.
-set_max_fanout 32 [current_design]
+# fanout limit as in place.tcl
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 
@@ -98,7 +73,7 @@ repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 # buffers shorten paths that the hold repair lengthened.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-legalize_around_clocks
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_slacks global_rerouted
@@ -110,7 +85,7 @@ report_slacks global_rerouted
 # that miss now get buffers, around an incremental route of their nets.
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
-legalize_around_clocks
+detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_hold.rpt
 check_placement -verbose
 global_connect
