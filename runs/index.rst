@@ -427,3 +427,11 @@ on a tile view written from placement is an estimate.
      - 0
      - tile 66 markers, 15 LVS shorts, DRC passes; top 0 markers, DRC and LVS pass
      - tile 4,337 hold buffers (3.16%), 19 slew pins at SS, SIGNOFF OPEN; top 4,666 hold buffers (6.78%), 35 slew pins at SS, insertion 705.6 ps, SIGNOFF OPEN
+   * - Tile run 32 and top run 15: the tile tree's balance, and the core reset drivers
+     - tile run 32 from tile run 31's placement to global route (five tries at its global route); top run 15 from top run 14's power grid on tile run 31's views to GDS, flat timing with tile run 31, and the sign-off command's parasitics, slack, clocks and electrical groups
+     - top run 15 +29.3 after the threshold-voltage ECO; flat timing +20.5
+     - 0
+     - top run 15 -0.5 (FF, sign-off), flat timing -8.8 (SS), -19.5 (FF)
+     - 0
+     - top run 15 0 markers; DRC and LVS not run
+     - tile run 32: flop spread 67.4 ps (SS) at the tree stage, 86.2 ps at its first global route; top run 15: ``core_rst_n`` 211.3 to 227.3 ps (all pass), insertion 674.8 ps, skew 150.9 and 94.3 ps, 18 slew pins at SS

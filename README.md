@@ -11,7 +11,7 @@ job registers.
 
 <img src="runs/top_run_14.png" width="320" alt="routed top of top run 14: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_31.png" width="240" alt="routed tile of tile run 31">
 
-The design is not signed off. The RTL was changed after tile run 29 and top run 12 for two reset faults (a reset pulse without a clock edge opened the ports early, and a short core reset could leave the last job's counts; "Reset repair: pulses without a clock edge, and short core resets"), and both levels were laid out again from it by `make signoff` at `4f9303e` ("make signoff at 4f9303e: tile run 31 and top run 14"), which was stopped in the top's detailed route and went on in the same clone from the top's global-route database. Tile run 31's sign-off reads SIGNOFF OPEN: hold -10.5 ps at FF on 3 scan links, one clock pin's slew, 19 slew pins, routing (66 markers) and LVS (15 shorts), all with a clock tree that came out wider than tile run 29's. Top run 14's sign-off reads SIGNOFF OPEN: hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict; its detailed route ended with no marker, and its DRC, LVS and supply drop pass. Its flat timing fails 45 lines, among them insertion (705.6 ps) and skew. The hand-off is built from this layout, and the integration notes give its figures under Hand-off figures. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. The RTL was changed after tile run 29 and top run 12 for two reset faults (a reset pulse without a clock edge opened the ports early, and a short core reset could leave the last job's counts; "Reset repair: pulses without a clock edge, and short core resets"), and both levels were laid out again from it by `make signoff` at `4f9303e` ("make signoff at 4f9303e: tile run 31 and top run 14"), which was stopped in the top's detailed route and went on in the same clone from the top's global-route database. Tile run 31's sign-off reads SIGNOFF OPEN: hold -10.5 ps at FF on 3 scan links, one clock pin's slew, 19 slew pins, routing (66 markers) and LVS (15 shorts), all with a clock tree that came out wider than tile run 29's. Top run 14's sign-off reads SIGNOFF OPEN: hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict; its detailed route ended with no marker, and its DRC, LVS and supply drop pass. Its flat timing fails 45 lines, among them insertion (705.6 ps) and skew. The hand-off is built from this layout, and the integration notes give its figures under Hand-off figures. Since then the flow has changed at both levels, and the changes were laid out as tile run 32 (to global route) and top run 15 (to GDS, on tile run 31's views), from tile run 31's and top run 14's earlier databases ("Tile run 32 and top run 15: ..."): the tile's tree balance can now move a late group to any earlier net within reach, and its detailed route runs up to 20 rounds; the top's placement sizes up each tile's `core_rst_n` driver and reset branch flop. Neither run has been through the whole sign-off run. Top run 15 with tile run 31 meets every `core_rst_n` budget in flat timing, reads 674.8 ps of insertion and 150.9 ps of skew at SS, and its sign-off slack, electrical and clocks groups read hold -0.5 ps at FF at one rank input, 18 slew pins at SS and one clock pin at 63.4 ps at TT against 60. The hand-off stays on tile run 31 and top run 14 until a top is built on the next tile's views. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -76,11 +76,11 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 - Top clocks (four attempts missed): insertion 705.6 ps at SS against 600, and skew 182.5 ps at SS and 122.4 ps at FF against 100, on top run 14 (670.6 and 143.8 ps at SS on top run 12; best 615.3 and 127.9 ps on top run 4). The routed H-tree is slower than its global-route estimate (tile pins 201.5 to 202.9 ps at global route, 230.2 to 235.2 ps routed), and the stations are padded to the tile's pin plus its port registers' latency, so the spine's latest register sets the insertion.
 - Top hold at sign-off: -0.1 ps at FF at one of 20,634 endpoints on top run 14, the rank input `rk0_rsp_tag[1]` into its response register. Its path holds only a hold buffer and a wire buffer, both RVT already, so the threshold-voltage ECO has no slower flavour to give; the routing ECO, which could add a buffer, has not been shown to work at the top.
-- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps) and one clock pin at 145.7 ps at TT; 17 of the 19 slew pins are loads of one net that a BUFx10 from the placement's repair drives into 38 loads over 38 x 29 um. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ...").
-- Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. Whether more than 12 rounds of the router would clear the 30 markers has not been found out ("Tile run 30 and top run 13: ...").
+- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps) and one clock pin at 145.7 ps at TT; 17 of the 19 slew pins are loads of one net that a BUFx10 from the placement's repair drives into 38 loads over 38 x 29 um. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ..."). Measured since on tile run 32's tree, the flop groups gain 18 to 60 ps from the tree stage's estimate to global route, the western ones the most, so a spread balanced on the placement estimate widens at global route by chance. Tile run 32's tree stage ends at 67.4 ps at SS and 45.1 ps at FF (77.2 and 74.1 ps on tile run 31), and its first global route reads 86.2 ps at SS (97.5 ps on tile run 31); three tries to balance on global-route parasitics or on a mean clock wire widened the spread and were taken out ("Tile run 32 and top run 15: ...").
+- Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. The detailed route now runs up to 20 rounds, since tile run 31 still lost a fifth to a third of its violations a round when it stopped after 13 (156, 128, 80, 66); whether 20 rounds clear them has not been seen on a finished run.
 - Flat timing fails 45 lines on top run 14 (42 on top run 12): hold -22.9 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -29.4 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.8 ps at FF against -15), tile to station hold (down to -6.0 ps at SS), ring_clk hold (-2.1 ps at SS, -1.2 ps at FF), the `core_rst_n` budget at the two southern tiles (330.3 and 322.5 ps against 300) and the scan budgets (up to 2,254.6 ps at SS against 2,000).
-- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14, on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ...").
-- The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule; the other branches' inverters are still INVx1, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps).
+- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14, on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ..."). A 40% aim for the last slew repair at global route (top run 15's first try) left 14 pins over the limit there (one on top run 14) and setup at -68.2 ps, and was taken back ("Tile run 32 and top run 15: ...").
+- The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps). The placement now gives each tile's `core_rst_n` path x4 inverters and buffers and its reset branch flop the largest size: on the tree-stage databases the flop-to-pin delay at SS fell from 210.6 to 234.1 ps (top run 14) to 141.4 to 150.9 ps (top run 15), and flat timing of top run 15 with tile run 31 reads 211.3 to 227.3 ps, all four within the budget; that layout has not been through the whole sign-off run ("Tile run 32 and top run 15: ...").
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
