@@ -245,10 +245,16 @@ report_slacks tree
 # net are built after the placement's repair. The slew margin is 20%
 # because nets that the route takes round the macros come out slower than
 # their estimate.
+# Hold repair may use the kit's hold cells HB1xp67 to HB4xp67, which the
+# platform's *xp* pattern bars. Repair takes the cell with the most delay
+# for its area, HB4xp67, which gives a response input's 20 to 30 ps of
+# hold at FF in one cell where BUFx2 takes two or three. The core band's
+# corner holds the 256 response inputs, whose BUFx2 chains crowded it.
 # fanout limit as in place.tcl
 set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 50 -max_passes 10 -repair_tns 100
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 optimize_mirroring

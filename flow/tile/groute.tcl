@@ -77,8 +77,10 @@ repair_timing -setup -setup_margin 20 -max_passes 10 -repair_tns 100
 # Setup repair swaps loads to faster flavours and sizes, whose pins weigh
 # more, so a wide net that met its slew before can miss it after. Slew and
 # load are repaired once more, and hold last, since the slew repair's
-# buffers shorten paths that the hold repair lengthened.
+# buffers shorten paths that the hold repair lengthened. Hold repair may
+# use the kit's hold cells HB1xp67 to HB4xp67, as at the tree stage.
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 file delete $report_dir/route_congestion_repair.rpt
@@ -89,15 +91,13 @@ report_slacks global_rerouted
 
 # second hold round
 # Legalization and the new routes of the repaired nets take hold from paths
-# that the repair had left just inside its margin (tile run 28: the
-# unpacker's scan links went to -13.6 ps at FF after the route). The few
-# that miss now get buffers, around an incremental route of their nets.
-# This route leaves any overflow that it cannot clear to the detailed
-# route: barred from it, the router's rip-up rounds stop the repair with
-# GRT-0232 (routing congestion too high), as on tile run 33 at two gcells
-# one track over at the port band's south-east corner. The first repair's
-# routes keep overflow barred, since allowing it there took hold at FF to
-# -67.5 ps after them on tile run 33 (-32.1 ps barred).
+# that the repair left just inside its margin, such as the unpacker's scan
+# links. The few that miss now get hold cells, around an incremental route
+# of their nets. This route leaves any overflow that it cannot clear to the
+# detailed route, since with overflow barred the router's rip-up rounds
+# stop the repair (GRT-0232, routing congestion too high). The first
+# repair's routes keep overflow barred, since allowing it there costs more
+# hold at FF than the second round can repair.
 global_route -start_incremental -allow_congestion
 repair_timing -hold -hold_margin 10 -max_buffer_percent 1
 detailed_placement
