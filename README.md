@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_14.png" width="320" alt="routed top of top run 14: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_31.png" width="240" alt="routed tile of tile run 31">
+<img src="runs/top_run_14.png" width="320" alt="routed top of top run 14: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_34.png" width="240" alt="routed tile of tile run 34">
 
-The design is not signed off. `make signoff` from a clean checkout at `3f8a503` stopped at both levels' global routes ("Top global route in two sessions, and the tile's second hold round"): the tile's second hold round stopped with GRT-0232 (routing congestion too high), and the top, which the run then built on the tile's tree-stage views, stopped in its first incremental route with GRT-0228 (an edge's usage below zero). The flow now lets the tile's second hold round leave overflow that its router cannot clear to the detailed route, makes the top's first global route a stage of its own and repairs in a new session on its database, and builds the top only on the views of a routed tile. Tile run 33, from the same checkout (it repeats tile run 32 to the tenth up to its first repair), now ends its global route at setup -9.3 ps and hold +15.4 ps at SS and -6.7 ps at FF; its detailed route had 1,087 violations after round 14 of 20, the last seen, most of them at the port band's south-east corner among the `rsp_data` inputs' registers and buffers, and it has not ended on a recorded run. The top's two-stage global route was run on the tree-stage views, where the old stage stopped, and routes through with the H-tree's tile pins within 1.1 ps at SS. No `make signoff` has run through on the changed flow. The last layout through every step is tile run 31 and top run 14 (`make signoff` at `4f9303e`, "make signoff at 4f9303e: tile run 31 and top run 14"), whose figures the table below, `signoff/pending` and the hand-off give: tile run 31's sign-off reads SIGNOFF OPEN (hold -10.5 ps at FF on 3 scan links, one clock pin's slew, 19 slew pins, 66 routing markers and 15 LVS shorts), and top run 14's SIGNOFF OPEN (hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict), with flat timing failing 45 lines, among them insertion (705.6 ps) and skew. Tile run 32 and top run 15 ("Tile run 32 and top run 15: ...") laid out the flow's changes before `3f8a503` from earlier databases; neither went through the whole sign-off run. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. `make signoff` at `9560209` ("make signoff at 9560209: tile run 34 and top run 16") ran in a clone whose build folder began as a copy of the run at `3f8a503`; make compares stage inputs by content, so it redid every stage from the tile's tree stage on, and it is not yet a run from an empty build folder. The tile's hold repairs now use the kit's hold cells, which cleared the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had stopped the tile's global route at `3f8a503` (GRT-0232) and then held most of its detailed route's markers. Tile run 34 routes to 8 markers, and its sign-off, run again with the new pending rows, reads SIGNOFF OPEN: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF, clock checks and port-register skew pass; open are 18 slew pins at SS, the 8 markers and 3 LVS shorts. Top run 16 is built on tile run 34's views; its global route reads setup +13.6 ps and hold +7.9 ps at SS and +5.0 ps at FF, with insertion 644.9 ps at SS. Until its later stages and checks are recorded, the top's figures in the table below, `signoff/pending` and the hand-off are those of top run 14 (`make signoff` at `4f9303e`, "make signoff at 4f9303e: tile run 31 and top run 14"), which read SIGNOFF OPEN (hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict), with flat timing failing 45 lines, among them insertion (705.6 ps) and skew. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 | target | required | measured | run (commit) |
 |---|---|---|---|
-| scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload` in the tile's sign-off of "make signoff at 4f9303e: ..." (`4f9303e`) |
+| scan values a cycle per tile | at least 0.99 x `LANES` (5.94) | 5.99 | bench `workload` in the tile's sign-off of "make signoff at 9560209: ..." (`9560209`) |
 | aggregate rows a cycle, keys 0 to 63, each on 1/64 of the rows in random order | at least 1.98 | 1.99 | same |
 | aggregate rows a cycle, one key | at least 1.98 | 1.99 | same |
 | compare lanes | 6 to 10, nearest the planned size | 6 | "Sizing" |
@@ -29,14 +29,14 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | top outline | 377.568 x 354.240 um | 377.568 x 354.240 um (design checks) | "Release 1.0: ..." (`63d3a22`) |
 | channels between tiles | at most 12 um | 10.8 um; spine 69.984 um | "Release 1.0: ..." (`63d3a22`) |
 | SLVT share | at most 25% of cells | tile 0.9%, top 1.5% | design checks of "Release 1.0: ..." (`63d3a22`) |
-| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 97.5 ps at SS, 90.8 ps at FF at global route; 108.0 and 89.4 ps after the threshold-voltage ECO; 100.4 ps at sign-off (72.8 ps at global route and 66.7 ps at sign-off on tile run 29) | tile run 31 in "make signoff at 4f9303e: ..." (`4f9303e`) |
-| SRAM clocks ahead of the flops | about 50 ps | 37.2 ps at SS, 24.6 ps at FF at global route (mean); the pins spread from 306.6 to 360.5 ps at SS (design review R42) | same |
-| tile setup and hold, routed | met at SS and FF | sign-off: setup +20.4 ps; hold -10.5 ps at FF on 3 scan links (tile run 29: +15.1 and +5.2 ps) | same |
-| tile port-register skew | at most 62.5 ps | 45.5 ps (passes; 37.3 ps on tile run 29) | same |
-| tile slew, capacitance, fanout | no miss | 19 pins at SS, 17 at TT, 18 at FF (worst 392.2 ps); one clock pin at 145.7 ps at TT against 60; none on tile run 29 | same |
-| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 66 markers (58 around the north-east corner of the line buffer's macro 2; 30 on tile run 29); DRC passes; 15 LVS shorts | same |
-| tile hold buffers | under 8% of cell area | 3.16% (4,337) | same |
-| IR drop, tile | at most 0.75% a rail | 0.534% (worst rail, passes) | same |
+| tile flops' clock spread | at most 60 ps of the 100 ps at SS | 86.4 ps at SS, 62.8 ps at FF at global route; 103.3 and 82.7 ps after the threshold-voltage ECO; 91.9 ps at sign-off (72.8 ps at global route and 66.7 ps at sign-off on tile run 29) | tile run 34 in "make signoff at 9560209: ..." (`9560209`) |
+| SRAM clocks ahead of the flops | about 50 ps | 40.2 ps at SS, 21.4 ps at FF at global route (mean); the pins spread from 308.7 to 356.5 ps at SS (design review R42) | same |
+| tile setup and hold, routed | met at SS and FF | sign-off: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF (tile run 29: +15.1 and +5.2 ps at FF) | same |
+| tile port-register skew | at most 62.5 ps | 42.8 ps (passes; 37.3 ps on tile run 29) | same |
+| tile slew, capacitance, fanout | no miss | 18 pins at SS, 16 at TT, 17 at FF (worst 357.5 ps); clock pins pass (worst 44.3 ps); none on tile run 29 | same |
+| tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 8 markers (6 around the north-east corner of the line buffer's macro 2; 30 on tile run 29); DRC passes; 3 LVS shorts | same |
+| tile hold buffers | under 8% of cell area | 2.94% (2,882) | same |
+| IR drop, tile | at most 0.75% a rail | 0.64% (worst rail, passes) | same |
 | IR drop, top | at most 2.25% a rail | 2.14% on the worst rail (passes; VDD 1.91%) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
 | tap spread of the tile clock pins | at most 20 ps at SS | 5.2 ps at SS, 3.7 ps at FF (2.4 and 1.2 ps on top run 12) | flat timing of top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
 | stations against the tiles' port registers | within 10 ps at FF | -3.0 to +3.3 ps at FF; 21.3 to 32.4 ps late at SS | same |
@@ -56,10 +56,10 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Closed
 
-- Tile run 29 met setup, hold, slew and its port-register skew at sign-off; tile run 31, built from the reset repair's RTL, does not (see Open). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
+- Tile run 34 meets setup, hold, the clock checks and its port-register skew at sign-off; its slew, routing and LVS stay open (see Open). The tile's hold repairs use the kit's hold cells HB1xp67 to HB4xp67, which took the port band's south-east corner from 1,302 cells to 988 at the tree stage and its detailed route from about 1,100 violations to 8 markers ("make signoff at 9560209: ..."). The tree builder may now hand up to 90% of a branch's sinks to one half, which narrowed the tile's flop spread at global route from 102.8 to 72.8 ps at SS, and both levels repair hold last at global route, with a second round after the route of the repaired nets ("Tree builder's split and a second hold round").
 - The top's detailed route ends with no marker, and its DRC and LVS pass (top run 14). The rank inputs get 10 ps more hold margin at global route (design review R46); top run 12 met hold at sign-off with them, top run 14 misses by 0.1 ps at one (see Open).
 - Flat timing meets setup on top run 14 (+6.4 ps at SS) and top run 12 (+16.5 ps).
-- The tile's supply drop is under its 0.75% share (0.534% on tile run 31), and the top's under its 2.25% share (2.14% on top run 14). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
+- The tile's supply drop is under its 0.75% share (0.64% on tile run 34), and the top's under its 2.25% share (2.14% on top run 14). Top run 8's 0.349% was measured without the tiles' power, because no run of the tile's sign-off was in that build folder.
 - The top repairs setup, hold, slew and load at global route on an incremental route.
 - The top's clock checks pass: the ring reset's south flops and the interrupt registers have branches of their own, and the tile's core reset flops hang on their stations' branches.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
@@ -73,11 +73,12 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Open
 
-- `make signoff` from a clean checkout at `3f8a503` stopped at the tile's global route (GRT-0232) and, on the tile's tree-stage views, at the top's (GRT-0228), so neither level was signed off and the scan shift, flat timing and design checks had no final databases ("Top global route in two sessions, and the tile's second hold round"). The changes to both global routes and to the order of `make signoff` have not yet been through a whole run. The last run through every step, at `4f9303e`, built tile run 31 and top run 14; it was stopped in the top's detailed route, and the same clone went on from the top's global-route database ("make signoff at 4f9303e: ..."). The last run in one go, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
+- `make signoff` has not run from an empty build folder on the current flow. At `9560209` it ran from a build folder copied from the run at `3f8a503`, whose syntheses and tile placement have the same inputs, and redid every stage from the tile's tree stage on; tile run 34 and its sign-off ran through, and top run 16 was in its detailed route when this was written ("make signoff at 9560209: ..."). At `3f8a503` it stopped at the tile's global route (GRT-0232) and, on the tile's tree-stage views, at the top's (GRT-0228) ("Top global route in two sessions, and the tile's second hold round"). The last run in one go from an empty build folder, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
 - Top clocks (four attempts missed): insertion 705.6 ps at SS against 600, and skew 182.5 ps at SS and 122.4 ps at FF against 100, on top run 14 (670.6 and 143.8 ps at SS on top run 12; best 615.3 and 127.9 ps on top run 4). The routed H-tree is slower than its global-route estimate (tile pins 201.5 to 202.9 ps at global route, 230.2 to 235.2 ps routed), and the stations are padded to the tile's pin plus its port registers' latency, so the spine's latest register sets the insertion.
 - Top hold at sign-off: -0.1 ps at FF at one of 20,634 endpoints on top run 14, the rank input `rk0_rsp_tag[1]` into its response register. Its path holds only a hold buffer and a wire buffer, both RVT already, so the threshold-voltage ECO has no slower flavour to give; the routing ECO, which could add a buffer, has not been shown to work at the top.
-- Tile run 31 (from the reset repair's RTL) came out with a wider clock tree than tile run 29: 97.5 ps of flop spread at SS at global route against 72.8, and at sign-off hold -10.5 ps at FF on 3 scan links, 19 slew pins at SS (worst 392.2 ps) and one clock pin at 145.7 ps at TT; 17 of the 19 slew pins are loads of one net that a BUFx10 from the placement's repair drives into 38 loads over 38 x 29 um. Its netlist differs from tile run 29's by three flops and 78 cells, so the spread of 72.8 ps did not hold once the placement moved (design review R47) ("make signoff at 4f9303e: ..."). Measured since on tile run 32's tree, the flop groups gain 18 to 60 ps from the tree stage's estimate to global route, the western ones the most, so a spread balanced on the placement estimate widens at global route by chance. Tile run 32's tree stage ends at 67.4 ps at SS and 45.1 ps at FF (77.2 and 74.1 ps on tile run 31), and its first global route reads 86.2 ps at SS (97.5 ps on tile run 31); three tries to balance on global-route parasitics or on a mean clock wire widened the spread and were taken out ("Tile run 32 and top run 15: ...").
-- Tile routing and LVS: 66 detailed-route markers on tile run 31, 58 of them around the north-east corner of the line buffer's macro 2, where the response registers' wires turn into the gap, and 15 LVS shorts at the same places; tile run 29 had 30 markers (19 at that corner, 7 in the port band's south-east corner) and 9 shorts ("make signoff at 4f9303e: ..."). Soft blockages at the line buffer's back corners (tile run 30) pushed cells into the port band's corner and gave 673 markers after eight rounds against 206, and were not kept. That corner holds 606 BUFx2, 527 of them on the `rsp_data` inputs' paths (406 hold buffers), so the next attempt should remove the cause of those hold chains. The detailed route now runs up to 20 rounds, since tile run 31 still lost a fifth to a third of its violations a round when it stopped after 13 (156, 128, 80, 66); whether 20 rounds clear them has not been seen on a finished run.
+- The tile's clock tree is still wider than its share: on tile run 34 the flops spread over 86.4 ps at SS at global route, 103.3 ps after the threshold-voltage ECO and 91.9 ps at sign-off, against 60 ps of the 100 ps at SS (72.8 and 66.7 ps on tile run 29). The tree balance does not hold its spread once the placement moves (design review R47): the flop groups gain 18 to 60 ps from the tree stage's estimate to global route, the western ones the most, and three tries to balance on global-route parasitics or on a mean clock wire widened the spread and were taken out ("Tile run 32 and top run 15: ..."). Tile run 34's setup at global route is -22.3 ps (tile run 33: -9.3 ps), on a path whose launch register is clocked 98 ps after its capture register; the threshold-voltage ECO brings it to +10.5 ps at sign-off ("make signoff at 9560209: ...").
+- Tile slew: 18 pins at SS, 16 at TT and 17 at FF on tile run 34 (worst 357.5 ps). 15 are loads of one net that a BUFx10 from the placement's repair drives into 38 loads, as on tile run 31; 3 are a hold cell (HB4xp67) and its two loads, since the hold cells drive weakly and the repair's slew pass runs before the hold repair ("make signoff at 9560209: ...").
+- Tile routing and LVS: 8 detailed-route markers on tile run 34, 6 of them around the north-east corner of the line buffer's macro 2 (x 125 to 134 um, y 32 to 37 um), and 3 LVS shorts at markers; tile run 29 had 30 markers and 9 shorts ("make signoff at 9560209: ..."). With the hold cells the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had gathered most of tile run 33's markers, routes clean.
 - Flat timing fails 45 lines on top run 14 (42 on top run 12): hold -22.9 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -29.4 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.8 ps at FF against -15), tile to station hold (down to -6.0 ps at SS), ring_clk hold (-2.1 ps at SS, -1.2 ps at FF), the `core_rst_n` budget at the two southern tiles (330.3 and 322.5 ps against 300) and the scan budgets (up to 2,254.6 ps at SS against 2,000).
 - Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14, on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ..."). A 40% aim for the last slew repair at global route (top run 15's first try) left 14 pins over the limit there (one on top run 14) and setup at -68.2 ps, and was taken back ("Tile run 32 and top run 15: ...").
 - The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps). The placement now gives each tile's `core_rst_n` path x4 inverters and buffers and its reset branch flop the largest size: on the tree-stage databases the flop-to-pin delay at SS fell from 210.6 to 234.1 ps (top run 14) to 141.4 to 150.9 ps (top run 15), and flat timing of top run 15 with tile run 31 reads 211.3 to 227.3 ps, all four within the budget; that layout has not been through the whole sign-off run ("Tile run 32 and top run 15: ...").
