@@ -443,3 +443,11 @@ on a tile view written from placement is an estimate.
      - 0 (both)
      - tile run 33: 1,087 violations after round 14 of 20, most at the port band's south-east corner; top probe 0 markers after 13 rounds
      - tile run 33 4,843 hold buffers (3.51%) at global route; top probe H-tree tile pins within 1.1 ps at SS at global route (24.3 ps with the rule assigned after the first route)
+   * - make signoff at 9560209: tile run 34 and top run 16
+     - make signoff from a build folder copied from the run at 3f8a503, every stage from the tile's tree stage on; tile run 34 to GDS and its sign-off; top run 16 to its global route
+     - tile run 34 -22.3 at global route, +10.5 at sign-off; top run 16 +13.6 at global route
+     - tile run 34 -176.6 at global route, 0 at sign-off; top run 16 0 at global route
+     - tile run 34 +13.1 (SS), +6.0 (FF) at sign-off; top run 16 +7.9 (SS), +5.0 (FF) at global route
+     - 0 (both)
+     - tile run 34 8 markers, 3 LVS shorts, DRC passes
+     - tile run 34 2,882 hold buffers (2.94%), sign-off SIGNOFF OPEN (routing, LVS, 18 slew pins at SS)
