@@ -444,10 +444,10 @@ on a tile view written from placement is an estimate.
      - tile run 33: 1,087 violations after round 14 of 20, most at the port band's south-east corner; top probe 0 markers after 13 rounds
      - tile run 33 4,843 hold buffers (3.51%) at global route; top probe H-tree tile pins within 1.1 ps at SS at global route (24.3 ps with the rule assigned after the first route)
    * - make signoff at 9560209: tile run 34 and top run 16
-     - make signoff from a build folder copied from the run at 3f8a503, every stage from the tile's tree stage on; tile run 34 to GDS and its sign-off; top run 16 to its global route
-     - tile run 34 -22.3 at global route, +10.5 at sign-off; top run 16 +13.6 at global route
-     - tile run 34 -176.6 at global route, 0 at sign-off; top run 16 0 at global route
-     - tile run 34 +13.1 (SS), +6.0 (FF) at sign-off; top run 16 +7.9 (SS), +5.0 (FF) at global route
+     - make signoff from a build folder copied from the run at 3f8a503, every stage from the tile's tree stage on, every step through (status 2); tile run 34 and top run 16 to GDS, both sign-offs, flat timing, scan shift, four-state and design checks
+     - tile run 34 +10.5, top run 16 +33.5 at sign-off; flat timing +17.3
+     - 0 (both, sign-off)
+     - tile run 34 +13.1 (SS), +6.0 (FF); top run 16 +10.7 (SS), -5.2 (FF) at sign-off; flat timing -28.4 (SS), -36.3 (FF)
      - 0 (both)
-     - tile run 34 8 markers, 3 LVS shorts, DRC passes
-     - tile run 34 2,882 hold buffers (2.94%), sign-off SIGNOFF OPEN (routing, LVS, 18 slew pins at SS)
+     - tile run 34 8 markers, 3 LVS shorts, DRC passes; top run 16 8 markers, 2 DRC markers, 1 LVS short
+     - tile run 34 SIGNOFF OPEN (2,882 hold buffers, 2.94%); top run 16 SIGNOFF FAIL (routing, DRC, LVS), insertion 683.8 ps, skew 169.0 and 105.9 ps, every core_rst_n budget met

@@ -198,3 +198,132 @@ before the hold repair and does not see them.
 
 The bench, gate-level runs (24 of 24), coverage, mutants, crossings,
 equivalence, DRC, the supply drop and the power checks pass.
+
+Top run 16
+==========
+
+The top was built on tile run 34's views from the floorplan on (6 threads,
+CPUs 8 to 13). Its tree stage read insertion 663.1 ps at SS. The first
+global route and the repair ran as two stages, each in a session of its
+own, and routed through:
+
+.. code-block:: text
+
+   route: first global route leaves 0 congested gcells
+   slack: global setup SS 101.5 (tns 0.0), hold SS -18.0, hold FF -26.0
+   slack: global_rerouted setup SS 13.7 (tns 0.0), hold SS 7.6, hold FF -6.9
+   slack: global_repaired setup SS 13.6 (tns 0.0), hold SS 7.9, hold FF 5.0
+   hold buffers: 3935, 401.4 um2 of 7014.0 um2 cell area (5.72%), 0 (0.0%) on SRAM inputs
+   htree: FAIL ring_clk branch ring is +27.4 ps off its target at FF (limit 10)
+   clocks: core_clk SS tiles: pins 198.9 to 201.4 ps, latest register 573.9 ps (Liberty tree 372.5 ps), port registers 522.4 ps
+   clocks: FAIL core_clk SS insertion 644.9 ps is over 600 ps
+
+The detailed route (20 rounds, 17:22 to 19:00) did not end clean, where top
+run 14's ended with none:
+
+.. code-block:: text
+
+   violations by round: 40056 16584 14754 3066 1398 924 658 548 361 285 161 116 89 38 37 16 15 15 12 11 8
+   route: 8 DRC markers after detailed routing
+   slack: routed setup SS -33.1 (tns -181.4), hold SS 10.7, hold FF -8.1
+   vt_swap: hold round 1, 196 cells slower (0 put back for setup), hold -4.8 ps, setup 33.5 ps
+   slack: final setup SS 33.5 (tns 0.0), hold SS 10.7, hold FF -4.8
+   clocks: core_clk SS tiles: pins 227.3 to 230.5 ps, latest register 603.0 ps (Liberty tree 372.5 ps), port registers 551.5 ps
+   clocks: FAIL core_clk SS insertion 683.8 ps is over 600 ps
+
+The 8 markers (4 shorts on M3, 3 spacing on M3 and M4, one end-of-line
+keep-out on M4), each between a signal wire and a VDD or VSS shape, lie in
+the spine's south half, at x 174 to 196 um and y 22
+to 67 um. As on top run 14, the routed H-tree is slower than its
+global-route estimate: the tile pins come 28 to 29 ps later at SS.
+
+.. image:: top_run_16.png
+   :width: 320
+   :alt: routed top of top run 16
+
+Flat timing of both final netlists (``make flat-timing``) fails 35 lines,
+against 45 on top run 14:
+
+.. code-block:: text
+
+   func SS hold core_clk to core_clk -28.4 ps (scan_in[57]; -20.6 ps in shift mode)
+   func FF hold core_clk to core_clk -36.3 ps (rk0_rsp_data[75]; -29.7 ps in shift mode)
+   func SS hold ring_clk to ring_clk -0.2 ps (2.0 ps at FF, passes)
+   func SS hold tile to station down to -4.8 ps (u_tile_ne), -4.0 ps at FF
+   func SS core_clk insertion to the latest of 46098 flops 683.8 ps, at most 600
+   func SS core_clk skew across the hierarchy 169.0 ps (105.9 ps at FF), at most 100
+   func FF rd_* and wr_* output min budgets down to -37.3 ps (wr_req_addr[8], u_tile_ne), at least -15
+   shift SS scan_* budgets up to 2,260.7 ps (scan_out[7], u_tile_sw), at most 2,000
+
+Setup passes in all four sessions (+17.3 ps at SS in functional mode). Every
+``core_rst_n`` budget is met (224.9 to 247.1 ps at SS; 330.3 and 322.5 ps
+at the southern tiles on top run 14), as are the scan inputs' least delays
+at FF. The core_clk taps spread 3.0 ps at SS (245.5 to 248.5 ps) and 2.9 ps
+at FF, and the stations sit -4.1 to +0.2 ps from their tiles' port
+registers at FF. The design checks pass 75 of 75, the tile's scan shift
+passes on its final database, and the four-state reset simulation passes
+(14 of 14 outputs known).
+
+Top sign-off
+------------
+
+The top's sign-off, run by make, read the tile's verdict from the tile's
+second sign-off (SIGNOFF OPEN):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 66 pins over; worst u_crossbar.g_answer[2].data_q[24]$_DFF_P_/D 0.3812 ns (at most 0.32), u_station_nw.tile_rsp_data[103]$_DFF_P_/D 0.3749 ns (at most 0.32)
+           fail slew/func/TT: 4 pins over; fail slew/func/FF: 2 pins over
+   OPEN  slack        34 of 36 items passed
+           fail hold/func/FF: -0.005187 ns (at least 0), rk0_rsp_data[75] to u_rank0.u_response.spare_data[75]$_DFF_P_/D; 4 of 20634 endpoints miss, by 0.01366 ns in all
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 1 shorts: VDD to net15475 to net6548 to net6569
+   FAIL  routing      4 of 9 items passed
+           fail shorts: 4 shorts: VDD to net6897 on M3 at 179.847 24.570 um, VDD to net15475 on M3 at 190.647 24.030 um, VDD to net6548 on M3 at 190.737 63.450 um, VDD to net6569 on M3 at 196.137 59.670 um
+   FAIL  drc          3 of 4 items passed
+           fail rule/M4.S.1: 2 of 'Min. vertical spacing between M4 : 24nm' at (179.94, 22.93) in nma_top, (179.94, 22.94) in nma_top; stock blocks have none
+           note: the deck ran on 274 of the die's 1368 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF FAIL nma_top (not signed off): 23 passed; failed: routing, drc, lvs; open: slack, electrical, levels
+
+Setup is +33.5 ps at SS, hold +10.7 ps at SS; the four hold misses at FF
+are rank 0's response data inputs ``rk0_rsp_data[75]``, ``[85]``,
+``[125]`` and ``[180]`` (-5.2 to -2.1 ps). The clock checks pass
+(port-register skew 58.2 ps, clock slew at most 54.0 ps), as do the supply
+drop (2.13% on the worst rail, against 2.25%), power (148.40 mW), mutants
+(27 of 30 and 18 of 20), the bench, equivalence, crossings and the rest.
+The slew pins were not traced to their nets. Routing, DRC and LVS had no
+pending rows, since top run 14 passed them; they now have rows. Run again
+with them (``--only slack,electrical,lvs,levels``, in a folder of its own),
+the four groups read OPEN; routing and DRC were not run again before the
+record was written.
+
+``make signoff`` ended at 19:47 with its summary:
+
+.. code-block:: text
+
+   tile to GDS and views: pass
+   signoff nma_tile: FAIL
+   top to GDS: pass
+   four-state reset: pass
+   tile scan shift: pass
+   design checks: pass
+   flat timing: FAIL
+   top scan shift: pass
+   signoff nma_top: FAIL
+
+and status 2.
+
+What stays open
+===============
+
+- A ``make signoff`` from an empty build folder on the current flow.
+- The tile: its tree spread (91.9 ps at sign-off against the 60 ps share),
+  18 slew pins at SS (3 of them a hold cell and its loads), 8 routing
+  markers and 3 LVS shorts.
+- The top: 8 routing markers against the supply, 2 DRC markers and 1 LVS
+  short (top run 14 had none), hold at four rank inputs at FF (-5.2 ps),
+  66 slew pins at SS, insertion (683.8 ps) and skew (169.0 and 105.9 ps),
+  and flat timing's hold and least-delay misses. The hand-off views are
+  still those of tile run 31 and top run 14.

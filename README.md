@@ -9,9 +9,9 @@ into a group-by table. The spine between them holds the rank crossbar, the
 pipeline stations and the ring master through which a host loads each tile's
 job registers.
 
-<img src="runs/top_run_14.png" width="320" alt="routed top of top run 14: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_34.png" width="240" alt="routed tile of tile run 34">
+<img src="runs/top_run_16.png" width="320" alt="routed top of top run 16: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_34.png" width="240" alt="routed tile of tile run 34">
 
-The design is not signed off. `make signoff` at `9560209` ("make signoff at 9560209: tile run 34 and top run 16") ran in a clone whose build folder began as a copy of the run at `3f8a503`; make compares stage inputs by content, so it redid every stage from the tile's tree stage on, and it is not yet a run from an empty build folder. The tile's hold repairs now use the kit's hold cells, which cleared the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had stopped the tile's global route at `3f8a503` (GRT-0232) and then held most of its detailed route's markers. Tile run 34 routes to 8 markers, and its sign-off, run again with the new pending rows, reads SIGNOFF OPEN: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF, clock checks and port-register skew pass; open are 18 slew pins at SS, the 8 markers and 3 LVS shorts. Top run 16 is built on tile run 34's views; its global route reads setup +13.6 ps and hold +7.9 ps at SS and +5.0 ps at FF, with insertion 644.9 ps at SS. Until its later stages and checks are recorded, the top's figures in the table below, `signoff/pending` and the hand-off are those of top run 14 (`make signoff` at `4f9303e`, "make signoff at 4f9303e: tile run 31 and top run 14"), which read SIGNOFF OPEN (hold -0.1 ps at FF at one rank input, 35 slew pins at SS and the tile's verdict), with flat timing failing 45 lines, among them insertion (705.6 ps) and skew. Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. `make signoff` at `9560209` ("make signoff at 9560209: tile run 34 and top run 16") ran in a clone whose build folder began as a copy of the run at `3f8a503`; make compares stage inputs by content, so it redid every stage from the tile's tree stage on, and it is not yet a run from an empty build folder. The tile's hold repairs now use the kit's hold cells, which cleared the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had stopped the tile's global route at `3f8a503` (GRT-0232) and then held most of its detailed route's markers. Tile run 34 routes to 8 markers, and its sign-off, run again with the new pending rows, reads SIGNOFF OPEN: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF, clock checks and port-register skew pass; open are 18 slew pins at SS, the 8 markers and 3 LVS shorts. Top run 16, built on tile run 34's views, routes to 8 markers (top run 14: none). Its sign-off reads SIGNOFF FAIL on routing, DRC and LVS (8 markers, 2 DRC markers at one of them, 1 short), which had no pending rows when it ran (run again with their rows, LVS reads OPEN; routing and DRC were not run again), with slack (hold -5.2 ps at FF at four rank inputs), slew (66 pins at SS) and the tile's verdict open; flat timing fails 35 lines (45 on top run 14), among them insertion (683.8 ps at SS) and skew (169.0 ps), hold at the rank inputs and `scan_in[57]`, and the rd and wr outputs' least delays, and meets every `core_rst_n` budget. The design checks, both scan shifts, the four-state reset simulation and setup pass. The hand-off views are still those of tile run 31 and top run 14 (`make signoff` at `4f9303e`). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
@@ -37,19 +37,19 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 | tile detailed route, DRC, LVS | no marker; DRC and LVS clean | 8 markers (6 around the north-east corner of the line buffer's macro 2; 30 on tile run 29); DRC passes; 3 LVS shorts | same |
 | tile hold buffers | under 8% of cell area | 2.94% (2,882) | same |
 | IR drop, tile | at most 0.75% a rail | 0.64% (worst rail, passes) | same |
-| IR drop, top | at most 2.25% a rail | 2.14% on the worst rail (passes; VDD 1.91%) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
-| tap spread of the tile clock pins | at most 20 ps at SS | 5.2 ps at SS, 3.7 ps at FF (2.4 and 1.2 ps on top run 12) | flat timing of top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
-| stations against the tiles' port registers | within 10 ps at FF | -3.0 to +3.3 ps at FF; 21.3 to 32.4 ps late at SS | same |
-| insertion delay | at most 600 ps to any flop at SS | 705.6 ps at SS (670.6 ps on top runs 10 and 12; best 615.3 ps, top run 4) | same |
-| skew across the hierarchy | at most 100 ps at SS and FF | 182.5 ps at SS, 122.4 ps at FF (143.8 and 85.8 ps on top run 12) | same |
-| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -6.0 ps at SS and -1.2 ps at FF | same |
-| tile `core_rst_n` budget | at most 300 ps | 275.6 to 330.3 ps at SS (misses at the two southern tiles; 253.0 to 294.9 ps on top run 12) | same |
-| top setup and hold, routed | met at SS and FF | sign-off: setup +35.2 ps, hold +10.3 ps at SS and -0.1 ps at FF at one rank input (top run 12: +22.7, +4.9 and +1.7 ps); flat timing: setup +6.4 ps, hold -22.9 ps (SS, `scan_in[57]`), -29.4 ps (FF, rank inputs), ring_clk -2.1 ps (SS), -1.2 ps (FF) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) and its flat timing |
-| top slew | no miss | 35 pins at SS, none at TT or FF (worst 389.7 ps); 97, 20 and 15 on top run 12 | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
-| top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 57.4 ps) | same |
-| top hold buffers | under 8% of cell area | 6.78% (4,666 buffers; 5.20% on top run 12) | top run 14 in "make signoff at 4f9303e: ..." (`4f9303e`) |
+| IR drop, top | at most 2.25% a rail | 2.13% on the worst rail (passes) | top run 16 in "make signoff at 9560209: ..." (`9560209`) |
+| tap spread of the tile clock pins | at most 20 ps at SS | 3.0 ps at SS, 2.9 ps at FF (5.2 and 3.7 ps on top run 14) | flat timing of top run 16 in "make signoff at 9560209: ..." (`9560209`) |
+| stations against the tiles' port registers | within 10 ps at FF | -4.1 to +0.2 ps at FF; 18.7 to 27.8 ps late at SS | same |
+| insertion delay | at most 600 ps to any flop at SS | 683.8 ps at SS (705.6 ps on top run 14, 670.6 ps on top runs 10 and 12; best 615.3 ps, top run 4) | same |
+| skew across the hierarchy | at most 100 ps at SS and FF | 169.0 ps at SS, 105.9 ps at FF (182.5 and 122.4 ps on top run 14; 143.8 and 85.8 ps on top run 12) | same |
+| hold across the tile boundary | met at SS and FF with 5% OCV | station to tile met; tile to station down to -4.8 ps at SS and -4.0 ps at FF | same |
+| tile `core_rst_n` budget | at most 300 ps | 224.9 to 247.1 ps at SS (all four pass; 330.3 ps at the south-west tile on top run 14) | same |
+| top setup and hold, routed | met at SS and FF | sign-off: setup +33.5 ps, hold +10.7 ps at SS and, hold -5.2 ps at FF at four rank 0 response inputs (top run 14: -0.1 ps at one); flat timing: setup +17.3 ps, hold -28.4 ps (SS, `scan_in[57]`), -36.3 ps (FF, rank inputs), ring_clk -0.2 ps (SS) | top run 16 in "make signoff at 9560209: ..." (`9560209`) and its flat timing |
+| top slew | no miss | 66 pins at SS, 4 at TT, 2 at FF (worst 381.2 ps); 35 pins at SS on top run 14 | top run 16 in "make signoff at 9560209: ..." (`9560209`) |
+| top clocks (clock slew, port-register skew) | as the sign-off command | pass (port-register skew 58.2 ps; clock slew at most 54.0 ps) | same |
+| top hold buffers | under 8% of cell area | 5.72% (3,935 buffers, at global route; the threshold-voltage ECO adds none; 6.78% on top run 14) | same |
 | keep-out, 20 x 20 um on M1 to M7 | intact | no cell or shape inside (design checks, 75 of 75 pass) | same |
-| top detailed route | no violation | 0 markers after 12 rounds; LVS and DRC pass (one marker on top run 12) | same |
+| top detailed route | no violation | 8 markers after 20 rounds (shorts and spacing on M3 and M4 in the spine's south half; none on top run 14); LVS: 1 short; DRC: 2 markers (M4.S.1) at one of them, on 274 of 1,368 windows | same |
 | scan chains | at most 1,000 flops, one clock each | tile 12 chains, longest 831, in leaf order; spine 12, longest 867; all 60 shift on the final databases | same |
 | control outputs after reset | none unknown (four-state simulation) | 14 of 14 known | "make signoff at 4f9303e: ..." (`4f9303e`) |
 | mutants caught | every bar of the sign-off command | tile 29 of 30 and 19 of 20, top 27 of 30 and 18 of 20 | "Reset repair: pulses without a clock edge, and short core resets" (`75f8f4b`); "Mutants, round 4" |
@@ -65,6 +65,7 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 - The tile's scan chains are ordered by leaf net after the clock tree, which halved its hold buffers ("Tile run 23: scan chains ordered by leaf net").
 - Synthesis keeps the reset pipeline's five branch flops apart, where it had merged them into one flop for all four tiles.
 - Resets: a reset pulse that holds no clock edge no longer opens the ports before the logic behind them is reset, and a core reset shorter than a `ring_clk` period no longer leaves the last job's counts. The port enable follows the branch resets, and `core_ready` waits for the ring node's `ready_ack`. The bench tests both on each domain, and its new tests fail on the RTL before the repair ("Reset repair: pulses without a clock edge, and short core resets").
+- The `core_rst_n` budgets are met at all four tiles on top run 16 (224.9 to 247.1 ps at SS in flat timing, against 300): the placement gives each tile's `core_rst_n` path x4 inverters and buffers and its reset branch flop the largest size ("make signoff at 9560209: ...").
 - Flat timing measures the tile port budgets in both modes, and the integration notes carry them with their figures.
 - The reason why flat timing and the views disagreed at the stations: the views' hold arcs came short by the shortest input path. The views carry the port registers' mean clock latency, and the top balances to it ("Tile views: the clock latency at the port registers, against flat timing").
 - The cell count is the specification's corrected planned size (299,000 at first synthesis).
@@ -73,15 +74,15 @@ the flow that the run used. The table of runs is `runs/index.rst`.
 
 ## Open
 
-- `make signoff` has not run from an empty build folder on the current flow. At `9560209` it ran from a build folder copied from the run at `3f8a503`, whose syntheses and tile placement have the same inputs, and redid every stage from the tile's tree stage on; tile run 34 and its sign-off ran through, and top run 16 was in its detailed route when this was written ("make signoff at 9560209: ..."). At `3f8a503` it stopped at the tile's global route (GRT-0232) and, on the tile's tree-stage views, at the top's (GRT-0228) ("Top global route in two sessions, and the tile's second hold round"). The last run in one go from an empty build folder, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
-- Top clocks (four attempts missed): insertion 705.6 ps at SS against 600, and skew 182.5 ps at SS and 122.4 ps at FF against 100, on top run 14 (670.6 and 143.8 ps at SS on top run 12; best 615.3 and 127.9 ps on top run 4). The routed H-tree is slower than its global-route estimate (tile pins 201.5 to 202.9 ps at global route, 230.2 to 235.2 ps routed), and the stations are padded to the tile's pin plus its port registers' latency, so the spine's latest register sets the insertion.
-- Top hold at sign-off: -0.1 ps at FF at one of 20,634 endpoints on top run 14, the rank input `rk0_rsp_tag[1]` into its response register. Its path holds only a hold buffer and a wire buffer, both RVT already, so the threshold-voltage ECO has no slower flavour to give; the routing ECO, which could add a buffer, has not been shown to work at the top.
+- `make signoff` has not run from an empty build folder on the current flow. At `9560209` it ran from a build folder copied from the run at `3f8a503`, whose syntheses and tile placement have the same inputs, redid every stage from the tile's tree stage on and ran every step through; it ends with status 2, since the tile's sign-off (run on tile run 31's pending rows), the top's sign-off and flat timing read FAIL ("make signoff at 9560209: ..."). At `3f8a503` it stopped at the tile's global route (GRT-0232) and, on the tile's tree-stage views, at the top's (GRT-0228) ("Top global route in two sessions, and the tile's second hold round"). The last run in one go from an empty build folder, at `18c07b3`, built tile run 29 and top run 12 ("make signoff at 18c07b3: ...").
+- Top clocks (four attempts missed): insertion 683.8 ps at SS against 600, and skew 169.0 ps at SS and 105.9 ps at FF against 100, on top run 16 (705.6, 182.5 and 122.4 ps on top run 14; best 615.3 and 127.9 ps at SS on top run 4) ("make signoff at 9560209: ..."). The routed H-tree is slower than its global-route estimate (tile pins 198.9 to 201.4 ps at global route, 227.3 to 230.5 ps routed), and the stations are padded to the tile's pin plus its port registers' latency, so the spine's latest register sets the insertion. The tree report also puts the ring_clk branch ring 27.4 ps off its target at FF at global route.
+- Top hold at sign-off: -5.2 ps at FF at 4 of 20,634 endpoints on top run 16, all rank 0 response data inputs (`rk0_rsp_data[75]` the worst) into their response registers; top run 14 missed by 0.1 ps at one rank input. The flow's own timer read -4.8 ps after the threshold-voltage ECO, whose hold round had no slower flavour left for them; the routing ECO, which could add a buffer, has not been shown to work at the top ("make signoff at 9560209: ...").
 - The tile's clock tree is still wider than its share: on tile run 34 the flops spread over 86.4 ps at SS at global route, 103.3 ps after the threshold-voltage ECO and 91.9 ps at sign-off, against 60 ps of the 100 ps at SS (72.8 and 66.7 ps on tile run 29). The tree balance does not hold its spread once the placement moves (design review R47): the flop groups gain 18 to 60 ps from the tree stage's estimate to global route, the western ones the most, and three tries to balance on global-route parasitics or on a mean clock wire widened the spread and were taken out ("Tile run 32 and top run 15: ..."). Tile run 34's setup at global route is -22.3 ps (tile run 33: -9.3 ps), on a path whose launch register is clocked 98 ps after its capture register; the threshold-voltage ECO brings it to +10.5 ps at sign-off ("make signoff at 9560209: ...").
 - Tile slew: 18 pins at SS, 16 at TT and 17 at FF on tile run 34 (worst 357.5 ps). 15 are loads of one net that a BUFx10 from the placement's repair drives into 38 loads, as on tile run 31; 3 are a hold cell (HB4xp67) and its two loads, since the hold cells drive weakly and the repair's slew pass runs before the hold repair ("make signoff at 9560209: ...").
 - Tile routing and LVS: 8 detailed-route markers on tile run 34, 6 of them around the north-east corner of the line buffer's macro 2 (x 125 to 134 um, y 32 to 37 um), and 3 LVS shorts at markers; tile run 29 had 30 markers and 9 shorts ("make signoff at 9560209: ..."). With the hold cells the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had gathered most of tile run 33's markers, routes clean.
-- Flat timing fails 45 lines on top run 14 (42 on top run 12): hold -22.9 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -29.4 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -34.8 ps at FF against -15), tile to station hold (down to -6.0 ps at SS), ring_clk hold (-2.1 ps at SS, -1.2 ps at FF), the `core_rst_n` budget at the two southern tiles (330.3 and 322.5 ps against 300) and the scan budgets (up to 2,254.6 ps at SS against 2,000).
-- Slew at the top: 35 pins at SS and none at TT or FF (worst 389.7 ps) on top run 14, on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um; 97, 20 and 15 (worst 367.4 ps) on top run 12. Its global route had left 17 of them over the limit on nets that its own repair created; top run 13 repairs slew again on their routes and leaves none at global route; routed to GDS, its sign-off electrical group finds 21 pins over at SS (worst 349.5 ps) and none at TT or FF, but its other sign-off groups have not run ("Tile run 30 and top run 13: ..."). A 40% aim for the last slew repair at global route (top run 15's first try) left 14 pins over the limit there (one on top run 14) and setup at -68.2 ps, and was taken back ("Tile run 32 and top run 15: ...").
-- The `core_rst_n` budgets passed on top run 12 because the placement's repair buffered the NW branch, not by a rule, and on top run 14 the two southern tiles miss (330.3 and 322.5 ps). The placement now gives each tile's `core_rst_n` path x4 inverters and buffers and its reset branch flop the largest size: on the tree-stage databases the flop-to-pin delay at SS fell from 210.6 to 234.1 ps (top run 14) to 141.4 to 150.9 ps (top run 15), and flat timing of top run 15 with tile run 31 reads 211.3 to 227.3 ps, all four within the budget; that layout has not been through the whole sign-off run ("Tile run 32 and top run 15: ...").
+- Flat timing fails 35 lines on top run 16 (45 on top run 14): hold -28.4 ps at SS (`scan_in[57]` into a crossbar read FIFO entry) and -36.3 ps at FF (rank inputs, whose budget in flat timing counts from a register of the whole hierarchy), the tiles' rd and wr output least delays (down to -37.3 ps at FF against -15), tile to station hold (down to -4.8 ps at SS), ring_clk hold (-0.2 ps at SS), the scan budgets (up to 2,260.7 ps at SS against 2,000), insertion and skew ("make signoff at 9560209: ...").
+- Slew at the top: 66 pins at SS, 4 at TT and 2 at FF (worst 381.2 ps, the D pin of a crossbar answer register) on top run 16, against 35 at SS on top run 14 and 97, 20 and 15 on top run 12; the nets have not been traced on top run 16 ("make signoff at 9560209: ..."). On top run 14 the 35 pins lay on 16 nets that small cells drive in the spine and the rank strip, on wires of up to 156 um. A 40% aim for the last slew repair at global route (top run 15's first try) left 14 pins over the limit there and setup at -68.2 ps, and was taken back ("Tile run 32 and top run 15: ...").
+- Top routing, DRC and LVS: top run 16 ends its detailed route with 8 markers in the spine's south half (x 174 to 196 um, y 22 to 67 um), each between a signal wire and a VDD or VSS shape; the DRC deck finds 2 M4 spacing markers at one of them, and LVS 1 short (VDD to three signal nets); top run 14 routed clean and passed both ("make signoff at 9560209: ...").
 - The review of the tree split and the hold rounds (design review R40 to R47) leaves open the SRAM clock pins' spread (306.5 to 356.9 ps at SS at global route, R42), the lopsided branches and the balance's 132 delay buffers (R40), and a repeat of the 72.8 ps spread at another thread count (R47).
 - The routing ECOs stay in the tree, outside the default build and CI (`TILE_ECO=1`, `TOP_ECO=1`). The tile's last ran at `75d1878` on tile run 28, where its wire check failed on 181 untouched nets, and the top's was last tried at `8456360` on top run 2, where its detailed route was stopped at over 380,000 markers in its first round ("Top: threshold-voltage ECO and sign-off on the routed tile").
 - Six mutants survive, each with a written argument checked by reasoning only ("Mutants, round 4").
