@@ -296,8 +296,10 @@ drop (2.13% on the worst rail, against 2.25%), power (148.40 mW), mutants
 The slew pins were not traced to their nets. Routing, DRC and LVS had no
 pending rows, since top run 14 passed them; they now have rows. Run again
 with them (``--only slack,electrical,lvs,levels``, in a folder of its own),
-the four groups read OPEN, and so did routing in a run of its own
-(``--only routing``).
+the four groups read OPEN, and so did routing and DRC, each in a run of
+its own (``--only routing``, ``--only drc``). Every group of the top's
+sign-off has therefore read PASS or OPEN with the present rows, though not
+in one run.
 
 ``make signoff`` ended at 19:47 with its summary:
 

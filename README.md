@@ -11,7 +11,7 @@ job registers.
 
 <img src="runs/top_run_16.png" width="320" alt="routed top of top run 16: four tiles around the spine, the keep-out south of center"> <img src="runs/tile_run_34.png" width="240" alt="routed tile of tile run 34">
 
-The design is not signed off. `make signoff` at `9560209` ("make signoff at 9560209: tile run 34 and top run 16") ran in a clone whose build folder began as a copy of the run at `3f8a503`; make compares stage inputs by content, so it redid every stage from the tile's tree stage on, and it is not yet a run from an empty build folder. The tile's hold repairs now use the kit's hold cells, which cleared the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had stopped the tile's global route at `3f8a503` (GRT-0232) and then held most of its detailed route's markers. Tile run 34 routes to 8 markers, and its sign-off, run again with the new pending rows, reads SIGNOFF OPEN: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF, clock checks and port-register skew pass; open are 18 slew pins at SS, the 8 markers and 3 LVS shorts. Top run 16, built on tile run 34's views, routes to 8 markers (top run 14: none). Its sign-off reads SIGNOFF FAIL on routing, DRC and LVS (8 markers, 2 DRC markers at one of them, 1 short), which had no pending rows when it ran (run again with their rows, routing and LVS read OPEN), with slack (hold -5.2 ps at FF at four rank inputs), slew (66 pins at SS) and the tile's verdict open; flat timing fails 35 lines (45 on top run 14), among them insertion (683.8 ps at SS) and skew (169.0 ps), hold at the rank inputs and `scan_in[57]`, and the rd and wr outputs' least delays, and meets every `core_rst_n` budget. The design checks, both scan shifts, the four-state reset simulation and setup pass. The hand-off views are still those of tile run 31 and top run 14 (`make signoff` at `4f9303e`). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
+The design is not signed off. `make signoff` at `9560209` ("make signoff at 9560209: tile run 34 and top run 16") ran in a clone whose build folder began as a copy of the run at `3f8a503`; make compares stage inputs by content, so it redid every stage from the tile's tree stage on, and it is not yet a run from an empty build folder. The tile's hold repairs now use the kit's hold cells, which cleared the port band's south-east corner, where the `rsp_data` inputs' BUFx2 chains had stopped the tile's global route at `3f8a503` (GRT-0232) and then held most of its detailed route's markers. Tile run 34 routes to 8 markers, and its sign-off, run again with the new pending rows, reads SIGNOFF OPEN: setup +10.5 ps, hold +13.1 ps at SS and +6.0 ps at FF, clock checks and port-register skew pass; open are 18 slew pins at SS, the 8 markers and 3 LVS shorts. Top run 16, built on tile run 34's views, routes to 8 markers (top run 14: none). Its sign-off reads SIGNOFF FAIL on routing, DRC and LVS (8 markers, 2 DRC markers at one of them, 1 short), which had no pending rows when it ran (run again with their rows, routing, DRC and LVS read OPEN), with slack (hold -5.2 ps at FF at four rank inputs), slew (66 pins at SS) and the tile's verdict open; flat timing fails 35 lines (45 on top run 14), among them insertion (683.8 ps at SS) and skew (169.0 ps), hold at the rank inputs and `scan_in[57]`, and the rd and wr outputs' least delays, and meets every `core_rst_n` budget. The design checks, both scan shifts, the four-state reset simulation and setup pass. The hand-off views are still those of tile run 31 and top run 14 (`make signoff` at `4f9303e`). Release 1.0 is commit `63d3a22` ("Release 1.0: make signoff at 63d3a22"). The full names of the records are in `runs/index.rst`; a name ending in "..." below is the start of a record's title.
 
 ## Targets and results
 
